@@ -18,9 +18,21 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test inputs
-# Scan shift and the reset bypass are off in functional mode.
+# Scan shift and the reset bypass are off in functional mode. The flow sets scan_enable_free and leaves scan enable
+# free, so that its repairs also see the shift paths.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# flow sessions
+# With both corners in one session the control clock takes the slow corner's source latency at the fast one too, so
+# the flow's hold repair would pad crossings between the two clocks that hold at each corner alone. Sign-off times
+# every corner in a session of its own, with these paths.
+if {[info exists ::flow_corners] && $::flow_corners > 1} {
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_ctrl]
+    set_false_path -hold -from [get_clocks clk_ctrl] -to [get_clocks clk]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -75,8 +87,8 @@ set_input_delay {*}$core_clock -max 5.333 [get_ports ctrl_phase]
 set_input_delay {*}$core_clock -min 0.0 [get_ports ctrl_phase]
 
 # scan ports, 40% of the clk period
-set_input_delay {*}$core_clock -max 5.333 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -max 5.333 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_clock -max 5.333 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 

@@ -44,6 +44,11 @@ which it enters reset. Release takes the same three edges. The minimum low times
 at least two edges in reset. With ``test_mode`` high the synchronizers pass the pins straight through, so the tester
 controls reset directly.
 
+At power-up the configuration registers hold no defined value until the control domain has been in reset, and the core
+reads them in every cycle. The timestamp prescaler, for example, reloads from ``TICK_DIV``, and one load of an undefined
+value can delay the first tick by up to 65,536 cycles. So at power-up ``rst_n`` must stay low until ``ctrl_rst_n`` has
+been low for its minimum time. A later reset of either domain alone needs nothing of the other.
+
 Ports
 -----
 

@@ -31,9 +31,12 @@ proc read_libraries {} {
     }
 }
 
-# A constraint that matches nothing stops the run.
+# A constraint that matches nothing stops the run. The flow leaves scan enable free, so that the shift paths
+# between neighbouring flops are timed and get hold repair in the same runs as the functional ones.
 proc read_constraints {} {
     global func_sdc tech dont_use_cells corner_liberty
+    set ::scan_enable_free 1
+    set ::flow_corners [dict size $corner_liberty]
     utl::teeStringBegin
     read_sdc $func_sdc
     set messages [utl::teeStringEnd]
@@ -47,12 +50,12 @@ proc read_constraints {} {
 }
 
 proc load_stage {database} {
-    global run signal_layers
+    global run signal_layers clock_layers
     read_libraries
     read_db $run/$database
     read_constraints
     set layers [lindex $signal_layers 0]-[lindex $signal_layers end]
-    set_routing_layers -signal $layers -clock $layers
+    set_routing_layers -signal $layers -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
 }
 
 proc save_stage {name} {
@@ -81,6 +84,68 @@ proc band_utilization {} {
         }
     }
     return [expr {$cells / $free}]
+}
+
+# Late clock arrival at the slow corner on a pin, or nothing where no propagated clock reaches it.
+proc pin_clock_arrival {pin} {
+    global setup_corner
+    sta::worst_slack_cmd max
+    set latency ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock] && $corner eq $setup_corner} {
+            set arrival [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+            if {$latency eq "" || $arrival > $latency} {
+                set latency $arrival
+            }
+        }
+    }
+    $paths finish
+    return $latency
+}
+
+# The same on each register and macro clock pin, clock gates left out.
+proc clock_arrivals {{pattern *}} {
+    sta::worst_slack_cmd max
+    set pins [sta::all_registers -clock_pins]
+    foreach inst [get_cells -quiet u_core.*.u_sram] {
+        lappend pins {*}[get_pins -quiet [get_full_name $inst]/clk*]
+    }
+    set arrivals {}
+    foreach pin [lsort -unique $pins] {
+        if {![string match $pattern [get_full_name $pin]]
+            || [string match *clkp* [get_name [get_lib_cells -of_objects [$pin instance]]]]} {
+            continue
+        }
+        set latency [pin_clock_arrival $pin]
+        if {$latency ne ""} {
+            dict set arrivals [get_full_name $pin] $latency
+        }
+    }
+    return $arrivals
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+# Insertion delay and skew of the tree at the slow corner.
+proc report_clock_tree {stage} {
+    global run
+    set arrivals [clock_arrivals]
+    set latencies [lsort -real [dict values $arrivals]]
+    set macro_latencies [lmap {pin latency} $arrivals {expr {[string match *u_sram/* $pin] ? $latency : [continue]}}]
+    set summary [format "%s clock tree: insertion %.3f ns, skew %.3f ns over %d sinks, macros %.3f to %.3f ns" $stage \
+        [lindex $latencies end] [expr {[lindex $latencies end] - [lindex $latencies 0]}] [llength $latencies] \
+        [tcl::mathfunc::min {*}$macro_latencies] [tcl::mathfunc::max {*}$macro_latencies]]
+    set channel [open $run/reports/${stage}_clock.txt w]
+    puts $channel $summary
+    dict for {pin latency} $arrivals {
+        puts $channel [format "%8.3f %s" $latency $pin]
+    }
+    close $channel
+    puts $summary
 }
 
 # Worst paths at the slow corner, and the worst slack less the stage's margin.

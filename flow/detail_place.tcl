@@ -44,3 +44,4 @@ estimate_parasitics -placement
 report_stage place $placement_setup_margin
 save_stage 3_place
 write_def $run/3_place.def
+write_verilog $run/3_place.v

@@ -10,6 +10,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 report_stage synthesis $synthesis_setup_margin
 
+# scan flops
+# The scan twins are larger, so they are swapped in before the outline is sized from the cell area.
+source flow/scan_replace.tcl
+
 # macros and cell area
 set cell_area 0.0
 set macros [dict create]

@@ -7,7 +7,9 @@ set block [ord::get_db_block]
 # conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 
-global_placement -timing_driven -density $placement_density -skip_io
+# The pins are placed with the floorplan. With -skip_io the placer runs neither its timing-driven nor its
+# routability phase, and the write buffer's corner of the band then overflowed at global route.
+global_placement -timing_driven -routability_driven -density $placement_density
 
 # channel clearing
 # Channels hold only taps and the buffers of macro pins, so logic that the placer left in a channel or over a macro
@@ -79,6 +81,11 @@ foreach inst [$block getInsts] {
     }
 }
 puts "channel clearing moved $moved cells"
+
+source flow/scan_stitch.tcl
+
+# The timing-driven phase adds buffers, whose supply pins join the grid here.
+global_connect
 
 estimate_parasitics -placement
 report_stage global_place $placement_setup_margin

@@ -34,6 +34,9 @@ set macro_halo 2.0
 set tap_cell ${cell_prefix}tapvpwrvgnd_1
 set tap_distance 14
 set signal_layers {met1 met2 met3 met4}
+# Clock nets take met3 and met4, which the set-up's clock wire estimate assumes. On met1 and met2 the global route
+# put 0.95 ns more on the insertion delay and tripled the skew.
+set clock_layers {met3 met4}
 set horizontal_pin_layer met3
 set vertical_pin_layer met2
 
@@ -66,12 +69,40 @@ set met5_strap {-width 3.2 -pitch 27.2 -offset 13.6}
 # placement
 # Placement sees neither the clock tree's skew, which may reach 0.6 ns, nor routing detours.
 set placement_setup_margin 0.8
-set placement_density 0.55
+# The logic fills a band about 300 um tall between the macro rows, and nothing routes over the macros below met5.
+# At a target of 0.55 the placer packed the band's middle and left its edges thin, and global route overflowed
+# there, so the target sits just above the band's utilization at placement.
+set placement_density 0.50
 
 # clock tree
 # After the tree, only routing detours and coupling remain unseen.
 set clock_tree_setup_margin 0.4
+set clock_root_buffer ${cell_prefix}clkbuf_16
+set clock_trunk_buffer ${cell_prefix}clkbuf_16
+# The clock estimate puts the trunk on met3 and met4, where its whole 1.6 mm run costs about 25 ps at ss while
+# a repeater costs 0.3 ns, so the root buffer drives it alone.
+set clock_trunk_spacing 1700
+set clock_branch_buffer ${cell_prefix}clkbuf_16
+set clock_tap_buffer ${cell_prefix}clkbuf_16
+set clock_local_root_buffer ${cell_prefix}clkbuf_8
+set clock_tree_buffers [list ${cell_prefix}clkbuf_4 ${cell_prefix}clkbuf_8 ${cell_prefix}clkbuf_16]
+set clock_cluster_size 30
+set clock_cluster_diameter 100
+set clock_gate_cell ${cell_prefix}sdlclkp_4
+set clock_gate_slew 0.6
+set control_clock_gate u_clock_reset.u_ctrl_gate.u_icg
+set macro_clock_buffer ${cell_prefix}clkbuf_8
+# A delay buffer adds about 0.2 ns at ss, so a group is moved when it is off by more than half of that.
+set clock_delay_buffer ${cell_prefix}clkbuf_4
+set clock_balance_step 0.12
+set clock_delay_buffer_ns 0.24
+set clock_balance_passes 4
+# Hold is repaired at the fast corner with this much to spare, for the wires that routing adds.
+set hold_margin 0.1
 
 # global route
 # Global route estimates the wires within 5% of extraction, about 0.15 ns on the longest paths.
 set global_route_setup_margin 0.15
+
+# detailed route
+set fill_cells [list ${cell_prefix}fill_8 ${cell_prefix}fill_4 ${cell_prefix}fill_2 ${cell_prefix}fill_1]

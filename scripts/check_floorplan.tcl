@@ -357,6 +357,32 @@ proc first_reset_stage {inst} {
     }
     return 0
 }
+# The next flop of a chain, or its scan output, reached from a net through buffers only. Repair may buffer a
+# flop's functional loads too, so every buffered branch is searched, nearest first.
+proc next_link {net port} {
+    set frontier [list $net]
+    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+        set buffers {}
+        foreach net $frontier {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq $port} {
+                    return [list end {}]
+                }
+            }
+            foreach term [chain_loads $net] {
+                set inst [$term getInst]
+                if {[[$term getMTerm] getName] eq "SCD"} {
+                    return [list flop $inst]
+                }
+                if {[regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+                    lappend buffers [output_net $inst]
+                }
+            }
+        }
+        set frontier [lsearch -all -inline -exact -not $buffers NULL]
+    }
+    return [list none {}]
+}
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[regexp {__s(e)?df} [[$inst getMaster] getName]]} {
@@ -364,7 +390,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {![llength $scan_flops]} {
-    puts [format "%-4s %-12s %s" SKIP chains "the database has no scan flops yet; chains are stitched after global placement"]
+    check chains 0 "no scan flops in the database"
 } else {
     set lengths {}
     set chained {}
@@ -374,28 +400,18 @@ if {![llength $scan_flops]} {
         set length 0
         set last ""
         for {set step 0} {$step < 100000} {incr step} {
-            if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "scan_out\[$i\]"} {
+            lassign [next_link $net "scan_out\[$i\]"] kind inst
+            if {$kind eq "end"} {
                 break
             }
-            set next ""
-            foreach term [chain_loads $net] {
-                set inst [$term getInst]
-                if {[[$term getMTerm] getName] eq "SCD"} {
-                    set next $inst
-                    incr length
-                    lappend chained [$inst getName]
-                    set last $inst
-                    break
-                }
-                if {[regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
-                    set next $inst
-                }
-            }
-            if {$next eq ""} {
+            if {$kind eq "none"} {
                 lappend chain_failures "chain $i breaks after $length flops"
                 break
             }
-            set net [output_net $next]
+            incr length
+            lappend chained [$inst getName]
+            set last $inst
+            set net [output_net $inst]
         }
         lappend lengths $length
         if {$last ne "" && [first_reset_stage $last]} {

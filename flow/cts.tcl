@@ -1,0 +1,425 @@
+# Clock tree, then timing repair at both corners
+
+source flow/common.tcl
+load_stage 3_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+
+proc add_clock_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set cell [[ord::get_db] findMaster $master]
+    set buffer [odb::dbInst_create $block $cell $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {round($x - [$cell getWidth] / 2)}] [expr {round($y - [$cell getHeight] / 2)}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+# floorplan geometry
+set core [$block getCoreArea]
+set south_edge [$core yMin]
+set north_edge [$core yMax]
+set west_macro [$core xMax]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] + [$box yMax] < [$core yMin] + [$core yMax]} {
+        set south_edge [expr {max($south_edge, [$box yMax])}]
+    } else {
+        set north_edge [expr {min($north_edge, [$box yMin])}]
+    }
+    set west_macro [expr {min($west_macro, [$box xMin])}]
+}
+set band_middle [expr {($south_edge + $north_edge) / 2}]
+set band_height [expr {$north_edge - $south_edge}]
+set west_channel [expr {([$core xMin] + $west_macro) / 2}]
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set band_width [$core dx]
+puts [format "band %.1f to %.1f um, west channel at %.1f um" [expr {double($south_edge) / $dbu}] \
+    [expr {double($north_edge) / $dbu}] [expr {double($west_channel) / $dbu}]]
+
+# clock sinks
+# Every register, clock gate and SRAM clock pin leaves the port net. The SRAM pins get branches of their own
+# once the tree is built.
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set sinks {}
+set macro_clocks {}
+foreach term [$port_net getITerms] {
+    if {[[[$term getInst] getMaster] isBlock]} {
+        lappend macro_clocks $term
+    } else {
+        lappend sinks $term
+    }
+    $term disconnect
+}
+
+# trunk
+# The root buffer sits at the clock pin and drives the trunk up the west channel to the middle of the band and
+# along it to the centre of the core, with repeaters at equal steps where the run is longer than the spacing.
+set pin_box [$clock_port getBBox]
+set x [expr {max([$core xMin], ([$pin_box xMin] + [$pin_box xMax]) / 2)}]
+set y [$core yMin]
+set net [add_clock_buffer clock_root $clock_root_buffer $x $y $port_net]
+set rise [expr {$band_middle - $y}]
+set length [expr {$rise + $centre - $west_channel}]
+set repeaters [expr {int(ceil(double($length) / ($clock_trunk_spacing * $dbu))) - 1}]
+for {set i 1} {$i <= $repeaters} {incr i} {
+    set distance [expr {$length * $i / ($repeaters + 1)}]
+    if {$distance <= $rise} {
+        set x $west_channel
+        set y [expr {$band_middle - $rise + $distance}]
+    } else {
+        set x [expr {$west_channel + $distance - $rise}]
+        set y $band_middle
+    }
+    set net [add_clock_buffer clock_trunk_$i $clock_trunk_buffer $x $y $net]
+}
+set trunk $net
+
+# branches along the band
+# At the centre, one buffer drives the west half of the spine and one the east half. Each half feeds a branch
+# buffer in the middle of each of its quarters of the band, and each branch feeds four taps in an H, two
+# columns by two rows, so that every tap sees the same wire and load.
+set column [expr {$band_width / 8}]
+set row [expr {$band_height / 4}]
+set halves [list [add_clock_buffer clock_west $clock_trunk_buffer $centre $band_middle $net] \
+    [add_clock_buffer clock_east $clock_trunk_buffer $centre $band_middle $net]]
+set taps {}
+for {set quarter 0} {$quarter < 4} {incr quarter} {
+    set branch_x [expr {[$core xMin] + (2 * $quarter + 1) * $band_width / 8}]
+    set half [lindex $halves [expr {$quarter / 2}]]
+    set branch [add_clock_buffer clock_branch_$quarter $clock_branch_buffer $branch_x $band_middle $half]
+    foreach offset [list [expr {-$column / 2}] [expr {$column / 2}]] {
+        foreach side {-1 1} {
+            set x [expr {$branch_x + $offset}]
+            set y [expr {$band_middle + $side * $row}]
+            lappend taps $x $y [add_clock_buffer clock_tap_[expr {[llength $taps] / 4}] $clock_tap_buffer $x $y $branch] $branch
+        }
+    }
+}
+
+proc nearest_tap {location} {
+    global taps
+    lassign $location sink_x sink_y
+    set nearest {}
+    foreach {x y net branch} $taps {
+        set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+        if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $x $y $net $branch]
+        }
+    }
+    return [lrange $nearest 1 end]
+}
+
+# sinks to taps
+# Each register moves to its nearest tap. The clock gates, which add a level of their own, are taken from the
+# taps and fed by a twin of the tap, on the same branch, placed among them.
+set control_gate [$block findInst $control_clock_gate]
+set gate_groups {}
+foreach term $sinks {
+    set inst [$term getInst]
+    if {$inst eq $control_gate} {
+        continue
+    }
+    lassign [nearest_tap [$inst getLocation]] x y net branch
+    if {[$inst findITerm GCLK] ne "NULL"} {
+        dict lappend gate_groups [$net getName] $term
+    } else {
+        $term connect $net
+    }
+}
+dict for {tap_name terms} $gate_groups {
+    set x 0
+    set y 0
+    foreach term $terms {
+        lassign [[$term getInst] getLocation] gate_x gate_y
+        incr x $gate_x
+        incr y $gate_y
+    }
+    set branch [[[$block findInst $tap_name] findITerm A] getNet]
+    set net [add_clock_buffer ${tap_name}_gates $clock_tap_buffer [expr {$x / [llength $terms]}] \
+        [expr {$y / [llength $terms]}] $branch]
+    foreach term $terms {
+        $term connect $net
+    }
+}
+
+# control clock gate
+# The control domain spans the band from the AXI pins in the west to its registers in the east, and has the gate, a
+# tree and gates of its own. Its gate moves to the centre and hangs on the trunk there, three levels above the
+# taps. Its enable comes from a register and has most of a cycle to cross the band.
+set control_master [$control_gate getMaster]
+$control_gate setLocation [expr {$centre - [$control_master getWidth] / 2}] [expr {$band_middle + $row}]
+[$control_gate findITerm CLK] connect $trunk
+# The tree builder otherwise moves the gate to the root of the tree that it builds below it.
+$control_gate setPlacementStatus FIRM
+
+# clock gates
+# The kit's weakest gate takes over a nanosecond at ss to drive its registers, so every gate gets the strongest.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [$block getInsts] {
+    if {[string match ${cell_prefix}sdlclkp_* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+    }
+}
+
+# local trees
+# The tree builder works below the taps only, and below the control clock gate, whose domain spans the band.
+# The age-monitor gates drive their few registers directly. The builder's dummy loads are left out, because it
+# takes them from any inverter in the library, and only clock cells may sit on a clock net.
+set local_nets [lmap {x y net branch} $taps {$net getName}]
+lappend local_nets [[[$control_gate findITerm GCLK] getNet] getName]
+clock_tree_synthesis -clk_nets $local_nets -buf_list $clock_tree_buffers -root_buf $clock_local_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -dont_use_dummy_load -apply_ndr none
+
+$control_gate setPlacementStatus PLACED
+
+# root buffers of the local trees
+# The tree builder adds a root buffer of its own behind each tap and behind the control gate, where the tap or
+# gate alone can drive the first level. Those buffers go, and their loads move up.
+foreach name $local_nets {
+    set net [$block findNet $name]
+    foreach load [$net getITerms] {
+        set root [$load getInst]
+        if {![$load isInputSignal] || [lsearch -exact $clock_tree_buffers [[$root getMaster] getName]] < 0} {
+            continue
+        }
+        set output [[$root findITerm X] getNet]
+        foreach term [$output getITerms] {
+            if {[$term isInputSignal]} {
+                $term connect $net
+            }
+        }
+        odb::dbInst_destroy $root
+        odb::dbNet_destroy $output
+    }
+}
+
+# Port budgets count from the clock arrival at the registers, so the constraints are read again on the built tree.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# spread gates
+# A few control registers sit with the logic that they configure, far from their gate, which then drives a long
+# net with too slow a slew. Such a gate gets a strong buffer at its output.
+set drives {}
+foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [get_property [get_pins [$inst getName]/GCLK] slew_max] < $clock_gate_slew} {
+        continue
+    }
+    set loads [lmap term [[$output getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    lassign [$inst getLocation] x y
+    set name clock_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    set net [add_clock_buffer $name $clock_tap_buffer $x $y [$output getNet]]
+    foreach term $loads {
+        $term connect $net
+    }
+    dict set drives $inst $net
+    puts "[$inst getName] drives its registers through a buffer"
+}
+estimate_parasitics -placement
+
+proc clock_driver {term} {
+    set driver [[$term getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    return [$driver getInst]
+}
+
+# The tap or gate twin above a register, or nothing for the control domain.
+proc clock_group {inst} {
+    set term [$inst findITerm CLK]
+    while {[set driver [clock_driver $term]] ne "NULL"} {
+        if {[regexp {^clock_tap_\d+(_gates)?$} [$driver getName]]} {
+            return [$driver getName]
+        }
+        if {[$driver findITerm GCLK] ne "NULL"} {
+            set term [$driver findITerm CLK]
+        } else {
+            set term [$driver findITerm A]
+        }
+    }
+    return {}
+}
+
+# tap balance
+# The tree builder gives a tap one to three levels, by its number of registers. Each tap or gate twin whose
+# registers run early by more than the step gets one more buffer ahead of it, and so does the control gate.
+set target [mean [dict values [clock_arrivals]]]
+for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
+    set groups {}
+    dict for {pin latency} [clock_arrivals] {
+        regexp {^(.*)/[^/]+$} $pin -> name
+        dict lappend groups [clock_group [$block findInst [string map {[ \\[ ] \\]} $name]]] $latency
+    }
+    dict for {name latencies} $groups {
+        if {[mean $latencies] > $target - $clock_balance_step} {
+            continue
+        }
+        if {$name eq {}} {
+            set name [$control_gate getName]
+            set input [$control_gate findITerm CLK]
+        } else {
+            set input [[$block findInst $name] findITerm A]
+        }
+        set branch [$input getNet]
+        lassign [[$block findInst $name] getLocation] x y
+        $input disconnect
+        $input connect [add_clock_buffer clock_[regsub -all {[^A-Za-z0-9]+} $name _]_delay_$pass $clock_delay_buffer \
+            $x $y $branch]
+        puts [format "%s registers at %.3f ns against %.3f ns, one buffer added" $name [mean $latencies] $target]
+    }
+    estimate_parasitics -placement
+}
+
+# gate balance
+# The age-monitor gates hang on the twins of the taps, and the control domain's own gates at the leaves of its
+# tree. A control-domain gate whose registers run late by more than a step moves up to the input of the buffer
+# that drives it, and a buffer left without loads is removed. Any gate whose registers run early by more than a
+# step gets one more buffer ahead of it. The last pass only adds buffers, so that no gate is left early by a move.
+set clock_gates {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] ne "NULL" && $inst ne $control_gate} {
+        lappend clock_gates $inst
+    }
+}
+for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
+    set arrivals [clock_arrivals]
+    foreach inst $clock_gates {
+        set latencies {}
+        set loads [[[$inst findITerm GCLK] getNet] getITerms]
+        if {[dict exists $drives $inst]} {
+            set loads [[dict get $drives $inst] getITerms]
+        }
+        foreach term $loads {
+            set pin [get_full_name [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]]
+            if {[dict exists $arrivals $pin]} {
+                lappend latencies [dict get $arrivals $pin]
+            }
+        }
+        set driver [clock_driver [$inst findITerm CLK]]
+        set clock [$inst findITerm CLK]
+        if {[llength $latencies] && [mean $latencies] < $target - $clock_balance_step} {
+            lassign [$inst getLocation] x y
+            set count [expr {max(1, round(($target - [mean $latencies]) / $clock_delay_buffer_ns))}]
+            set input [$clock getNet]
+            $clock disconnect
+            for {set i 0} {$i < $count} {incr i} {
+                set input [add_clock_buffer clock_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_delay_${pass}_$i \
+                    $clock_delay_buffer $x $y $input]
+            }
+            $clock connect $input
+            puts [format "%s registers at %.3f ns against %.3f ns, %d buffers added" [$inst getName] [mean $latencies] \
+                $target $count]
+            continue
+        }
+        if {![llength $latencies] || [mean $latencies] < $target + $clock_balance_step || $driver eq $control_gate
+                || [clock_group $inst] ne {} || $pass == $clock_balance_passes - 1} {
+            continue
+        }
+        $clock disconnect
+        $clock connect [[$driver findITerm A] getNet]
+        puts [format "%s registers at %.3f ns against %.3f ns, moved up a level" [$inst getName] [mean $latencies] $target]
+        while {$driver ne $control_gate && [llength [[[$driver findITerm X] getNet] getITerms]] == 1} {
+            set output [[$driver findITerm X] getNet]
+            set next [clock_driver [$driver findITerm A]]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $output
+            set driver $next
+        }
+    }
+    estimate_parasitics -placement
+}
+
+# SRAM clock branches
+# Each SRAM clock pin gets a buffer at the band's edge and one beside the pin. A pin on the die-edge side or the
+# side of its macro is reached through the channel beside the macro. The edge buffers hang on a macro tap of
+# their own on the nearest branch, so that the long wires to the macros load no register tap.
+set channel [expr {round($macro_channel * $dbu)}]
+set macro_groups {}
+foreach term $macro_clocks {
+    set macro [[$term getInst] getBBox]
+    set pin [$term getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set distances [list [expr {$pin_x - [$macro xMin]}] [expr {[$macro xMax] - $pin_x}] \
+        [expr {$pin_y - [$macro yMin]}] [expr {[$macro yMax] - $pin_y}]]
+    set side [lsearch $distances [tcl::mathfunc::min {*}$distances]]
+    set buffer_x [lindex [list [expr {[$macro xMin] - $channel / 2}] [expr {[$macro xMax] + $channel / 2}] $pin_x $pin_x] $side]
+    set buffer_y [lindex [list $pin_y $pin_y [expr {[$macro yMin] - $channel / 2}] [expr {[$macro yMax] + $channel / 2}]] $side]
+    set north [expr {[$macro yMin] >= $band_middle}]
+    set mouth_y [expr {$north ? $north_edge - $channel / 2 : $south_edge + $channel / 2}]
+    if {$side == ($north ? 2 : 3)} {
+        set mouth_x $pin_x
+    } elseif {$side == 0 || $side > 1 && [lindex $distances 0] < [lindex $distances 1]} {
+        set mouth_x [expr {[$macro xMin] - $channel / 2}]
+    } else {
+        set mouth_x [expr {[$macro xMax] + $channel / 2}]
+    }
+    set branch [lindex [nearest_tap [list $mouth_x $mouth_y]] 3]
+    dict lappend macro_groups [$branch getName] [list $term $mouth_x $mouth_y $buffer_x $buffer_y]
+}
+set branches {}
+dict for {branch_name group} $macro_groups {
+    set x 0
+    set y 0
+    foreach pin $group {
+        incr x [lindex $pin 1]
+        incr y [lindex $pin 2]
+    }
+    set macro_tap [add_clock_buffer ${branch_name}_macros $clock_tap_buffer [expr {$x / [llength $group]}] \
+        [expr {$y / [llength $group]}] [$block findNet $branch_name]]
+    foreach pin $group {
+        lassign $pin term mouth_x mouth_y buffer_x buffer_y
+        set name clock_[string map {. _} [[$term getInst] getName]]_[[$term getMTerm] getName]
+        set mouth [add_clock_buffer ${name}_mouth $macro_clock_buffer $mouth_x $mouth_y $macro_tap]
+        $term connect [add_clock_buffer $name $macro_clock_buffer $buffer_x $buffer_y $mouth]
+        lappend branches $term $name $mouth_x $mouth_y
+    }
+}
+estimate_parasitics -placement
+
+# SRAM branch balance
+# A branch whose pin runs early by more than the step gets one more buffer at the band's edge.
+for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
+    foreach {term name x y} $branches {
+        set arrival [pin_clock_arrival [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]]
+        if {$arrival ne "" && $arrival < $target - $clock_balance_step} {
+            set input [[$block findInst $name] findITerm A]
+            set mouth [$input getNet]
+            $input disconnect
+            $input connect [add_clock_buffer ${name}_delay_$pass $clock_delay_buffer $x $y $mouth]
+            puts [format "%s at %.3f ns against %.3f ns, one buffer added" $name $arrival $target]
+        }
+    }
+    estimate_parasitics -placement
+}
+global_connect
+detailed_placement
+
+estimate_parasitics -placement
+report_clock_tree clock_tree_built
+
+# timing repair
+repair_timing -setup -setup_margin $clock_tree_setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_tree clock_tree
+report_stage clock_tree $clock_tree_setup_margin
+save_stage 4_cts

@@ -1,0 +1,44 @@
+# Global route, timing repair on its wires, and antenna repair
+
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage 4_cts.odb
+set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+
+# layer adjustments
+# Nothing routes over the SRAMs below met5, so every wire runs in the band between the macro rows and in the
+# channels, and most of the traffic is east-west. The congestion map showed the horizontal layers overflowing
+# in the band while met2 and met4 kept a third of their tracks, so met1 and met3 keep fewer tracks back than the
+# vertical layers.
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.1
+global_route -congestion_iterations 50 -congestion_report_file $run/reports/global_route_congestion.rpt -verbose
+
+# antennas
+# The SRAM views carry an antenna gate area on each input, so long nets into the macros are repaired here too.
+# Diodes go in ahead of timing repair, because the nets that they reroute came out up to 0.65 pF heavier.
+repair_antennas ${cell_prefix}diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# timing repair
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $global_route_setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $run/reports/global_route_congestion_repair.rpt
+
+# Nets that the repair split or moved are checked again.
+repair_antennas ${cell_prefix}diode_2 -iterations 2 -ratio_margin 30
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_clock_tree global_route
+report_stage global_route $global_route_setup_margin
+save_stage 5_1_grt

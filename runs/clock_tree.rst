@@ -1,0 +1,69 @@
+Clock tree
+==========
+
+The tree is built by ``flow/cts.tcl`` from the southwest clock pin. A ``clkbuf_16`` at the pin drives the trunk up the
+west channel and along the band to the centre of the core. There one buffer drives the west half of the spine and one
+the east half, each half feeds a branch buffer in each of its quarters, and each branch feeds four taps in an H, 16 taps
+in all. The tree builder makes only the local trees below the taps and below the control clock gate. Figures are at
+ss_100C_1v60 with placement parasitics, over the 4,174 register and SRAM clock pins of ``clk`` and ``clk_ctrl``.
+
+Stock tree
+----------
+
+The tree builder alone, from the port, gave::
+
+    clock_tree clock tree: insertion 3.977 ns, skew 1.299 ns over 4174 sinks, macros 2.678 to 3.499 ns
+    clock_tree: worst slack -0.172 ns, total negative slack -1.188 ns, margin 0.40 ns
+
+It treated the control clock gate as a register and padded its input with delay buffers, and it balanced the 96
+age-monitor gates and the control domain only roughly against the ungated registers.
+
+Designed tree
+-------------
+
+The first designed trees put a repeater on the trunk every 550 um, and each cost about 0.3 ns at ss, while the whole
+1.6 mm run on met3 and met4 costs about 25 ps. The trunk now has none. The kit's smallest gate took 1.2 ns to drive its
+13 registers, so every gate is a ``sdlclkp_4``. The age-monitor gates hang on a twin of their tap placed among them, and
+the three class gates, whose registers sit about 900 um apart, drive them through a ``clkbuf_16``.
+
+The control domain runs from the AXI pins at the west edge to its configuration registers in the east. With its gate
+left beside the phase register at the west end, and hung on one half of the spine, its registers arrived up to 0.9 ns
+after the core's::
+
+    clock_tree_built clock tree: insertion 3.674 ns, skew 1.150 ns over 4174 sinks, macros 2.655 to 2.709 ns
+
+The tree builder moves a gate to the root of the tree that it builds below it, so the gate is now held at the centre
+of the band during the build and hung on the trunk there. After the build, each group of registers is measured. A tap
+or twin that is early gets a buffer ahead of it, a late gate of the control domain moves up a level, and an early gate
+gets as many ``clkbuf_4`` of 0.24 ns ahead of it as it needs. The last pass only adds buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Insertion (ns)
+     - Skew (ns)
+     - Control registers (ns)
+     - WNS after repair (ns)
+   * - stock
+     - 3.977
+     - 1.299
+     -
+     - -0.172
+   * - control gate at the west end
+     - 3.674
+     - 1.150
+     - 2.761 to 3.674
+     - +0.464
+   * - gate at the centre, one buffer a pass
+     - 2.970
+     - 0.638
+     - 2.332 to 2.725
+     - +0.417
+   * - buffers by the measured offset
+     - 2.970
+     - 0.450
+     - 2.545 to 2.746
+     - +0.417
+
+The spread that is left comes from the age-monitor gates, whose registers lie up to 220 um from their gate.
