@@ -80,10 +80,13 @@ $(RUN)/5_route.odb: $(RUN)/5_1_grt.odb flow/detail_route.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/detail_route.tcl > $(RUN)/logs/5_route.log 2>&1 || (tail -20 $(RUN)/logs/5_route.log; exit 1)
 
 # ECO and final views
-# The ECO reads the sign-off run's extraction when it is newer than the routed database.
-final: $(RUN)/6_final.gds $(RUN)/reports/6_final.png
+final: $(RUN)/6_final.gds $(RUN)/reports/6_final.png $(RUN)/reports/6_final_metal.png
 
-$(RUN)/6_final.odb: $(RUN)/5_route.odb flow/eco.tcl $(FLOW_COMMON)
+$(RUN)/parasitics/ss.spef: $(RUN)/5_route.odb flow/extract.tcl $(FLOW_COMMON)
+	EXTRACT_DB=5_route.odb $(OPENROAD) flow/extract.tcl > $(RUN)/logs/5_extract.log 2>&1 \
+		|| (tail -20 $(RUN)/logs/5_extract.log; exit 1)
+
+$(RUN)/6_final.odb: $(RUN)/5_route.odb $(RUN)/parasitics/ss.spef flow/eco.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/eco.tcl > $(RUN)/logs/6_final.log 2>&1 || (tail -20 $(RUN)/logs/6_final.log; exit 1)
 
 $(RUN)/6_final.gds: $(RUN)/6_final.odb flow/stream.py
@@ -94,6 +97,9 @@ $(RUN)/6_final.gds: $(RUN)/6_final.odb flow/stream.py
 
 $(RUN)/reports/6_final.png: $(RUN)/6_final.odb flow/picture.py
 	klayout -zz -r flow/picture.py -rd design=$(RUN)/6_final.def -rd lefs="$(PICTURE_LEFS)" -rd image=$@
+
+$(RUN)/reports/6_final_metal.png: $(RUN)/6_final.gds flow/route_picture.py
+	klayout -zz -r flow/route_picture.py -rd layout=$(RUN)/6_final.gds -rd image=$@
 
 # hand-off views
 # Timing models, abstract, netlist and constraints from the final database, with the sign-off run's extraction.

@@ -394,25 +394,26 @@ sets the limit that the cells can meet, and the pins are listed as a macro pin e
 Floorplan
 ---------
 
-The six macros take 1.52 mm2, against about 0.24 mm2 of standard cells at 3 classes, so the macros decide the outline. We
-count utilization as standard-cell area, taps included, over the core outside the macros and their 30 um channels, because
-counting the macros would put the logic at about 15% density (DR-10). The flow sizes the core from the synthesized cell
-area at the 45% target and an aspect ratio of 1.6, and widens it where a macro row with its channels needs more room. At
-3 classes the row of two banks and the queue-state macro sets the width.
+The six macros take 1.52 mm2, against about 0.27 mm2 of standard cells at 3 classes with scan, so the macros decide the
+outline. We count utilization as standard-cell area, taps included, over the core outside the macros and their 30 um
+channels, because counting the macros would put the logic at about 15% density (DR-10). The flow sizes the core from the
+synthesized cell area at the 45% target and an aspect ratio of 1.6, and widens it where a macro row with its channels
+needs more room. At 3 classes the row of two banks and the queue-state macro sets the width. The scan flops are swapped
+in before the outline is sized, because they are larger.
 
-.. list-table:: Outline at 3 classes (flow run of the placement record)
+.. list-table:: Outline at 3 classes (floorplan of the routed run)
    :header-rows: 1
 
    * - Item
      - Value
    * - Die
-     - 2037.3 x 1232.2 um (1.65:1, wide side horizontal)
+     - 2037.3 x 1262.1 um (1.61:1, wide side horizontal)
    * - Core
-     - 2027.2 x 1221.3 um, 5 um inside the die
+     - 2027.2 x 1251.2 um, 5 um inside the die
    * - Logic band
-     - y = 486 to 748 um, the full width
+     - y = 486 to 776 um, the full width
    * - Utilization at the start of placement
-     - 45.5%
+     - 45.4% (269,271 um2 of cells and taps over 0.626 mm2)
 
 .. list-table:: Macro placement
    :header-rows: 1
@@ -424,15 +425,15 @@ area at the 45% target and an aspect ratio of 1.6, and widens it where a macro r
    * - ``u_bank0``
      - north, west
      - R0
-     - 35.1, 778.0
+     - 35.1, 805.6
    * - ``u_bank1``
      - north, centre
      - R0
-     - 778.3, 778.0
+     - 778.3, 805.6
    * - ``u_qstate``
      - north, east
      - MX
-     - 1522.1, 797.0
+     - 1522.1, 824.6
    * - ``u_bank2``
      - south, west
      - MX
@@ -467,9 +468,24 @@ chip's ring feeds them, and those ends are the IR-drop sources.
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the southwest corner. Its trunk runs up the west channel and east along the band, with branches
-through the gaps between macros to their clock pins. Its insertion delay must stay within 3.5 ns and its skew within
-0.6 ns at the slow corner, measured over every register and macro clock pin of ``clk`` and ``clk_ctrl``.
+The clock enters at the southwest corner. A ``clkbuf_16`` at the pin drives the trunk up the west channel and east along
+the middle of the band to the centre of the core, with no repeater, because the whole 1.6 mm run on met3 and met4 costs
+less than one buffer. At the centre the spine splits into a west and an east half, each half feeds a branch buffer in each
+of its quarters, and each branch feeds four taps in an H, so that the 16 taps see the same wire and load. The tree builder
+makes only the local trees below the taps. Each SRAM clock pin has a buffer at the band's edge and one beside the pin, fed
+from a macro tap of its own on the nearest branch, and a pin on the die-edge side is reached through the channel beside
+its macro. Clock nets route on met3 and met4 only.
+
+The 96 age-monitor gates hang on a twin of their tap, placed among them, and drive their registers directly. The control
+domain spans the band, from the AXI port registers at the west edge to the configuration registers in the east. Its gate
+sits at the clock pin beside the root buffer and drives a second trunk and spine of the same shape without the halves,
+since the gate takes their place, and every control register and gate hangs on the nearest tap of that spine. Every clock
+gate is a ``sdlclkp_4``, since the smallest one takes 1.2 ns at ss to drive 13 registers. After the build the flow
+measures each group of registers and balances it with ``clkbuf_4`` delay buffers of about 0.24 ns. The clock tree record
+gives the figures.
+
+The insertion delay must stay within 3.5 ns and the skew within 0.6 ns at the slow corner, measured over every register
+and macro clock pin of ``clk`` and ``clk_ctrl``.
 
 Power
 ~~~~~
@@ -487,3 +503,11 @@ design review table beside the findings they cover. The sustained workload print
 ``FIGURE cycles_per_release`` over a steady-state window, and every run prints the largest release latency that it saw. Two
 Murphi models, described in the model document, checked the queue protocol and the queue-state pipeline before the pipeline's
 RTL was written.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d3a0dd3, the last commit that changed ``rtl/``. The routed run, the four-state reset
+simulation and the mutant draw called for no further RTL change. The one finding against the RTL's behaviour, undefined
+configuration at power-up while the core leaves reset first, is answered by a power-up order in the interface document.
+From here on an RTL change needs a reason from a report, a review finding or a failing test.

@@ -86,27 +86,39 @@ set trunk $net
 # branches along the band
 # At the centre, one buffer drives the west half of the spine and one the east half. Each half feeds a branch
 # buffer in the middle of each of its quarters of the band, and each branch feeds four taps in an H, two
-# columns by two rows, so that every tap sees the same wire and load.
+# columns by two rows, so that every tap sees the same wire and load. The control domain gets a spine of its own
+# without the halves, since its gate takes their place.
 set column [expr {$band_width / 8}]
 set row [expr {$band_height / 4}]
-set halves [list [add_clock_buffer clock_west $clock_trunk_buffer $centre $band_middle $net] \
-    [add_clock_buffer clock_east $clock_trunk_buffer $centre $band_middle $net]]
-set taps {}
-for {set quarter 0} {$quarter < 4} {incr quarter} {
-    set branch_x [expr {[$core xMin] + (2 * $quarter + 1) * $band_width / 8}]
-    set half [lindex $halves [expr {$quarter / 2}]]
-    set branch [add_clock_buffer clock_branch_$quarter $clock_branch_buffer $branch_x $band_middle $half]
-    foreach offset [list [expr {-$column / 2}] [expr {$column / 2}]] {
-        foreach side {-1 1} {
-            set x [expr {$branch_x + $offset}]
-            set y [expr {$band_middle + $side * $row}]
-            lappend taps $x $y [add_clock_buffer clock_tap_[expr {[llength $taps] / 4}] $clock_tap_buffer $x $y $branch] $branch
+proc build_spine {prefix trunk with_halves} {
+    global core band_width band_middle centre column row clock_trunk_buffer clock_branch_buffer clock_tap_buffer
+    set halves [list $trunk $trunk]
+    if {$with_halves} {
+        set halves [list [add_clock_buffer ${prefix}_west $clock_trunk_buffer $centre $band_middle $trunk] \
+            [add_clock_buffer ${prefix}_east $clock_trunk_buffer $centre $band_middle $trunk]]
+    }
+    set taps {}
+    for {set quarter 0} {$quarter < 4} {incr quarter} {
+        set branch_x [expr {[$core xMin] + (2 * $quarter + 1) * $band_width / 8}]
+        set half [lindex $halves [expr {$quarter / 2}]]
+        set branch [add_clock_buffer ${prefix}_branch_$quarter $clock_branch_buffer $branch_x $band_middle $half]
+        foreach offset [list [expr {-$column / 2}] [expr {$column / 2}]] {
+            foreach side {-1 1} {
+                set x [expr {$branch_x + $offset}]
+                set y [expr {$band_middle + $side * $row}]
+                set name ${prefix}_tap_[expr {[llength $taps] / 4}]
+                lappend taps $x $y [add_clock_buffer $name $clock_tap_buffer $x $y $branch] $branch
+            }
         }
     }
+    return $taps
 }
+set taps [build_spine clock $trunk 1]
 
-proc nearest_tap {location} {
-    global taps
+proc nearest_tap {location {taps {}}} {
+    if {![llength $taps]} {
+        set taps $::taps
+    }
     lassign $location sink_x sink_y
     set nearest {}
     foreach {x y net branch} $taps {
@@ -152,14 +164,23 @@ dict for {tap_name terms} $gate_groups {
 }
 
 # control clock gate
-# The control domain spans the band from the AXI pins in the west to its registers in the east, and has the gate, a
-# tree and gates of its own. Its gate moves to the centre and hangs on the trunk there, three levels above the
-# taps. Its enable comes from a register and has most of a cycle to cross the band.
-set control_master [$control_gate getMaster]
-$control_gate setLocation [expr {$centre - [$control_master getWidth] / 2}] [expr {$band_middle + $row}]
-[$control_gate findITerm CLK] connect $trunk
-# The tree builder otherwise moves the gate to the root of the tree that it builds below it.
-$control_gate setPlacementStatus FIRM
+# The control domain spans the band, from the AXI pins at the west edge to its registers in the east. Its gate sits
+# at the clock pin beside the root buffer and drives a buffer of its own at the head of a second trunk and spine,
+# and each control register and gate moves to the nearest tap of that spine.
+set control_net [[$control_gate findITerm GCLK] getNet]
+set control_sinks [lmap term [$control_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+foreach term $control_sinks {
+    $term disconnect
+}
+set pin_x [expr {max([$core xMin], ([$pin_box xMin] + [$pin_box xMax]) / 2)}]
+$control_gate setLocation $pin_x [expr {[$core yMin] + round(2 * $row_height * $dbu)}]
+[$control_gate findITerm CLK] connect $port_net
+set control_trunk [add_clock_buffer clock_control_root $clock_root_buffer $pin_x \
+    [expr {[$core yMin] + round(4 * $row_height * $dbu)}] $control_net]
+set control_taps [build_spine clock_control $control_trunk 0]
+foreach term $control_sinks {
+    $term connect [lindex [nearest_tap [[$term getInst] getLocation] $control_taps] 2]
+}
 
 # clock gates
 # The kit's weakest gate takes over a nanosecond at ss to drive its registers, so every gate gets the strongest.
@@ -171,20 +192,16 @@ foreach inst [$block getInsts] {
 }
 
 # local trees
-# The tree builder works below the taps only, and below the control clock gate, whose domain spans the band.
-# The age-monitor gates drive their few registers directly. The builder's dummy loads are left out, because it
+# The tree builder works below the taps of both spines only. The age-monitor gates drive their few registers
+# directly. The builder's dummy loads are left out, because it
 # takes them from any inverter in the library, and only clock cells may sit on a clock net.
-set local_nets [lmap {x y net branch} $taps {$net getName}]
-lappend local_nets [[[$control_gate findITerm GCLK] getNet] getName]
+set local_nets [lmap {x y net branch} [concat $taps $control_taps] {$net getName}]
 clock_tree_synthesis -clk_nets $local_nets -buf_list $clock_tree_buffers -root_buf $clock_local_root_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -dont_use_dummy_load -apply_ndr none
 
-$control_gate setPlacementStatus PLACED
-
 # root buffers of the local trees
-# The tree builder adds a root buffer of its own behind each tap and behind the control gate, where the tap or
-# gate alone can drive the first level. Those buffers go, and their loads move up.
+# The tree builder adds a root buffer of its own behind each tap, where the tap alone can drive the first level. Those buffers go, and their loads move up.
 foreach name $local_nets {
     set net [$block findNet $name]
     foreach load [$net getITerms] {
@@ -241,7 +258,7 @@ proc clock_driver {term} {
 proc clock_group {inst} {
     set term [$inst findITerm CLK]
     while {[set driver [clock_driver $term]] ne "NULL"} {
-        if {[regexp {^clock_tap_\d+(_gates)?$} [$driver getName]]} {
+        if {[regexp {^clock_(control_)?tap_\d+(_gates)?$} [$driver getName]]} {
             return [$driver getName]
         }
         if {[$driver findITerm GCLK] ne "NULL"} {
@@ -255,7 +272,7 @@ proc clock_group {inst} {
 
 # tap balance
 # The tree builder gives a tap one to three levels, by its number of registers. Each tap or gate twin whose
-# registers run early by more than the step gets one more buffer ahead of it, and so does the control gate.
+# registers run early by more than the step gets one more buffer ahead of it.
 set target [mean [dict values [clock_arrivals]]]
 for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
     set groups {}
@@ -268,11 +285,9 @@ for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
             continue
         }
         if {$name eq {}} {
-            set name [$control_gate getName]
-            set input [$control_gate findITerm CLK]
-        } else {
-            set input [[$block findInst $name] findITerm A]
+            continue
         }
+        set input [[$block findInst $name] findITerm A]
         set branch [$input getNet]
         lassign [[$block findInst $name] getLocation] x y
         $input disconnect

@@ -6,18 +6,9 @@ load_stage 5_route.odb
 set block [ord::get_db_block]
 
 # parasitics
-# The sign-off run's extraction is used where one exists, and the router's own estimate otherwise.
-set spef_folder $::env(SIGNOFF_OUT)/parasitics
-set extracted 0
+# The routed block's own extraction at each corner, made in a session of its own.
 foreach corner [dict keys $corner_liberty] {
-    set spef [lindex [glob -nocomplain $spef_folder/${corner}_*.spef] 0]
-    if {$spef ne "" && [file mtime $spef] >= [file mtime $run/5_route.odb]} {
-        read_spef -corner $corner $spef
-        incr extracted
-    }
-}
-if {$extracted < [dict size $corner_liberty]} {
-    estimate_parasitics -global_routing
+    read_spef -corner $corner $run/parasitics/$corner.spef
 }
 
 # misses
@@ -42,9 +33,9 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses || $capacitance_misses} 
 
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0.0
+    repair_timing -setup -setup_margin 0.05
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin 0.0
+    repair_timing -hold -hold_margin 0.05
     set_dont_use $hold_cells
     set locked {}
     dict for {name master} $masters {

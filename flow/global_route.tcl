@@ -7,9 +7,8 @@ set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 
 # layer adjustments
 # Nothing routes over the SRAMs below met5, so every wire runs in the band between the macro rows and in the
-# channels, and most of the traffic is east-west. The congestion map showed the horizontal layers overflowing
-# in the band while met2 and met4 kept a third of their tracks, so met1 and met3 keep fewer tracks back than the
-# vertical layers.
+# channels, and most of the traffic is east-west. The horizontal layers keep fewer tracks back than the vertical
+# ones. With half of met1 kept back, the band overflowed by 3,941 at global route.
 set_global_routing_layer_adjustment met1 0.25
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.05

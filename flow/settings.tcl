@@ -92,7 +92,7 @@ set clock_gate_cell ${cell_prefix}sdlclkp_4
 set clock_gate_slew 0.6
 set control_clock_gate u_clock_reset.u_ctrl_gate.u_icg
 set macro_clock_buffer ${cell_prefix}clkbuf_8
-# A delay buffer adds about 0.2 ns at ss, so a group is moved when it is off by more than half of that.
+# A delay buffer adds about 0.24 ns at ss, so a group is moved when it is off by more than half of that.
 set clock_delay_buffer ${cell_prefix}clkbuf_4
 set clock_balance_step 0.12
 set clock_delay_buffer_ns 0.24

@@ -66,4 +66,54 @@ gets as many ``clkbuf_4`` of 0.24 ns ahead of it as it needs. The last pass only
      - 2.545 to 2.746
      - +0.417
 
-The spread that is left comes from the age-monitor gates, whose registers lie up to 220 um from their gate.
+The spread that is left at this stage comes from the age-monitor gates, whose registers lie up to 220 um from their
+gate.
+
+At global route
+---------------
+
+Global route told another story. With the same tree, the registers of the core moved by about 0.35 ns, but the
+control domain by 1.0 ns::
+
+    global_route clock tree: insertion 4.253 ns, skew 1.404 ns over 4174 sinks, macros 2.945 to 3.002 ns
+
+The tree builder had made the control domain's tree as an H over the whole band, with top-level wires of about 800 um
+from the gate at the centre. The placement estimate put 0.5 ns on the stage from the gate's buffer at (1016, 718) to the
+first level at (235, 671), and global route 1.06 ns. Routing clock nets on met3 and met4 only did not change this.
+
+The control domain now has a spine of its own. Its gate sits at the clock pin beside the root buffer, and drives a
+``clkbuf_16`` at the head of a second trunk, which feeds four branches and 16 taps like the first spine but without the
+halves, since the gate takes their place. Every control register and gate hangs on the nearest control tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Control domain
+     - Stage
+     - Insertion (ns)
+     - Skew (ns)
+     - Control registers (ns)
+   * - one tree from the gate at the centre
+     - clock tree
+     - 2.970
+     - 0.450
+     - 2.545 to 2.746
+   * - one tree from the gate at the centre
+     - global route
+     - 4.253
+     - 1.404
+     - 3.645 to 4.253
+   * - own spine
+     - clock tree
+     - 3.294
+     - 0.788
+     - 2.513 to 3.294
+   * - own spine
+     - global route
+     - 3.616
+     - 0.927
+     - 2.690 to 3.616
+
+The global route figures of the last run are those of the routed block. Without the control domain, its registers span
+2.718 to 3.231 ns. A few control groups run late, the latest being ``read_pending`` at 3.616 ns, and both targets are
+missed. The sign-off record gives the figures on the extracted layout.

@@ -141,7 +141,11 @@ sources.VPWR = [
     ["met5", 1.00, 1175.04],
     ["met5", 2036.34, 1175.04],
     ["met5", 1.00, 1202.24],
-    ["met5", 2036.34, 1202.24]
+    ["met5", 2036.34, 1202.24],
+    ["met5", 1.00, 1229.44],
+    ["met5", 2036.34, 1229.44],
+    ["met5", 1.00, 1256.64],
+    ["met5", 2036.34, 1256.64]
 ]
 sources.VGND = [
     ["met5", 1.00, 19.04],
@@ -233,5 +237,7 @@ sources.VGND = [
     ["met5", 1.00, 1188.64],
     ["met5", 2036.34, 1188.64],
     ["met5", 1.00, 1215.84],
-    ["met5", 2036.34, 1215.84]
+    ["met5", 2036.34, 1215.84],
+    ["met5", 1.00, 1243.04],
+    ["met5", 2036.34, 1243.04]
 ]

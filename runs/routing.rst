@@ -1,0 +1,49 @@
+Routing
+=======
+
+Global route runs on the clock tree's database with layer adjustments of 0.25, 0.35, 0.05 and 0.1 on met1 to met4,
+inserts antenna diodes, repairs timing on its own wires, and checks the antennas again.
+
+Antenna diodes and timing
+-------------------------
+
+The first global route repaired timing and then antennas. Timing repair ended at +0.037 ns, but the stage's report
+read::
+
+    global_route: worst slack -2.097 ns, total negative slack -7.672 ns, margin 0.15 ns
+
+The worst paths ended in nets that antenna repair had rerouted. ``net12037`` runs 430 um from a ``buf_2`` to one flop
+and took seven diodes beside the flop, and its wire capacitance came to 0.642 pF. ``net9787`` took eleven diodes and
+0.581 pF. Diodes now go in first, timing repair sees them, and a second round of two iterations checks the nets that the
+repair split or moved. The same tree then gave -0.558 ns in place of -2.097 ns, in a run that also held the clock nets to met3 and met4.
+
+Layer adjustments
+-----------------
+
+The detailed router's first two iterations on the first routed attempt left tens of thousands of markers, nearly all on
+met1::
+
+    Viol/Layer        mcon   met1    via   met2   met3   met4
+    Metal Spacing        0   7454      0   1227    969      5
+    Short                0  32758      5   2950   1055     25
+    [INFO DRT-0199]   Number of violations = 46523.
+
+With 0.5 on met1 and 0.1 on met3 the global route overflowed instead::
+
+    met1            156839        113371           72.28%             3 /  1 / 1149
+    met2            166056        122335           73.67%             1 /  2 / 1488
+    met3            183105        119363           65.19%             3 /  1 / 905
+    met4            111889         49256           44.02%             1 /  1 / 399
+
+So the adjustments stay at 0.25, 0.35, 0.05 and 0.1, and the detailed router is left to clear met1. The routed run
+used these figures at global route::
+
+    met1            235026        128839           54.82%             0 /  0 /  0
+    met2            166056         90226           54.33%             0 /  0 /  0
+    met3            185051         95716           51.72%             0 /  0 /  0
+    met4            111889         32734           29.26%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 3216248 um
+    global_route: worst slack -0.401 ns, total negative slack -0.514 ns, margin 0.15 ns
+
+Clock nets are held to met3 and met4 by ``set_routing_layers -clock``. The guides of the long clock nets still use
+met1 and met2 near their pins.
