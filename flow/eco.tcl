@@ -16,10 +16,11 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
-puts [format "before the ECO: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" \
-    $setup_slack $hold_slack $slew_misses $capacitance_misses]
+set antenna_misses [check_antennas]
+puts [format "before the ECO: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance and %d antenna misses" \
+    $setup_slack $hold_slack $slew_misses $capacitance_misses $antenna_misses]
 
-if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses || $capacitance_misses} {
+if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses || $capacitance_misses || $antenna_misses} {
     set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
     remove_fillers
 
@@ -65,9 +66,39 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses || $capacitance_misses} 
     }
     global_route -end_incremental
     detailed_route -output_drc $run/reports/eco_route_drc.rpt -verbose 1
+
+    # Global route's antenna repair cannot see the detailed wires, so diodes go in where they break the rules.
+    for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
+        repair_antennas ${cell_prefix}diode_2 -iterations 1 -ratio_margin 10
+        detailed_route -output_drc $run/reports/eco_route_drc.rpt -verbose 1
+    }
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
+}
+
+# names
+# Verilog and SPEF cannot tell a net from an instance of the same name, nor read brackets inside a name that has no
+# escapes. The clock tree names each buffer's net after the buffer, and port buffers carry the port's bit in their
+# names.
+set used [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^[^\\]*\[[^]]*\].} [$inst getName]]} {
+        $inst rename [regsub -all {[][]} [$inst getName] _]
+    }
+    dict set used [$inst getName] 1
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[regexp {^[^\\]*\[[^]]*\].} $name]} {
+        set name [regsub -all {[][]} $name _]
+    }
+    if {[dict exists $used $name]} {
+        set name ${name}_net
+    }
+    if {$name ne [$net getName]} {
+        $net rename $name
+    }
 }
 
 # final views

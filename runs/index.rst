@@ -58,3 +58,93 @@ clocks.
      -
      - 243,000 at synthesis, 57.2% utilization after repair
      - ``placement.rst``
+   * - place, -skip_io, density 0.50
+     - 3
+     - detailed placement
+     - +0.439
+     - 0
+     - not run
+     - 9,543 (probe)
+     -
+     - 56.2% after repair
+     - ``congestion.rst``
+   * - clock tree and global route on it
+     - 3
+     - global route (50 iterations)
+     - -1.107 after the tree
+     - -26.9
+     -
+     - 9,330
+     -
+     - 61.2% after the tree
+     - ``congestion.rst``
+   * - place, timing-driven and routability phases
+     - 3
+     - detailed placement
+     - +0.771
+     - 0
+     - not run
+     - 0 (probe)
+     -
+     - 53.9% after repair
+     - ``congestion.rst``
+   * - stock clock tree
+     - 3
+     - clock tree
+     - +0.046
+     - 0
+     - repaired
+     -
+     -
+     - 57.2%
+     - ``clock_tree.rst``
+   * - designed tree, control gate at the centre
+     - 3
+     - global route
+     - -0.558
+     - -1.08
+     - repaired
+     - 0
+     -
+     - 57.0%
+     - ``clock_tree.rst``, ``routing.rst``
+   * - same tree, antennas after timing repair
+     - 3
+     - global route
+     - -2.097
+     - -7.67
+     - repaired
+     - 0
+     -
+     - 56.7%
+     - ``routing.rst``
+   * - control spine, met1 adjustment 0.5
+     - 3
+     - global route
+     -
+     -
+     -
+     - 3,941
+     -
+     -
+     - ``routing.rst``
+   * - first detailed route
+     - 3
+     - detailed route, 2 iterations (stopped)
+     - -2.097 at global route
+     -
+     -
+     - 0
+     - 46,523
+     -
+     - ``routing.rst``
+   * - control spine, routed
+     - 3
+     - detailed route and sign-off
+     - -1.932 at sign-off
+     - -170.1
+     - -0.082 at ff
+     - 0
+     - 0 (84 antenna nets)
+     - 341,571 um2 of cells, 56.9% at global route
+     - ``routing.rst``, ``signoff.rst``

@@ -38,11 +38,20 @@ from = ["rst_n", "ctrl_rst_n"]
 modes = ["func"]
 reason = "reset pins from outside the block, each resolved by a two-flop synchronizer on its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ctrl_rst_n"]
-modes = ["shift"]
-reason = "in test mode the tester drives both resets through the synchronizers' bypass"
+# In shift mode the SDC times both reset pins as synchronous inputs, since the tester drives them through the
+# synchronizers' bypass, so they are no crossing there.
+
+# interface
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always low"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+         "s_axi_wstrb[3]"]
+reason = "no register field is above bit 20, so write data bits 31 to 21 and the strobe of byte 3 are never read"
 
 # scan
 [[inserted]]

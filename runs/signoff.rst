@@ -1,0 +1,127 @@
+Sign-off
+========
+
+The whole ``signoff run signoff/assabet_voq.toml`` ran twice on the routed block: once on the detailed route as it came
+out, and once after the ECO stage's renaming of nets and instances, without its timing repair (see below). Both modes (``func``, ``shift``) and all three corners were run. The
+ECO's own extraction at ss, with the kit's max rules, gave exactly the figures that sign-off gave on the first run::
+
+    before the ECO: setup -1.803 ns, hold 0.087 ns, 1970 slew, 17 capacitance and 84 antenna misses
+
+First run, detailed route as routed
+-----------------------------------
+
+The detailed router cleared all markers in 17 iterations (81 minutes on 12 threads), and the run passed DRC, LVS,
+routing, placement, the grid and the macros::
+
+    PASS  lvs          11 of 11 items passed, 467 s
+    PASS  drc          3 of 3 items passed, 741 s
+    SIGNOFF FAIL assabet_voq (not signed off): 17 passed; failed: gatesim, equiv, rtl, structure, crossings, antenna,
+    power, ir, parasitics, slack, clocks, electrical
+
+Eight of the failures had one cause. The clock tree names each of its buffers' nets after the buffer, and the port
+buffers carry the port's bit in their names, so the written netlist did not read back::
+
+    ERROR: Cannot add cell `\clock_branch_0' because a signal with the same name was already created
+
+and the extraction lost 66 nets, the clock taps among them, so the clock and timing figures of this run are
+incomplete. The ECO stage now renames such nets and instances before it writes the final views.
+
+The other failures were real:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack
+     - -1.803 ns at ss in ``func``, 381 endpoints
+     - the chase from ``read_next`` through the bank select to the release's ``out_data``, after routing
+   * - electrical
+     - 1,970 slew and 17 capacitance misses at ss
+     - nets rerouted by the global route's antenna repair, and bank 2's ``dout0[31]`` at 49.6 fF against 27.56 fF
+   * - antenna
+     - 84 nets
+     - global route's repair does not see the detailed wires
+   * - clocks
+     - 266.7 ps clock slew at tt, 640 of 4,162 pins over 150 ps
+     - the age-monitor gates drive registers up to 220 um away with no buffer
+
+Hold was met everywhere, with 0.073 ns at ff in ``shift``.
+
+ECO stage
+---------
+
+``flow/eco.tcl`` reads the extraction of ``flow/extract.tcl`` and, on misses, repairs slew, capacitance, setup and hold
+with only new and resized cells free to move, reroutes, and adds diodes where the detailed wires break antenna rules.
+On this block its repair found 561 slew and 23 capacitance misses, resized 390 cells and inserted 16 buffers, and took
+setup at ss from -1.803 ns to +0.049 ns on its estimate for the new nets::
+
+    [INFO RSZ-0039] Resized 390 instances.
+    [INFO RSZ-0038] Inserted 16 buffers in 580 nets.
+    final |  0 | 272 |  2 |  7 | 33 | +0.1% |  0.049 | -151.0 |  0.0 |  1 | u_core.u_desc_store.u_bank1.u_sram/addr0[1]
+
+Its detailed route, however, started over the whole block rather than the touched nets::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 30% with 29441 violations.
+
+A full detailed route takes 81 minutes here, which this session could not spend, so the route was stopped. The second
+sign-off run is on the routed database with only the ECO stage's renaming applied, made by the same commands as that
+part of ``flow/eco.tcl``. The timing repair of the ECO is therefore not in the signed-off database, and ``make final``
+runs the whole stage.
+
+Second run, after the renaming
+------------------------------
+
+With the names mended, the netlist read back, and equivalence, the gate-level bench, power and IR drop passed::
+
+    PASS  equiv        6 of 6 items passed, 105 s
+    PASS  gatesim      22 of 22 items passed, 218 s
+    PASS  power        3 of 3 items passed, 261 s
+    PASS  ir           2 of 2 items passed, 345 s
+    PASS  lvs          11 of 11 items passed, 565 s
+    PASS  drc          3 of 3 items passed, 928 s
+    SIGNOFF FAIL assabet_voq (not signed off): 23 passed; failed: structure, crossings, antenna, slack, clocks, electrical
+
+With every clock net now extracted, setup at ss read -1.932 ns and the clock slew at tt 414 ps. Hold failed on one
+path from ``clk_ctrl`` to ``clk`` (-0.082 ns at ff), which the flow leaves to sign-off because its two-corner sessions
+misjudge the control clock's latency. ``runs/worst_paths.txt`` has both worst paths.
+
+Structure and crossings failed on the configuration, not the design. The AXI responses' bit 0 is constant, and write
+data bits 31 to 21 and the strobe of byte 3 are never read, which ``[[allow]]`` entries now state. In ``shift`` the SDC
+times both resets as synchronous inputs, so the crossing entry for that mode matched nothing and is gone. A run of
+``--only structure,crossings`` then passed both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - setup at ss, ``func`` (ns)
+     - -1.803
+     - -1.932
+   * - worst hold (ns)
+     - +0.073
+     - -0.082
+   * - clock skew over all corners (ns)
+     - 0.824 (clock taps unextracted)
+     - 0.983
+   * - clock slew at tt (ps)
+     - 266.7
+     - 414.3
+   * - power (mW)
+     - not run
+     - 72.1
+   * - IR drop
+     - not run
+     - 0.12% (2.2 mV)
+   * - DRC, LVS
+     - clean
+     - clean
+
+The project's own checks on the final database and netlists: ``scan-shift`` passed (8 chains of 520 to 521 flops shift
+2,054 bits unchanged), ``xcheck`` passed (4 runs, no unknown control output), ``check-clock`` failed at ss (insertion
+3.796 ns, skew 0.983 ns), ``check-rc`` failed (estimate 6.8% to 25.9% low per layer at ss, 18.9% of long nets within 15%),
+and ``check-margins`` failed (global route less its margin is 1.381 ns more optimistic than the signed-off slack).
