@@ -125,3 +125,11 @@ The project's own checks on the final database and netlists: ``scan-shift`` pass
 2,054 bits unchanged), ``xcheck`` passed (4 runs, no unknown control output), ``check-clock`` failed at ss (insertion
 3.796 ns, skew 0.983 ns), ``check-rc`` failed (estimate 6.8% to 25.9% low per layer at ss, 18.9% of long nets within 15%),
 and ``check-margins`` failed (global route less its margin is 1.381 ns more optimistic than the signed-off slack).
+
+Third run, the recorded one
+---------------------------
+
+The whole run was repeated on the same database with the configuration as committed, the ``[[allow]]`` entries and the
+pending rows. Its figures are in ``runs/signoff.csv``::
+
+    SIGNOFF OPEN assabet_voq (not signed off): 25 passed; open: antenna, slack, clocks, electrical

@@ -81,7 +81,8 @@ CI.
 
 ## Open items
 
-Failing checks of the sign-off run, each with a row in `signoff/pending`:
+The recorded sign-off run ends SIGNOFF OPEN with 25 checks passed. Its failing checks, each with a row in
+`signoff/pending`:
 
 - timing: setup -1.932 ns at ss on the chase from `read_next` through the bank select to `out_data`, and hold
   -0.082 ns at ff on one path from `clk_ctrl` to `clk`
