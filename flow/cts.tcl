@@ -132,7 +132,8 @@ proc nearest_tap {location {taps {}}} {
 
 # sinks to taps
 # Each register moves to its nearest tap. The clock gates, which add a level of their own, are taken from the
-# taps and fed by a twin of the tap, on the same branch, placed among them.
+# taps and fed by a twin of the tap, placed among them. The twin hangs one level higher than its tap, on the
+# input of the tap's branch buffer, since below it the gates and their leaf buffers take two more levels.
 set control_gate [$block findInst $control_clock_gate]
 set gate_groups {}
 foreach term $sinks {
@@ -156,8 +157,9 @@ dict for {tap_name terms} $gate_groups {
         incr y $gate_y
     }
     set branch [[[$block findInst $tap_name] findITerm A] getNet]
+    set spine [[[[$branch getFirstOutput] getInst] findITerm A] getNet]
     set net [add_clock_buffer ${tap_name}_gates $clock_tap_buffer [expr {$x / [llength $terms]}] \
-        [expr {$y / [llength $terms]}] $branch]
+        [expr {$y / [llength $terms]}] $spine]
     foreach term $terms {
         $term connect $net
     }
@@ -246,6 +248,73 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# leaf clusters
+# The tree builder works below the taps only, so a gate, its drive buffer or a tap's gate twin drives its loads
+# alone. Where those spread over more than a cluster, their clock pins see too slow a slew. The loads of such a
+# driver are split on a grid, with at most a cluster's count in each cell, and each group gets a buffer at its middle.
+set drive_nets [dict values $drives]
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if {[$inst findITerm GCLK] ne "NULL" && $inst ne $control_gate} {
+        lappend leaf_drivers [$inst findITerm GCLK]
+    } elseif {$output ne "NULL" && ([regexp {_gates$} [$inst getName]] || [$output getNet] in $drive_nets)} {
+        lappend leaf_drivers $output
+    }
+}
+set pitch [expr {round($clock_leaf_pitch * $dbu)}]
+foreach output $leaf_drivers {
+    set net [$output getNet]
+    set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    set slews [lmap term $loads {get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] slew_max}]
+    if {[llength $slews] != [llength $loads]} {
+        utl::error FLW 20 "[$net getName]: a load has no slew"
+    }
+    if {[tcl::mathfunc::max 0 {*}$slews] < $clock_leaf_slew} {
+        continue
+    }
+    set cells {}
+    foreach term $loads {
+        lassign [[$term getInst] getLocation] x y
+        dict lappend cells "[expr {$x / $pitch}] [expr {$y / $pitch}]" [list $term $x $y]
+    }
+    set count 0
+    dict for {cell members} $cells {
+        set members [lsort -integer -index 1 $members]
+        for {set first 0} {$first < [llength $members]} {incr first $clock_leaf_size} {
+            set group [lrange $members $first [expr {$first + $clock_leaf_size - 1}]]
+            set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
+            set name [regsub {^(clock_)?} [regsub -all {[^A-Za-z0-9]+} [$net getName] _] clock_]_leaf_$count
+            set leaf [add_clock_buffer $name $clock_leaf_buffer $x $y $net]
+            foreach member $group {
+                [lindex $member 0] connect $leaf
+            }
+            incr count
+        }
+    }
+    puts [format "%s drives %d loads through %d leaf buffers, %.3f ns before" [$net getName] [llength $loads] $count \
+        [tcl::mathfunc::max {*}$slews]]
+}
+estimate_parasitics -placement
+
+# The registers below a clock net, through buffers but not through gates.
+proc clock_registers {net} {
+    set registers {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set output [[$term getInst] findITerm X]
+        if {$output ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+            lappend registers {*}[clock_registers [$output getNet]]
+        } else {
+            lappend registers $term
+        }
+    }
+    return $registers
+}
+
 proc clock_driver {term} {
     set driver [[$term getNet] getFirstOutput]
     if {$driver eq "NULL"} {
@@ -313,11 +382,7 @@ for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
     set arrivals [clock_arrivals]
     foreach inst $clock_gates {
         set latencies {}
-        set loads [[[$inst findITerm GCLK] getNet] getITerms]
-        if {[dict exists $drives $inst]} {
-            set loads [[dict get $drives $inst] getITerms]
-        }
-        foreach term $loads {
+        foreach term [clock_registers [[$inst findITerm GCLK] getNet]] {
             set pin [get_full_name [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]]
             if {[dict exists $arrivals $pin]} {
                 lappend latencies [dict get $arrivals $pin]
@@ -340,7 +405,7 @@ for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
             continue
         }
         if {![llength $latencies] || [mean $latencies] < $target + $clock_balance_step || $driver eq $control_gate
-                || [clock_group $inst] ne {} || $pass == $clock_balance_passes - 1} {
+                || ![string match clock_control_* [clock_group $inst]] || $pass == $clock_balance_passes - 1} {
             continue
         }
         $clock disconnect

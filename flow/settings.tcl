@@ -79,8 +79,8 @@ set placement_density 0.50
 set clock_tree_setup_margin 0.4
 set clock_root_buffer ${cell_prefix}clkbuf_16
 set clock_trunk_buffer ${cell_prefix}clkbuf_16
-# The clock estimate puts the trunk on met3 and met4, where its whole 1.6 mm run costs about 25 ps at ss while
-# a repeater costs 0.3 ns, so the root buffer drives it alone.
+# The trunk's run of about 1.6 mm on met3 and met4 loads the root buffer with over half a picofarad. A repeater at
+# its middle still made every register about 0.2 ns later at ss, so the root buffer drives it alone.
 set clock_trunk_spacing 1700
 set clock_branch_buffer ${cell_prefix}clkbuf_16
 set clock_tap_buffer ${cell_prefix}clkbuf_16
@@ -91,6 +91,12 @@ set clock_cluster_diameter 100
 set clock_gate_cell ${cell_prefix}sdlclkp_4
 set clock_gate_slew 0.6
 set control_clock_gate u_clock_reset.u_ctrl_gate.u_icg
+# Register clock pins are held to 150 ps of slew at typical, about 0.25 ns at ss, and the estimate at placement
+# runs below the extraction.
+set clock_leaf_slew 0.15
+set clock_leaf_buffer ${cell_prefix}clkbuf_8
+set clock_leaf_pitch 60
+set clock_leaf_size 12
 set macro_clock_buffer ${cell_prefix}clkbuf_8
 # A delay buffer adds about 0.24 ns at ss, so a group is moved when it is off by more than half of that.
 set clock_delay_buffer ${cell_prefix}clkbuf_4
@@ -106,3 +112,4 @@ set global_route_setup_margin 0.15
 
 # detailed route
 set fill_cells [list ${cell_prefix}fill_8 ${cell_prefix}fill_4 ${cell_prefix}fill_2 ${cell_prefix}fill_1]
+

@@ -117,3 +117,39 @@ halves, since the gate takes their place. Every control register and gate hangs 
 The global route figures of the last run are those of the routed block. Without the control domain, its registers span
 2.718 to 3.231 ns. A few control groups run late, the latest being ``read_pending`` at 3.616 ns, and both targets are
 missed. The sign-off record gives the figures on the extracted layout.
+
+Clock-pin slew and the fitted RC
+--------------------------------
+
+The routed block's sign-off run read 414 ps of slew at the typical corner on 703 of 4,162 register clock pins, against
+sign-off's 150 ps. The pins lay behind the clock gates and the gate twins, which drove their loads without a tree: a
+class gate's buffer drove 27 registers over 798 by 101 um, the age-monitor gates 12 registers over up to 190 um, and
+the twin of tap 10 drove 52 gates. Each such driver now feeds ``clkbuf_8`` leaf buffers, one for each group of up to 12
+loads on a 60 um grid, wherever the placement estimate gives its loads over 0.15 ns at ss.
+
+The technology set-up's layer capacitance was fitted to the routed block's extraction at the same time (see the
+correlation record), which raised the clock wire estimate on met3 and met4 by 40%. We tried the leaf buffers on the
+routed run's placement first, at the clock tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Insertion (ns)
+     - Skew (ns)
+     - Note
+   * - leaf buffers, fitted RC
+     - 4.079
+     - 1.227
+     - class-gate registers at 3.71 ns on average, age-monitor registers at 3.51, the rest of the core at 3.18
+   * - and a twin for each 100 um of gates, late control gates moved up, a trunk repeater
+     - 4.176
+     - 1.235
+     - every register about 0.2 ns later from the repeater, and the branch buffers slowed by the extra twins
+   * - one twin a tap, on the input of the branch buffer, no repeater
+     - 3.442
+     - 0.621
+     - worst clock-pin slew 0.231 ns at ss on the placement estimate
+
+The last tree is the flow's. The control gates' move up a level had never run before, because the test that kept the
+age-monitor gates in place also matched the control taps.

@@ -47,3 +47,29 @@ used these figures at global route::
 
 Clock nets are held to met3 and met4 by ``set_routing_layers -clock``. The guides of the long clock nets still use
 met1 and met2 near their pins.
+
+Overflow after the repair
+-------------------------
+
+With the fitted layer RC the placement came out with more repair buffers, and the first global route needed 25 extra
+iterations to end without overflow::
+
+    met1            234607        134697           57.41%             0 /  0 /  0
+    met2            166056         93592           56.36%             0 /  0 /  0
+    met3            185051         98030           52.97%             0 /  0 /  0
+    met4            111889         35100           31.37%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 3333300 um
+
+The timing repair then stopped twice on the incremental routes, first inside ``repair_design`` and then at
+``global_route -end_incremental``::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The incremental route's report put about 90 tracks of overflow in 83 gcells beside the west edge's pins, at x = 27 to
+41 um. ``-allow_congestion`` on both incremental calls lets the repair finish, and the route says so::
+
+    global route after the repair overflows: [WARNING GRT-0115] Global routing finished with congestion.
+
+A second antenna repair after the timing repair then rerouted the overflow's nets for over 15 minutes on one thread
+without an end, and was stopped. It is gone from the stage, and the ECO stage repairs the antennas left on the detailed
+wires. ``set_allow_congestion`` alone had not helped, since each ``global_route`` call sets it again from its own flags.

@@ -1,6 +1,6 @@
 # Technology set-up from the installed sky130A kit, written into the folder given as the only argument
 
-set tech_version "1.0"
+set tech_version "1.1"
 set output [lindex $argv 0]
 file mkdir $output
 
@@ -108,11 +108,20 @@ proc interpolate {rows spacing column} {
     return [lindex $previous $column]
 }
 
+# This block's extraction runs above that estimate, most on met3 and met4, whose long nets lie in its densest
+# tracks. Each layer's capacitance is scaled by the factor that the correlation report fitted to the block's routed
+# extraction at ss and ff, and typical takes their mean.
+set capacitance_fit {
+    ss {met1 1.002 met2 1.140 met3 1.485 met4 1.332 met5 1.0}
+    tt {met1 1.022 met2 1.179 met3 1.516 met4 1.363 met5 1.0}
+    ff {met1 1.042 met2 1.218 met3 1.546 met4 1.393 met5 1.0}
+}
+
 set routing_layers {met1 met2 met3 met4 met5}
 foreach {corner rc} {ss max tt nom ff min} {
     set rules [read_text [format $rules_pattern $rc]]
     set text $header
-    append text "# resistance in kohm/um and capacitance in pF/um, from the $rc extraction rules\n"
+    append text "# resistance in kohm/um and capacitance in pF/um, from the $rc extraction rules and the fit\n"
     set index 2
     foreach layer $routing_layers {
         regexp "LAYER $layer\\s.*?END $layer" $technology body
@@ -123,7 +132,7 @@ foreach {corner rc} {ss max tt nom ff min} {
         set spacing [expr {$pitch - $width}]
         set neighbours [expr {[interpolate $rows $spacing 2] + 2 * [interpolate $rows $spacing 1]}]
         set alone [expr {[lindex $rows end 2] + 2 * [lindex $rows end 1]}]
-        set capacitance [expr {($neighbours + $alone) / 2}]
+        set capacitance [expr {($neighbours + $alone) / 2 * [dict get $capacitance_fit $corner $layer]}]
         set resistance [lindex $rows 0 3]
         dict set layer_rc $corner $layer [list $resistance $capacitance]
         append text [format "set_layer_rc -corner %s -layer %s -resistance %.6e -capacitance %.6e\n" $corner $layer $resistance $capacitance]
