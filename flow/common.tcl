@@ -58,6 +58,32 @@ proc load_stage {database} {
     set_routing_layers -signal $layers -clock [lindex $clock_layers 0]-[lindex $clock_layers end]
 }
 
+# Verilog and SPEF cannot tell a net from an instance of the same name, nor read brackets inside a name that has no
+# escapes. The clock tree names each buffer's net after the buffer, and port buffers carry the port's bit in their
+# names. The nets behind such names lose their parasitics between extraction and timing, the clock trunk among them.
+proc mend_names {} {
+    set block [ord::get_db_block]
+    set used [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^[^\\]*\[[^]]*\].} [$inst getName]]} {
+            $inst rename [regsub -all {[][]} [$inst getName] _]
+        }
+        dict set used [$inst getName] 1
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[regexp {^[^\\]*\[[^]]*\].} $name]} {
+            set name [regsub -all {[][]} $name _]
+        }
+        if {[dict exists $used $name]} {
+            set name ${name}_net
+        }
+        if {$name ne [$net getName]} {
+            $net rename $name
+        }
+    }
+}
+
 proc save_stage {name} {
     global run
     write_db $run/$name.odb
@@ -166,4 +192,165 @@ proc report_stage {stage margin} {
     puts $channel $summary
     close $channel
     puts $summary
+}
+
+# ECO rounds
+proc report_misses {label} {
+    set summary [format "%s: setup %.3f ns (total %.3f ns), hold %.3f ns, %d slew, %d capacitance and %d antenna misses" \
+        $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] [check_antennas]]
+    puts $summary
+}
+
+# Returns the master of each placed cell, so that the round can tell new and resized cells from the rest.
+proc eco_begin {} {
+    global tie_cell
+    set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+    remove_fillers
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    global_route -start_incremental
+    return $masters
+}
+
+# The database keeps every net's guides, and the router track-assigns every net that has them, so only the nets
+# without a wire keep theirs. The router cannot move a wire that it was not given, so markers that stay are cleared
+# by rerouting every net that they name, untouched ones included. A new cell can also leave a pin of an untouched net
+# without access, which stops the router (DRT-1231), and that net is rerouted in the same way.
+proc route_open_nets {} {
+    global run
+    set block [ord::get_db_block]
+    set report $run/reports/eco_route_drc.rpt
+    for {set attempt 1} {1} {incr attempt} {
+        set open 0
+        foreach net [$block getNets] {
+            if {[$net getWire] ne "NULL"} {
+                $net clearGuides
+            } elseif {![$net isSpecial] && [llength [$net getGuides]]} {
+                incr open
+            }
+        }
+        puts "detailed route of $open nets, attempt $attempt"
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report -droute_end_iter 8 -verbose 1} message]
+        set log [utl::teeStringEnd]
+        set names {}
+        if {$failed} {
+            if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $log -> owner pin]} {
+                error $message
+            }
+            if {$owner eq "PIN"} {
+                lappend names [[[$block findBTerm $pin] getNet] getName]
+            } else {
+                lappend names [[[[$block findInst $owner] findITerm $pin] getNet] getName]
+            }
+        } else {
+            set channel [open $report]
+            foreach line [split [read $channel] \n] {
+                if {[regexp {^\s*srcs:(.*)} $line -> sources]} {
+                    foreach source [split [string trim $sources]] {
+                        regsub {^net:} $source {} source
+                        lappend names $source [string map {\\ {}} $source]
+                    }
+                }
+            }
+            close $channel
+        }
+        set nets {}
+        foreach name [lsort -unique $names] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend nets $net
+            }
+        }
+        if {$nets eq {} || $attempt == 4} {
+            break
+        }
+        puts "rerouting [llength $nets] nets named by markers or by a pin without access"
+        foreach net $nets {
+            reroute_net $net
+        }
+    }
+}
+
+# A net whose guides are gone takes its pins' box, 10 um wider, on every signal layer.
+proc reroute_net {net} {
+    global signal_layers
+    set block [ord::get_db_block]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {[llength [$net getGuides]]} {
+        return
+    }
+    set box [$net getTermBBox]
+    set die [$block getDieArea]
+    set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+    set guide [odb::Rect]
+    $guide init [expr {max([$die xMin], [$box xMin] - $margin)}] [expr {max([$die yMin], [$box yMin] - $margin)}] \
+        [expr {min([$die xMax], [$box xMax] + $margin)}] [expr {min([$die yMax], [$box yMax] + $margin)}]
+    foreach name $signal_layers {
+        set layer [[ord::get_db_tech] findLayer $name]
+        odb::dbGuide_create $net $layer $layer $guide 0
+    }
+}
+
+proc eco_finish {masters} {
+    global cell_prefix fill_cells run
+    set block [ord::get_db_block]
+
+    # Only new and resized cells may move, so that the rest of the routing stands.
+    set locked {}
+    dict for {name master} $masters {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # The incremental global route takes the wires off every net of a new, resized or moved cell and frees their
+    # tracks. A wire destroyed here beforehand keeps its tracks counted, and the false congestion then sent 7,000
+    # untouched nets to be rerouted.
+    global_route -end_incremental
+
+    # The incremental global route sees only the nets that it reroutes, so their guides run through full tracks, and
+    # the detailed route of 2,000 such nets still had 3,800 markers after ten passes. A full global route gives every
+    # net guides that share the tracks with the rest.
+    global_route -allow_congestion
+    route_open_nets
+
+    # Rerouted long nets can break the antenna rules again, and each round of diodes needs a route of its own.
+    for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+        repair_antennas ${cell_prefix}diode_2 -iterations 1 -ratio_margin 10
+        route_open_nets
+    }
+
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+
+    # routing check
+    set channel [open $run/reports/eco_route_drc.rpt]
+    set markers [regexp -all {violation type} [read $channel]]
+    close $channel
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            incr unrouted
+        }
+    }
+    puts "after detailed route: $markers markers, $unrouted unrouted nets"
+    if {$markers || $unrouted} {
+        utl::error FLW 2 "The ECO's route left $markers markers and $unrouted unrouted nets."
+    }
 }

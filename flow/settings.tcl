@@ -113,3 +113,7 @@ set global_route_setup_margin 0.15
 # detailed route
 set fill_cells [list ${cell_prefix}fill_8 ${cell_prefix}fill_4 ${cell_prefix}fill_2 ${cell_prefix}fill_1]
 
+# ECO
+set eco_setup_margin 0.05
+# Sign-off also checks hold at tt, where the crossings from clk_ctrl to clk miss by less than at ff.
+set eco_hold_margin 0.05

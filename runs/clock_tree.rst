@@ -153,3 +153,10 @@ routed run's placement first, at the clock tree stage:
 
 The last tree is the flow's. The control gates' move up a level had never run before, because the test that kept the
 age-monitor gates in place also matched the control taps.
+
+On the fitted-RC run's own placement the tree came out at 3.448 ns and 0.549 ns at the clock tree stage, and global
+route's estimate then gave 5.351 ns and 1.817 ns. The core's registers moved from about 3.43 to 3.85 ns on average, and
+the class-gate registers to up to 5.351 ns, since a class gate that moved up a level now drives its leaf buffers over
+about 800 um of global-routed wire. The clock-pin slew at tt fell from 757 pins over 150 ps to 21 on the same estimate
+(see the fitted-RC record). The insertion and skew targets are judged on the extracted layout, which that run has not
+reached.

@@ -148,3 +148,13 @@ clocks.
      - 0 (84 antenna nets)
      - 341,571 um2 of cells, 56.9% at global route
      - ``routing.rst``, ``signoff.rst``
+   * - fitted RC and clock leaf buffers, from the floorplan
+     - 3
+     - detailed route, eighth pass (not finished)
+     - -1.145 at global route
+     - -5.27
+     - repaired at global route
+     - about 90 after the repair
+     - 6,295 markers after the eighth pass
+     - 386,427 um2 of cells with taps and diodes, 61.7% at global route
+     - ``fitted_rc.rst``, ``clock_tree.rst``, ``routing.rst``

@@ -73,3 +73,26 @@ The incremental route's report put about 90 tracks of overflow in 83 gcells besi
 A second antenna repair after the timing repair then rerouted the overflow's nets for over 15 minutes on one thread
 without an end, and was stopped. It is gone from the stage, and the ECO stage repairs the antennas left on the detailed
 wires. ``set_allow_congestion`` alone had not helped, since each ``global_route`` call sets it again from its own flags.
+
+ECO routes
+----------
+
+The ECO stage's detailed route on the signed-off block started over: it read every net's guides and track-assigned
+them all, and reached 29,441 markers at 30% of its first pass::
+
+    [INFO DRT-0157] Number of guides:     346692
+    [INFO DRT-0184] Done with 170519 vertical wires in 6 frboxes and 110752 horizontal wires in 4 frboxes.
+
+The database keeps the guides of every net after routing, and the router treats a net with guides as one to route,
+even where its wires stand. A trial on the routed block destroyed the wires of 31 nets and cleared the guides of every
+other net, and the route kept the rest::
+
+    [INFO DRT-0157] Number of guides:     302
+    [INFO DRT-0184] Done with 141 vertical wires in 6 frboxes and 97 horizontal wires in 4 frboxes.
+    [INFO DRT-0199]   Number of violations = 0.
+
+It took 232 s on 6 threads, most of it in pin access. The ECO stage now clears the guides of every net that keeps its
+wire. With the whole repair, 2,000 to 3,800 nets lost their wires. On the guides of the incremental global route their route still had 3,806
+markers after ten passes, probably because that route counts only the nets that it reroutes and so led them through
+tracks that the kept wires fill. On the guides of a full global route it had 1,144 after eleven passes and was changing little. The ECO stage's
+route has not yet been finished.

@@ -8,8 +8,14 @@ is one flat sky130hd block at 75 MHz with six OpenRAM macros, built with our own
 ![routed block](runs/route.png)
 
 The block is **not signed off**. It is routed to GDS with clean DRC and LVS, and the whole sign-off run in both modes and
-at every corner has been made on it. Its misses stand in `signoff/pending` and below. All figures come from the routed run
-described in `runs/`, and the final sign-off run's figures are in `runs/signoff.csv`.
+at every corner has been made on it. Its misses stand in `signoff/pending` and below. The figures in the table come from
+that routed run (flow of commit 3184e48), described in `runs/`, and the sign-off run's figures are in `runs/signoff.csv`.
+
+The flow has changed since that run. The technology set-up's layer capacitance is fitted to the routed extraction, the
+clock gates drive their registers through leaf buffers, global route's repair keeps the overflow that used to stop it, and
+the ECO stage routes only the nets that it changed. A run of this flow from the floorplan reached the detailed router,
+which had 6,295 markers left after its eighth pass when this was written, so the committed flow has no routed result
+yet. `runs/fitted_rc.rst` gives its figures.
 
 ## Targets and results
 
@@ -21,9 +27,9 @@ described in `runs/`, and the final sign-off run's figures are in `runs/signoff.
 | Release latency from eligibility | at most 7 cycles | 6 | every testbench run, sign-off record |
 | Instances | about 35,000 | 35,558 synthesized cells (3 classes), 43,242 placed cells with taps, tree and repair buffers | synthesis; routed run, sign-off record |
 | Starting utilization, outline | 45%, about 1.6:1 | 45.4%, die 2037.3 x 1262.1 um (1.61:1), core 2027.2 x 1251.2 um | floorplan of the routed run |
-| Clock insertion delay, skew | at most 3.5 ns, 0.6 ns at ss | 3.796 ns, 0.983 ns (missed) | `check-clock` on the final database |
+| Clock insertion delay, skew | at most 3.5 ns, 0.6 ns at ss | 3.796 ns, 0.983 ns (missed); the fitted-RC run's tree 3.448 ns, 0.549 ns on the placement estimate and 5.351 ns, 1.817 ns on the global route's | `check-clock` on the final database; `runs/fitted_rc.rst` |
 | Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.12% (2.2 mV) at 72.1 mW | routed run, sign-off record |
-| Net capacitance, global route against extraction | within 5% per layer, 15% for 90% of nets over 100 um | 6.8% to 25.9% low per layer, 18.9% of long nets within 15% (missed) | `check-rc`, `runs/rc_correlation.txt` |
+| Net capacitance, global route against extraction | within 5% per layer, 15% for 90% of nets over 100 um | 6.8% to 25.9% low per layer, 18.9% of long nets within 15% (missed); with the fitted set-up on the same databases, every layer within 1.3% and 71.5% of long nets within 15% (missed) | `check-rc`, `runs/rc_correlation.txt`; `runs/fitted_rc.rst` |
 | DRC, LVS, routing | clean | 0 DRC, LVS clean, 0 router markers; 84 antenna nets | routed run, sign-off record |
 | Scan | 8 chains, balanced within one flop | 8 chains of 520 to 521 flops, shift simulation passes | `scan-shift` on the final netlist |
 | Control outputs after reset | none unknown | none unknown in 4 runs | `xcheck` on the synthesized and final netlists |
@@ -89,13 +95,20 @@ The recorded sign-off run ends SIGNOFF OPEN with 25 checks passed. Its failing c
 - electrical: 1,975 slew and 17 capacitance misses at ss, mostly on nets that global route's antenna repair rerouted,
   and bank 2's `dout0` pins at up to 49.6 fF against 27.56 fF
 - antenna: 84 nets
-- clocks: 414 ps clock slew at tt against 150 ps on 703 pins
-- own checks: `check-clock` (3.796 ns, 0.983 ns), `check-rc` (per-layer RC not yet fitted into the set-up), and
-  `check-margins` (the routed slack is far below every stage's estimate)
+- clocks: 414 ps clock slew at tt against 150 ps on 703 pins (on the global route's estimate, the fitted-RC run's leaf
+  buffers leave 21 pins over, worst 151 ps)
+- own checks: `check-clock` (3.796 ns, 0.983 ns), `check-rc` (the per-layer fit passes the averages but leaves about
+  72% of long nets within 15%, against 90%), and `check-margins` (the routed slack is far below every stage's estimate)
 
-The ECO stage (`flow/eco.tcl`) repaired the slew, capacitance and setup misses on its own extraction (+0.049 ns), but its
-detailed route started over the whole block and was stopped for time, so the signed-off database is the routed block with
-only the stage's renaming of nets and instances. The records in `runs/signoff.rst` give the figures.
+The signed-off database is the routed block with only the ECO stage's renaming of nets and instances, because that
+stage's detailed route then started over the whole block. The cause was the database's guides: the router reads every
+net's guides and track-assigns them again, even where the net keeps its wires. The stage now clears the guides of every
+net that keeps its wire, and a trial with 31 rerouted nets routed clean in 232 s on 6 threads. It repairs at both corners
+in one session (`flow/eco.tcl`), then holds the crossings between `clk` and `clk_ctrl` at ff in a session of that corner
+alone (`flow/eco_hold.tcl`), since with both corners loaded the control clock takes the slow corner's latency. On the
+signed-off database the repair took the wires off about 2,000 nets, and their route still had 1,144 markers after eleven
+passes, so the ECO stage has not yet finished a run. The records in `runs/signoff.rst` give
+the figures of the signed-off run.
 
 Weaknesses that no check shows:
 
