@@ -150,11 +150,11 @@ clocks.
      - ``routing.rst``, ``signoff.rst``
    * - fitted RC and clock leaf buffers, from the floorplan
      - 3
-     - detailed route, eighth pass (not finished)
+     - detailed route, ninth pass (not finished)
      - -1.145 at global route
      - -5.27
      - repaired at global route
      - about 90 after the repair
-     - 6,295 markers after the eighth pass
+     - 5,570 markers after the ninth pass
      - 386,427 um2 of cells with taps and diodes, 61.7% at global route
      - ``fitted_rc.rst``, ``clock_tree.rst``, ``routing.rst``

@@ -7,14 +7,15 @@ is one flat sky130hd block at 75 MHz with six OpenRAM macros, built with our own
 
 ![routed block](runs/route.png)
 
-The block is **not signed off**. It is routed to GDS with clean DRC and LVS, and the whole sign-off run in both modes and
-at every corner has been made on it. Its misses stand in `signoff/pending` and below. The figures in the table come from
-that routed run (flow of commit 3184e48), described in `runs/`, and the sign-off run's figures are in `runs/signoff.csv`.
+The block is **not signed off**. It is routed to GDS with clean DRC and LVS, and the whole sign-off run in both modes
+and at every corner has been made on it. Its misses stand in `signoff/pending` and below. The figures in the table come
+from that routed run, whose sign-off was recorded at commit ad21bc3 and is described in `runs/`, and the sign-off run's
+figures are in `runs/signoff.csv`.
 
 The flow has changed since that run. The technology set-up's layer capacitance is fitted to the routed extraction, the
 clock gates drive their registers through leaf buffers, global route's repair keeps the overflow that used to stop it, and
 the ECO stage routes only the nets that it changed. A run of this flow from the floorplan reached the detailed router,
-which had 6,295 markers left after its eighth pass when this was written, so the committed flow has no routed result
+which had 5,570 markers left after its ninth pass when this was written, so the committed flow has no routed result
 yet. `runs/fitted_rc.rst` gives its figures.
 
 ## Targets and results
