@@ -219,13 +219,11 @@ proc eco_begin {} {
 }
 
 # The database keeps every net's guides, and the router track-assigns every net that has them, so only the nets
-# without a wire keep theirs. The router cannot move a wire that it was not given, so markers that stay are cleared
-# by rerouting every net that they name, untouched ones included. A new cell can also leave a pin of an untouched net
-# without access, which stops the router (DRT-1231), and that net is rerouted in the same way.
+# without a wire keep theirs. A new cell can leave a pin of an untouched net without access, which stops the router
+# (DRT-1231). That net's wire then goes as well, and the route starts again.
 proc route_open_nets {} {
     global run
     set block [ord::get_db_block]
-    set report $run/reports/eco_route_drc.rpt
     for {set attempt 1} {1} {incr attempt} {
         set open 0
         foreach net [$block getNets] {
@@ -237,44 +235,24 @@ proc route_open_nets {} {
         }
         puts "detailed route of $open nets, attempt $attempt"
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report -droute_end_iter 8 -verbose 1} message]
+        set failed [catch {detailed_route -output_drc $run/reports/eco_route_drc.rpt -verbose 1} message]
         set log [utl::teeStringEnd]
-        set names {}
-        if {$failed} {
-            if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $log -> owner pin]} {
-                error $message
-            }
-            if {$owner eq "PIN"} {
-                lappend names [[[$block findBTerm $pin] getNet] getName]
-            } else {
-                lappend names [[[[$block findInst $owner] findITerm $pin] getNet] getName]
-            }
-        } else {
-            set channel [open $report]
-            foreach line [split [read $channel] \n] {
-                if {[regexp {^\s*srcs:(.*)} $line -> sources]} {
-                    foreach source [split [string trim $sources]] {
-                        regsub {^net:} $source {} source
-                        lappend names $source [string map {\\ {}} $source]
-                    }
-                }
-            }
-            close $channel
-        }
-        set nets {}
-        foreach name [lsort -unique $names] {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                lappend nets $net
-            }
-        }
-        if {$nets eq {} || $attempt == 4} {
+        if {!$failed} {
             break
         }
-        puts "rerouting [llength $nets] nets named by markers or by a pin without access"
-        foreach net $nets {
-            reroute_net $net
+        if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $log -> owner pin]} {
+            error $message
         }
+        if {$owner eq "PIN"} {
+            set net [[$block findBTerm $pin] getNet]
+        } else {
+            set net [[[$block findInst $owner] findITerm $pin] getNet]
+        }
+        if {[$net getWire] eq "NULL"} {
+            error $message
+        }
+        puts "rerouting [$net getName], whose pin $owner/$pin lost its access"
+        reroute_net $net
     }
 }
 

@@ -94,5 +94,10 @@ other net, and the route kept the rest::
 It took 232 s on 6 threads, most of it in pin access. The ECO stage now clears the guides of every net that keeps its
 wire. With the whole repair, 2,000 to 3,800 nets lost their wires. On the guides of the incremental global route their route still had 3,806
 markers after ten passes, probably because that route counts only the nets that it reroutes and so led them through
-tracks that the kept wires fill. On the guides of a full global route it had 1,144 after eleven passes and was changing little. The ECO stage's
-route has not yet been finished.
+tracks that the kept wires fill. On the guides of a full global route it had 1,144 after ten passes and then stalled near 1,120, mostly met1 shorts
+against the wires of untouched nets. Rerouting every net that a marker named as well took 772 nets and ended with more
+markers (1,412 against 1,167), so the stage keeps the single route. Before that, destroying the wires ahead of
+``global_route -end_incremental`` had left their tracks counted, and the false congestion sent 7,052 untouched nets to
+be rerouted. The repair itself took setup from -1.928 to +0.049 ns, but on estimated parasitics for the changed nets,
+which the tool flagged as missing (EST-0027), so that figure is probably optimistic. The ECO stage's route has not yet
+been finished, and its hold round at ff has never run.

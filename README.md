@@ -107,7 +107,7 @@ net's guides and track-assigns them again, even where the net keeps its wires. T
 net that keeps its wire, and a trial with 31 rerouted nets routed clean in 232 s on 6 threads. It repairs at both corners
 in one session (`flow/eco.tcl`), then holds the crossings between `clk` and `clk_ctrl` at ff in a session of that corner
 alone (`flow/eco_hold.tcl`), since with both corners loaded the control clock takes the slow corner's latency. On the
-signed-off database the repair took the wires off about 2,000 nets, and their route still had 1,144 markers after eleven
+signed-off database the repair took the wires off about 2,000 nets, and their route still had 1,144 markers after ten
 passes, so the ECO stage has not yet finished a run. The records in `runs/signoff.rst` give
 the figures of the signed-off run.
 
