@@ -468,9 +468,11 @@ chip's ring feeds them, and those ends are the IR-drop sources.
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the southwest corner. A ``clkbuf_16`` at the pin drives the trunk up the west channel and east along
-the middle of the band to the centre of the core, with no repeater, because one at the middle of the 1.6 mm run made
-every register about 0.2 ns later at ss. At the centre the spine splits into a west and an east half, each half feeds a
+The clock enters at the southwest corner. A ``clkbuf_16`` at the pin drives the trunk up the west channel to a corner
+buffer at the top of the channel, on the middle of the band, which drives it east along the band to the centre of the
+core. The corner buffer keeps each trunk net within the west channel or the band: drawn as one net from the pin to the
+centre, the trunk was led by the global router through the channel along the die edge and a gap between the macros, at
+1.6 times its length. At the centre the spine splits into a west and an east half, each half feeds a
 branch buffer in each of its quarters, and each branch feeds four taps in an H, so that the 16 taps see the same wire
 and load. The tree builder makes only the local trees below the taps. Each SRAM clock pin has a buffer at the band's
 edge and one beside the pin, fed from a macro tap of its own on the nearest branch, and a pin on the die-edge side is
@@ -479,8 +481,8 @@ reached through the channel beside its macro. Clock nets route on met3 and met4 
 The 96 age-monitor gates hang on a twin of their tap, placed among them and fed one level higher than the tap, from the
 input of its branch buffer, because the gates and their leaf buffers add two levels below it. The control domain spans the
 band, from the AXI port registers at the west edge to the configuration registers in the east. Its gate sits at the clock
-pin beside the root buffer and drives a second trunk and spine of the same shape without the halves, since the gate takes
-their place, and every control register and gate hangs on the nearest tap of that spine. Every clock gate is a
+pin beside the root buffer and drives a second trunk, with its own corner buffer, and a spine of the same shape without
+the halves, since the gate takes their place and the two domains then have the same depth, and every control register and gate hangs on the nearest tap of that spine. Every clock gate is a
 ``sdlclkp_4``, since the smallest one takes 1.2 ns at ss to drive 13 registers. Sign-off holds every register clock pin
 to 150 ps of slew at the typical corner, so a gate, or a twin, whose loads spread over more than about 60 um drives them
 through ``clkbuf_8`` leaf buffers, one for each group of up to 12 loads on a 60 um grid. After the build the flow measures

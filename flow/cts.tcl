@@ -61,33 +61,22 @@ foreach term [$port_net getITerms] {
 }
 
 # trunk
-# The root buffer sits at the clock pin and drives the trunk up the west channel to the middle of the band and
-# along it to the centre of the core, with repeaters at equal steps where the run is longer than the spacing.
+# The root buffer sits at the clock pin and drives a corner buffer at the top of the west channel, on the middle of
+# the band, which drives the spine. A single net from the pin to the spine's buffers gave the global router a
+# Steiner tree across the south macro row, and it led the trunk through the die-edge channel and a gap between the
+# macros at 1.6 times its length (0.98 pF, 1.45 ns of slew at ss on the control trunk). Each net of the trunk now
+# has its pins within the band or the west channel.
 set pin_box [$clock_port getBBox]
-set x [expr {max([$core xMin], ([$pin_box xMin] + [$pin_box xMax]) / 2)}]
-set y [$core yMin]
-set net [add_clock_buffer clock_root $clock_root_buffer $x $y $port_net]
-set rise [expr {$band_middle - $y}]
-set length [expr {$rise + $centre - $west_channel}]
-set repeaters [expr {int(ceil(double($length) / ($clock_trunk_spacing * $dbu))) - 1}]
-for {set i 1} {$i <= $repeaters} {incr i} {
-    set distance [expr {$length * $i / ($repeaters + 1)}]
-    if {$distance <= $rise} {
-        set x $west_channel
-        set y [expr {$band_middle - $rise + $distance}]
-    } else {
-        set x [expr {$west_channel + $distance - $rise}]
-        set y $band_middle
-    }
-    set net [add_clock_buffer clock_trunk_$i $clock_trunk_buffer $x $y $net]
-}
-set trunk $net
+set pin_x [expr {max([$core xMin], ([$pin_box xMin] + [$pin_box xMax]) / 2)}]
+set net [add_clock_buffer clock_root $clock_root_buffer $pin_x [$core yMin] $port_net]
+set trunk [add_clock_buffer clock_corner $clock_trunk_buffer $west_channel \
+    [expr {$band_middle - round(2 * $row_height * $dbu)}] $net]
 
 # branches along the band
 # At the centre, one buffer drives the west half of the spine and one the east half. Each half feeds a branch
 # buffer in the middle of each of its quarters of the band, and each branch feeds four taps in an H, two
 # columns by two rows, so that every tap sees the same wire and load. The control domain gets a spine of its own
-# without the halves, since its gate takes their place.
+# without the halves, since its gate takes their place and the two domains then have the same depth.
 set column [expr {$band_width / 8}]
 set row [expr {$band_height / 4}]
 proc build_spine {prefix trunk with_halves} {
@@ -174,11 +163,12 @@ set control_sinks [lmap term [$control_net getITerms] {expr {[$term isInputSigna
 foreach term $control_sinks {
     $term disconnect
 }
-set pin_x [expr {max([$core xMin], ([$pin_box xMin] + [$pin_box xMax]) / 2)}]
 $control_gate setLocation $pin_x [expr {[$core yMin] + round(2 * $row_height * $dbu)}]
 [$control_gate findITerm CLK] connect $port_net
-set control_trunk [add_clock_buffer clock_control_root $clock_root_buffer $pin_x \
+set control_root [add_clock_buffer clock_control_root $clock_root_buffer $pin_x \
     [expr {[$core yMin] + round(4 * $row_height * $dbu)}] $control_net]
+set control_trunk [add_clock_buffer clock_control_corner $clock_trunk_buffer $west_channel \
+    [expr {$band_middle + round(2 * $row_height * $dbu)}] $control_root]
 set control_taps [build_spine clock_control $control_trunk 0]
 foreach term $control_sinks {
     $term connect [lindex [nearest_tap [[$term getInst] getLocation] $control_taps] 2]

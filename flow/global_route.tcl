@@ -18,7 +18,9 @@ global_route -congestion_iterations 50 -congestion_report_file $run/reports/glob
 # antennas
 # The SRAM views carry an antenna gate area on each input, so long nets into the macros are repaired here too.
 # Diodes go in ahead of timing repair, because the nets that they reroute came out up to 0.65 pF heavier.
-repair_antennas ${cell_prefix}diode_2 -iterations 5 -ratio_margin 30
+# The third round of diodes stopped on overflow beside the west edge's pins (GRT-0232) in a route that had ended
+# without overflow, so the rounds keep it, and the detailed route clears it.
+repair_antennas ${cell_prefix}diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 
 # timing repair

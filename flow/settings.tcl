@@ -79,9 +79,6 @@ set placement_density 0.50
 set clock_tree_setup_margin 0.4
 set clock_root_buffer ${cell_prefix}clkbuf_16
 set clock_trunk_buffer ${cell_prefix}clkbuf_16
-# The trunk's run of about 1.6 mm on met3 and met4 loads the root buffer with over half a picofarad. A repeater at
-# its middle still made every register about 0.2 ns later at ss, so the root buffer drives it alone.
-set clock_trunk_spacing 1700
 set clock_branch_buffer ${cell_prefix}clkbuf_16
 set clock_tap_buffer ${cell_prefix}clkbuf_16
 set clock_local_root_buffer ${cell_prefix}clkbuf_8
