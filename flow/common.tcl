@@ -84,6 +84,85 @@ proc mend_names {} {
     }
 }
 
+# Legalization inside a repair, with the macros and their channels held as hard placement blockages. Channels hold
+# only taps, diodes and the buffers of macro pins, but the legalization of the global route's diodes and repair moved
+# logic into the corner of the west channel below the band, where the global route has no tracks to reach it: one
+# nor2_1 moved 73 um there and reached its load through 5.3 mm of guides around the macro row. Cells that stood in a
+# channel before, with the same master (a dictionary from name to master), keep their place, and so do the clock
+# tree's buffers and gates, whose balance rests on where they stand. New and resized cells are legalized outside.
+proc hold_placement {existing} {
+    global macro_channel
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set margin [expr {round($macro_channel * [$block getDbUnitsPerMicron])}]
+    set keepouts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend keepouts [list [expr {max([$core xMin], [$box xMin] - $margin)}] \
+                [expr {max([$core yMin], [$box yMin] - $margin)}] [expr {min([$core xMax], [$box xMax] + $margin)}] \
+                [expr {min([$core yMax], [$box yMax] + $margin)}]]
+        }
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $existing [$inst getName]]
+                || [dict get $existing [$inst getName]] ne [[$inst getMaster] getName]} {
+            continue
+        }
+        set output [$inst getFirstOutput]
+        set hold [expr {[$inst findITerm GCLK] ne "NULL" || ($output ne "NULL" && [$output getNet] ne "NULL"
+            && [[$output getNet] getSigType] eq "CLOCK")}]
+        set box [$inst getBBox]
+        foreach keepout $keepouts {
+            lassign $keepout x1 y1 x2 y2
+            if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+                set hold 1
+            }
+        }
+        if {$hold} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    set blockages [lmap keepout $keepouts {odb::dbBlockage_create $block {*}$keepout}]
+    puts "placement held: [llength $held] cells in the channels and the clock tree"
+    return [list $blockages $held]
+}
+
+proc release_placement {state} {
+    lassign $state blockages held
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Should the held cells still leave the placement illegal, the legalization runs again without the blockages, and
+# says so.
+proc legalize_outside_channels {existing} {
+    set state [hold_placement $existing]
+    detailed_placement
+    release_placement $state
+    if {[catch {check_placement} message]} {
+        puts "legalization outside the channels left the placement illegal ($message), so it runs again without them"
+        detailed_placement
+    }
+}
+
+# Name to master of every placed cell.
+proc placed_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    return $masters
+}
+
 proc save_stage {name} {
     global run
     write_db $run/$name.odb
@@ -291,7 +370,7 @@ proc eco_finish {masters} {
             lappend locked $inst
         }
     }
-    detailed_placement
+    legalize_outside_channels $masters
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }

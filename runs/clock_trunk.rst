@@ -120,3 +120,7 @@ What stands
 The flow's tree is trial B (``flow/cts.tcl``). Its targets are judged on the extracted layout by ``check-clock``; on
 the global route's estimate it misses insertion by about 0.9 ns and skew by about 0.25 ns, and the band's congestion
 is the cause left.
+
+In the whole global route stage the antenna repair then rerouted the clock nets that it gave diodes or jumpers, and
+the tree read 7.191 ns and 2.988 ns at the stage's end. The clock nets now sit the antenna repair out, and the stage
+ends with the tree of its first route, 4.416 ns and 0.855 ns (the routing record gives the runs).

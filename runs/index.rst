@@ -158,3 +158,43 @@ clocks.
      - 5,570 markers after the ninth pass
      - 386,427 um2 of cells with taps and diodes, 61.7% at global route
      - ``fitted_rc.rst``, ``clock_tree.rst``, ``routing.rst``
+   * - corner buffers on the clock trunks (trial B), first global route only
+     - 3
+     - global route, no repair
+     - -1.437
+     -
+     -
+     - 0 after 25 extra iterations
+     -
+     - 59.6% after the tree
+     - ``clock_trunk.rst``
+   * - same tree, global route stage, channels open to legalization
+     - 3
+     - global route
+     - -9.259
+     - -63.8
+     - repaired
+     - 361 on a full reroute
+     -
+     - 62.2%
+     - ``routing.rst``
+   * - same, channels blocked in the repair's legalization
+     - 3
+     - global route
+     - -3.118
+     - -50.6
+     - repaired
+     - left by the incremental route
+     -
+     - 62.2%
+     - ``routing.rst``
+   * - same, clock nets special and cells fixed in the antenna repair
+     - 3
+     - global route, then detailed route
+     - -4.779 at global route
+     - -47.6
+     - repaired
+     - left by the incremental route
+     -
+     - 61.7%
+     - ``routing.rst``

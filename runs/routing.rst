@@ -74,6 +74,59 @@ A second antenna repair after the timing repair then rerouted the overflow's net
 without an end, and was stopped. It is gone from the stage, and the ECO stage repairs the antennas left on the detailed
 wires. ``set_allow_congestion`` alone had not helped, since each ``global_route`` call sets it again from its own flags.
 
+Repair legalized into the channels
+----------------------------------
+
+On the tree with corner buffers (``clock_trunk.rst``) the stage's repair took setup from -2.328 to -0.118 ns on the
+incremental route's estimate, and the stage's report after ``global_route -end_incremental`` then read::
+
+    max displacement          196.8 u
+    global_route clock tree: insertion 8.294 ns, skew 4.092 ns over 4174 sinks, macros 4.245 to 5.839 ns
+    global_route: worst slack -9.259 ns, total negative slack -63.835 ns, margin 0.15 ns
+
+A full global route of that database, in a scratch session, was no better (361 tracks of overflow, 3.64 m of wire
+against 3.32 m before the repair, worst slack -18.708 ns). The worst path ended in a ``nand2_1`` driving 0.45 pF
+into one load 80 um away. Legalization after the repair had moved logic from the crowded west end of the band into
+the corner of the west channel below it (x = 5 to 27 um, y = 437 to 452 um), beside ``u_bank2``, where the global
+route has no tracks; a ``nand2_1`` there reached its load with 3.6 mm of guides around the macro row. The channels
+held 255 cells after placement and 961 after this stage.
+
+The stage now legalizes the repair with each macro and its channel held as a hard placement blockage
+(``legalize_outside_channels``). Cells that stood in a channel before the repair with the same master keep their
+place; a first version held every old cell and failed the placement check, since the repair had resized some of them
+over a tap, and another had held its new buffers on the channel between a macro and the band, which has no rows. The
+ECO stage legalizes the same way.
+
+With the channels held the placement was legal (239 um of largest move, now inside the band), but the stage's report
+still read::
+
+    global_route clock tree: insertion 7.191 ns, skew 2.989 ns over 4174 sinks, macros 4.254 to 5.852 ns
+    global_route: worst slack -3.118 ns, total negative slack -50.606 ns, margin 0.15 ns
+
+A full global route of the same database gave 418 tracks of overflow, 3.65 m of wire, a tree of 7.313 ns and 2.490 ns
+and -2.454 ns of setup, so a fresh route does not help. Holding the clock tree's buffers and gates through the
+repair's legalization, and running the incremental routes with no congestion iterations, each gave the same tree
+(7.191 ns) and -10.061 ns. A run of the stage without any timing repair gave the same tree too, so the antenna repair
+was the cause: it put diodes and jumpers on the long clock nets and rerouted 3,160 nets through the band's overflow,
+and the clock nets among them went around the macro rows. With the clock nets made special for the antenna repair
+alone, the tree kept its first route (4.416 ns, 0.855 ns), but setup read -22.547 ns: legalizing for the diodes had
+moved a ``nor2_1`` 73 um into the corner of the west channel, where its net took 5.3 mm of guides.
+
+So the antenna repair now runs with the clock nets special and every placed cell fixed, and its diodes take free
+sites, in the channels too (with the channels blocked, 66 diodes of macro pins found none). It inserted 2,109 diodes
+in five rounds, against 2,364. The timing repair after it legalizes with the channels blocked and the clock tree held.
+The stage then read::
+
+    global_route clock tree: insertion 4.416 ns, skew 0.855 ns over 4174 sinks, macros 3.624 to 3.892 ns
+    global_route: worst slack -4.779 ns, total negative slack -47.622 ns, margin 0.15 ns, worst less margin -4.929 ns
+
+The repair had reached 0.000 ns on the incremental route's estimate. The worst paths after
+``global_route -end_incremental`` start at two age-monitor stamp registers whose nets the incremental route led 900 um
+beyond their pins (0.38 pF on a ``sdfxtp_1``). The first global route already had 214 nets whose guides spread more
+than 150 um beyond their pins, and this stage's last route 229: the band is full enough that the router detours
+wherever it meets overflow. This database went to the detailed router, and the ECO stage repairs the paths on the
+extracted wires.
+
 ECO routes
 ----------
 
