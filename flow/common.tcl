@@ -387,8 +387,19 @@ proc eco_finish {masters} {
     route_open_nets
 
     # Rerouted long nets can break the antenna rules again, and each round of diodes needs a route of its own.
+    # Every placed cell keeps its place and its wires, and the diodes take free sites.
     for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-        repair_antennas ${cell_prefix}diode_2 -iterations 1 -ratio_margin 10
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus FIRM
+                lappend held $inst
+            }
+        }
+        repair_antennas ${cell_prefix}diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
         route_open_nets
     }
 

@@ -190,11 +190,11 @@ clocks.
      - ``routing.rst``
    * - same, clock nets special and cells fixed in the antenna repair
      - 3
-     - global route, then detailed route
+     - detailed route, seventh pass (not finished)
      - -4.779 at global route
      - -47.6
      - repaired
      - left by the incremental route
-     -
+     - 4,321 markers after the seventh pass
      - 61.7%
      - ``routing.rst``

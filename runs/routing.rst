@@ -127,6 +127,24 @@ than 150 um beyond their pins, and this stage's last route 229: the band is full
 wherever it meets overflow. This database went to the detailed router, and the ECO stage repairs the paths on the
 extracted wires.
 
+Detailed route of this stage's database
+---------------------------------------
+
+The detailed router ran on 14 threads alone on the machine. Its counts after each pass, against the fitted-RC run's
+(``fitted_rc.rst``), which ran on 9 threads beside other work::
+
+    pass         0      1      2      3      4     5     6     7
+    this run 61424  50302  47567  20405  10017  6864  5389  4321
+    fitted   62526  51480  48173  21618  12458  8723  7024  6295
+
+The route had not finished when this record was written. Of the 10,017 markers after the fourth pass, 8,242 were on met1 (5,373 shorts, 2,869 spacing).
+
+A trial, not part of the flow, took the nets whose guides spread more than 300 um beyond their pins off the signed-off
+routed block (31 nets, the worst 1,440 um beyond, among them ``net11455`` with its 651.7 fF), gave each a guide of its
+pins' box, 10 um wider, on every signal layer, and routed them alone with the other nets' wires kept. The box guides
+led them through full tracks: 2,264 markers after the first pass and 1,308 after the fifth, so the trial was stopped and
+such a step did not join the ECO stage.
+
 ECO routes
 ----------
 

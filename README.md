@@ -13,10 +13,11 @@ from that routed run, whose sign-off was recorded at commit ad21bc3 and is descr
 figures are in `runs/signoff.csv`.
 
 The flow has changed since that run. The technology set-up's layer capacitance is fitted to the routed extraction, the
-clock gates drive their registers through leaf buffers, global route's repair keeps the overflow that used to stop it, and
-the ECO stage routes only the nets that it changed. A run of this flow from the floorplan reached the detailed router,
-which had 5,570 markers left after its ninth pass when this was written, so the committed flow has no routed result
-yet. `runs/fitted_rc.rst` gives its figures.
+clock gates drive their registers through leaf buffers, each clock trunk has a corner buffer at the top of the west
+channel, global route's antenna repair leaves the clock nets and every placed cell alone, the repairs legalize outside
+the macro channels, and the ECO stage routes only the nets that it changed. A run of this flow from the fitted-RC run's
+placement reached the detailed router, which had 4,321 markers left after its seventh pass when this was written, so the committed flow has no routed result yet. `runs/clock_trunk.rst`
+and `runs/routing.rst` give its figures.
 
 ## Targets and results
 
@@ -28,7 +29,7 @@ yet. `runs/fitted_rc.rst` gives its figures.
 | Release latency from eligibility | at most 7 cycles | 6 | every testbench run, sign-off record |
 | Instances | about 35,000 | 35,558 synthesized cells (3 classes), 43,242 placed cells with taps, tree and repair buffers | synthesis; routed run, sign-off record |
 | Starting utilization, outline | 45%, about 1.6:1 | 45.4%, die 2037.3 x 1262.1 um (1.61:1), core 2027.2 x 1251.2 um | floorplan of the routed run |
-| Clock insertion delay, skew | at most 3.5 ns, 0.6 ns at ss | 3.796 ns, 0.983 ns (missed); the fitted-RC run's tree 3.448 ns, 0.549 ns on the placement estimate and 5.351 ns, 1.817 ns on the global route's | `check-clock` on the final database; `runs/fitted_rc.rst` |
+| Clock insertion delay, skew | at most 3.5 ns, 0.6 ns at ss | 3.796 ns, 0.983 ns (missed); the committed flow's tree 3.714 ns, 0.589 ns on the placement estimate and 4.416 ns, 0.855 ns on the global route's | `check-clock` on the final database; `runs/clock_trunk.rst`, `runs/routing.rst` |
 | Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.12% (2.2 mV) at 72.1 mW | routed run, sign-off record |
 | Net capacitance, global route against extraction | within 5% per layer, 15% for 90% of nets over 100 um | 6.8% to 25.9% low per layer, 18.9% of long nets within 15% (missed); with the fitted set-up on the same databases, every layer within 1.3% and 71.5% of long nets within 15% (missed) | `check-rc`, `runs/rc_correlation.txt`; `runs/fitted_rc.rst` |
 | DRC, LVS, routing | clean | 0 DRC, LVS clean, 0 router markers; 84 antenna nets | routed run, sign-off record |
@@ -110,6 +111,14 @@ alone (`flow/eco_hold.tcl`), since with both corners loaded the control clock ta
 signed-off database the repair took the wires off about 2,000 nets, and their route still had 1,144 markers after ten
 passes, so the ECO stage has not yet finished a run. The records in `runs/signoff.rst` give
 the figures of the signed-off run.
+
+The committed flow's own run, from the fitted-RC run's placement, holds its clock tree at 4.416 ns and 0.855 ns on the
+global route's estimate (`runs/clock_trunk.rst`), and 21 register clock pins over 150 ps at tt, worst 151 ps, on the
+same estimate (read by a diagnostic session, not part of the flow). Its global route stage ends at -4.779 ns of setup on that estimate, on a few nets that the stage's last
+incremental route detoured after its repair had reached 0.000 ns, and about 230 nets run over 150 um beyond their pins:
+the band is full enough that the global router detours wherever it meets overflow (`runs/routing.rst`). That database
+reached the detailed router, with 4,321 markers left after its seventh pass when this was written. Rerouting detoured nets inside their pins' box on a routed block did not
+converge in a trial, so the band's congestion is the next thing to take on, ahead of the ECO.
 
 Weaknesses that no check shows:
 
