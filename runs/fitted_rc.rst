@@ -100,6 +100,9 @@ average. Its counts::
     [INFO DRT-0199]   Number of violations = 7024.
     [INFO DRT-0199]   Number of violations = 6295.
     [INFO DRT-0199]   Number of violations = 5570.
+    [INFO DRT-0199]   Number of violations = 5275.
+
+The run stopped with its session during the eleventh pass, and no database of it was saved.
 
 The signed-off run had 7,685 after its fifth pass and 0 after its seventeenth. Of the 7,024 markers after the seventh
 pass, 3,835 were met1 shorts and 1,440 met1 spacing. Where they lie was not read, since the router writes its report only at the end.

@@ -150,12 +150,12 @@ clocks.
      - ``routing.rst``, ``signoff.rst``
    * - fitted RC and clock leaf buffers, from the floorplan
      - 3
-     - detailed route, ninth pass (not finished)
+     - detailed route, tenth pass (stopped)
      - -1.145 at global route
      - -5.27
      - repaired at global route
      - about 90 after the repair
-     - 5,570 markers after the ninth pass
+     - 5,275 markers after the tenth pass
      - 386,427 um2 of cells with taps and diodes, 61.7% at global route
      - ``fitted_rc.rst``, ``clock_tree.rst``, ``routing.rst``
    * - corner buffers on the clock trunks (trial B), first global route only
@@ -190,11 +190,11 @@ clocks.
      - ``routing.rst``
    * - same, clock nets special and cells fixed in the antenna repair
      - 3
-     - detailed route, seventh pass (not finished)
+     - detailed route, tenth pass (not finished)
      - -4.779 at global route
      - -47.6
      - repaired
      - left by the incremental route
-     - 4,321 markers after the seventh pass
+     - 3,496 markers after the tenth pass
      - 61.7%
      - ``routing.rst``

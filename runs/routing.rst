@@ -130,14 +130,16 @@ extracted wires.
 Detailed route of this stage's database
 ---------------------------------------
 
-The detailed router ran on 14 threads alone on the machine. Its counts after each pass, against the fitted-RC run's
+The detailed router ran on 14 threads alone on the machine. Its counts after each pass, by the router's iteration number, against the fitted-RC run's
 (``fitted_rc.rst``), which ran on 9 threads beside other work::
 
-    pass         0      1      2      3      4     5     6     7
-    this run 61424  50302  47567  20405  10017  6864  5389  4321
-    fitted   62526  51480  48173  21618  12458  8723  7024  6295
+    iteration    0      1      2      3      4     5     6     7     8     9
+    this run 61424  50302  47567  20405  10017  6864  5389  4321  3869  3496
+    fitted   62526  51480  48173  21618  12458  8723  7024  6295  5570  5275
 
-The route had not finished when this record was written. Of the 10,017 markers after the fourth pass, 8,242 were on met1 (5,373 shorts, 2,869 spacing).
+The route had not finished when this record was written. The tenth pass (iteration 9) took 14 minutes and 29 minutes of CPU time on
+14 threads, so only about two threads had work: the markers sit in a few crowded places, and of its 3,496 markers
+2,699 were met1 shorts and spacing. Of the 10,017 markers after iteration 4, 8,242 were on met1 (5,373 shorts, 2,869 spacing).
 
 A trial, not part of the flow, took the nets whose guides spread more than 300 um beyond their pins off the signed-off
 routed block (31 nets, the worst 1,440 um beyond, among them ``net11455`` with its 651.7 fF), gave each a guide of its
