@@ -190,11 +190,11 @@ clocks.
      - ``routing.rst``
    * - same, clock nets special and cells fixed in the antenna repair
      - 3
-     - detailed route, tenth pass (not finished)
+     - detailed route, eleventh pass (not finished)
      - -4.779 at global route
      - -47.6
      - repaired
      - left by the incremental route
-     - 3,496 markers after the tenth pass
+     - 2,689 markers after the eleventh pass
      - 61.7%
      - ``routing.rst``

@@ -133,8 +133,8 @@ Detailed route of this stage's database
 The detailed router ran on 14 threads alone on the machine. Its counts after each pass, by the router's iteration number, against the fitted-RC run's
 (``fitted_rc.rst``), which ran on 9 threads beside other work::
 
-    iteration    0      1      2      3      4     5     6     7     8     9
-    this run 61424  50302  47567  20405  10017  6864  5389  4321  3869  3496
+    iteration    0      1      2      3      4     5     6     7     8     9    10
+    this run 61424  50302  47567  20405  10017  6864  5389  4321  3869  3496  2689
     fitted   62526  51480  48173  21618  12458  8723  7024  6295  5570  5275
 
 The route had not finished when this record was written. The tenth pass (iteration 9) took 14 minutes and 29 minutes of CPU time on

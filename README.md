@@ -16,7 +16,7 @@ The flow has changed since that run. The technology set-up's layer capacitance i
 clock gates drive their registers through leaf buffers, each clock trunk has a corner buffer at the top of the west
 channel, global route's antenna repair leaves the clock nets and every placed cell alone, the repairs legalize outside
 the macro channels, and the ECO stage routes only the nets that it changed. A run of this flow from the fitted-RC run's
-placement reached the detailed router, which had 3,496 markers left after its tenth pass when this was written, so the committed flow has no routed result yet. `runs/clock_trunk.rst`
+placement reached the detailed router, which had 2,689 markers left after its eleventh pass when this was written, so the committed flow has no routed result yet. `runs/clock_trunk.rst`
 and `runs/routing.rst` give its figures.
 
 ## Targets and results
@@ -117,7 +117,7 @@ global route's estimate (`runs/clock_trunk.rst`), and 21 register clock pins ove
 same estimate (read by a diagnostic session, not part of the flow). Its global route stage ends at -4.779 ns of setup on that estimate, on a few nets that the stage's last
 incremental route detoured after its repair had reached 0.000 ns, and about 230 nets run over 150 um beyond their pins:
 the band is full enough that the global router detours wherever it meets overflow (`runs/routing.rst`). That database
-reached the detailed router, with 3,496 markers left after its tenth pass when this was written. Rerouting detoured nets inside their pins' box on a routed block did not
+reached the detailed router, with 2,689 markers left after its eleventh pass when this was written. Rerouting detoured nets inside their pins' box on a routed block did not
 converge in a trial, so the band's congestion is the next thing to take on, ahead of the ECO.
 
 Weaknesses that no check shows:
