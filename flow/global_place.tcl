@@ -9,7 +9,8 @@ set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 
 # The pins are placed with the floorplan. With -skip_io the placer runs neither its timing-driven nor its
 # routability phase, and the write buffer's corner of the band then overflowed at global route.
-global_placement -timing_driven -routability_driven -density $placement_density
+global_placement -timing_driven -routability_driven -density $placement_density \
+    -routability_max_density $placement_max_density
 
 # channel clearing
 # Channels hold only taps and the buffers of macro pins, so logic that the placer left in a channel or over a macro

@@ -73,6 +73,10 @@ set placement_setup_margin 0.8
 # At a target of 0.55 the placer packed the band's middle and left its edges thin, and global route overflowed
 # there, so the target sits just above the band's utilization at placement.
 set placement_density 0.50
+# In its routability phase the placer raised its own target to 0.78 to make room for the cells that it inflated,
+# and packed the band's south edge by the release logic past full. Held to 0.75, the 20 um bins at 90% or more
+# went from 48 to 9 at placement, and the first global route's wire from 3.32 m to 3.22 m.
+set placement_max_density 0.75
 
 # clock tree
 # After the tree, only routing detours and coupling remain unseen.

@@ -198,3 +198,23 @@ clocks.
      - 2,689 markers after the eleventh pass
      - 61.7%
      - ``routing.rst``
+   * - placement target held to 0.75, first global route only
+     - 3
+     - global route, no repair
+     - -1.733
+     - -39.0
+     -
+     - 0
+     -
+     - 59.3% after the tree
+     - ``placement_density.rst``
+   * - same, global route stage
+     - 3
+     - global route
+     - -0.853
+     - -13.8
+     - repaired
+     - left by the incremental route
+     -
+     - 61.2%
+     - ``placement_density.rst``
