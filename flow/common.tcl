@@ -293,6 +293,10 @@ proc eco_begin {} {
             dict set masters [$inst getName] [[$inst getMaster] getName]
         }
     }
+    global global_route_adjustments
+    dict for {layer adjustment} $global_route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
     global_route -start_incremental
     return $masters
 }
@@ -335,6 +339,21 @@ proc route_open_nets {} {
     }
 }
 
+# Every net's wire goes, and the router starts from the full global route's guides, as the detailed route stage does.
+proc route_all_nets {} {
+    global run
+    set block [ord::get_db_block]
+    set count 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    puts "detailed route of every net, $count wires taken off"
+    detailed_route -output_drc $run/reports/eco_route_drc.rpt -verbose 1
+}
+
 # A net whose guides are gone takes its pins' box, 10 um wider, on every signal layer.
 proc reroute_net {net} {
     global signal_layers
@@ -357,7 +376,7 @@ proc reroute_net {net} {
     }
 }
 
-proc eco_finish {masters} {
+proc eco_finish {masters {route_all 0}} {
     global cell_prefix fill_cells run
     set block [ord::get_db_block]
 
@@ -384,7 +403,11 @@ proc eco_finish {masters} {
     # the detailed route of 2,000 such nets still had 3,800 markers after ten passes. A full global route gives every
     # net guides that share the tracks with the rest.
     global_route -allow_congestion
-    route_open_nets
+    if {$route_all} {
+        route_all_nets
+    } else {
+        route_open_nets
+    }
 
     # Rerouted long nets can break the antenna rules again, and each round of diodes needs a route of its own.
     # Every placed cell keeps its place and its wires, and the diodes take free sites.

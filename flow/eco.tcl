@@ -21,7 +21,9 @@ repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_cells
-eco_finish $masters
+# The repaired nets alone were routed among the kept wires of the rest, and 545 of them still had 266 markers after
+# eleven passes, so this round routes the whole block again.
+eco_finish $masters 1
 
 # Nets that the ECO changed carry the global route's estimate until the next extraction.
 report_misses "after the ECO"

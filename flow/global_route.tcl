@@ -6,13 +6,9 @@ load_stage 4_cts.odb
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 
 # layer adjustments
-# Nothing routes over the SRAMs below met5, so every wire runs in the band between the macro rows and in the
-# channels, and most of the traffic is east-west. The horizontal layers keep fewer tracks back than the vertical
-# ones. With half of met1 kept back, the band overflowed by 3,941 at global route.
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.1
+dict for {layer adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 50 -congestion_report_file $run/reports/global_route_congestion.rpt -verbose
 
 # antennas

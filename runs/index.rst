@@ -218,3 +218,23 @@ clocks.
      -
      - 61.2%
      - ``placement_density.rst``
+   * - same placement, detailed route
+     - 3
+     - detailed route, ECO stopped
+     - -2.910 routed, -1.645 after the ECO's repair
+     - -65.6 routed
+     - +0.036 routed
+     -
+     - 0 after 19 passes; ECO route 266 after 11 passes
+     - 61.2% at global route
+     - ``routing.rst``
+   * - layer adjustments 0.15, 0.25, 0, 0.05, global route stage
+     - 3
+     - global route
+     - -0.242
+     - -0.242
+     - repaired
+     - 0
+     -
+     - 60.6%
+     - ``routing.rst``

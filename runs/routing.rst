@@ -1,8 +1,8 @@
 Routing
 =======
 
-Global route runs on the clock tree's database with layer adjustments of 0.25, 0.35, 0.05 and 0.1 on met1 to met4,
-inserts antenna diodes, repairs timing on its own wires, and checks the antennas again.
+Global route runs on the clock tree's database with layer adjustments of 0.15, 0.25, 0 and 0.05 on met1 to met4 (0.25,
+0.35, 0.05 and 0.1 until the last section below), inserts antenna diodes, and repairs timing on its own wires.
 
 Antenna diodes and timing
 -------------------------
@@ -174,3 +174,83 @@ markers (1,412 against 1,167), so the stage keeps the single route. Before that,
 be rerouted. The repair itself took setup from -1.928 to +0.049 ns, but on estimated parasitics for the changed nets,
 which the tool flagged as missing (EST-0027), so that figure is probably optimistic. The ECO stage's route has not yet
 been finished, and its hold round at ff has never run.
+
+Detailed route after the placement change
+-----------------------------------------
+
+With the placer's target held to 0.75 (``placement_density.rst``), the global route stage ended at -0.853 ns, and the
+detailed router, on 14 threads alone on the machine, ended clean after 19 passes in 46 minutes::
+
+    iteration    0      1      2      3     4     5     6    7    8    9   10   11  12  13  14  15  16  17  18
+    markers  55286  44777  44244  13530  4921  2004  1201  811  663  521  174  100  52  50  48  48   1   1   0
+
+The last few hundred markers sat in one place, x = 450 to 650 um and y = 450 to 650 um, above the band-facing pins of
+``u_bank2``. On its own extraction the routed block read::
+
+    routed: setup -2.910 ns (total -65.610 ns), hold 0.036 ns, 435 slew, 11 capacitance and 117 antenna misses
+
+The worst path, from ``u_scheduler.request[33]`` to ``request[87]``, has two nets of 0.605 pF and 0.685 pF.
+``net13216`` runs from a ``buf_12`` at x = 415 um to three loads at x = 1,166 to 1,190 um in the same rows, but its
+guides reach from x = 13.8 um to 1,504 um and up to y = 1,228 um: the global router led it round the north macro row by
+the die edge's channel, about 2.6 mm, and the detailed router followed.
+
+The ECO stage then resized 204 cells, inserted 18 buffers and cloned 6 gates. Setup repair stopped at -1.645 ns, with
+1,000 warnings that it could not buffer the drivers of those detoured nets::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver place13216/X
+
+The 545 nets of the changed cells were routed among the kept wires of the rest, and the route slowed to a crawl::
+
+    iteration    0     1     2    3    4    5    6    7    8    9   10
+    markers   9625  1238  1007  449  364  335  327  309  298  289  266
+
+It was stopped there. The ECO stage now routes the whole block again from a full global route, as the detailed route
+stage does, which took 46 minutes here. The hold round at ff, which changes a few nets, keeps the route of the changed
+nets alone.
+
+Layer adjustments, again
+------------------------
+
+The detailed router had cleared the band easily while the global router still detoured, so its view of the band was the
+tighter one. Three sets of adjustments were tried on the same tree, first global route only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustments, met1 to met4
+     - Wire (m)
+     - Nets 150 um or more beyond their pins
+     - Setup (ns)
+     - Total (ns)
+     - Clock tree (ns)
+     - Slew misses
+   * - 0.25, 0.35, 0.05, 0.1
+     - 3.217
+     - 157
+     - -1.733
+     - -39.0
+     - 4.795 / 1.526
+     - 539
+   * - 0.15, 0.25, 0, 0.05
+     - 3.005
+     - 66
+     - -0.853
+     - -5.06
+     - 3.817 / 0.637
+     - 277
+   * - 0.10, 0.20, 0, 0
+     - 2.978
+     - 62
+     - -0.505
+     - -2.92
+     - 3.849 / 0.666
+     - 236
+
+Neither lower set overflowed, and the demand on met1 stayed about the same (127,475 against 130,222), since the
+wire that went was the detours'. The flow takes the middle set, which keeps some of met1 and met2 back for the router's
+pin access, where the last markers had been. The global route stage on it ended without overflow after the repair::
+
+    global_route clock tree: insertion 3.817 ns, skew 0.637 ns over 4174 sinks, macros 3.362 to 3.712 ns
+    global_route: worst slack -0.242 ns, total negative slack -0.242 ns, margin 0.15 ns, worst less margin -0.392 ns, utilization 60.6%
+
+It inserted 2,266 diodes and 130 jumpers.
