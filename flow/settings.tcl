@@ -110,11 +110,10 @@ set hold_margin 0.1
 # global route
 # Nothing routes over the SRAMs below met5, so every wire runs in the band between the macro rows and in the
 # channels, and most of the traffic is east-west. Where the band looks full, the global router leads nets round a
-# macro row by the die edge's channels, and the detailed router follows. At 0.25, 0.35, 0.05 and 0.1 on met1 to met4,
-# 157 nets ran over 150 um beyond their pins, some of them 2 mm, and the clock tree came to 4.795 ns and 1.526 ns on
-# the estimate. The detailed router then cleared that band in 18 passes, so the global router is given more of it.
-# The ECO's routes take the same adjustments.
-set global_route_adjustments {met1 0.15 met2 0.25 met3 0.0 met4 0.05}
+# macro row by the die edge's channels, and the detailed router follows. At 0.15, 0.25, 0 and 0.05 on met1 to met4
+# the global route detoured far less, but it packed the band, and the detailed router still had 62,013 markers after
+# its third pass against 44,244. The ECO's routes take the same adjustments.
+set global_route_adjustments {met1 0.25 met2 0.35 met3 0.05 met4 0.1}
 
 # Global route estimates the wires within 5% of extraction, about 0.15 ns on the longest paths.
 set global_route_setup_margin 0.15

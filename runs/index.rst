@@ -228,13 +228,13 @@ clocks.
      - 0 after 19 passes; ECO route 266 after 11 passes
      - 61.2% at global route
      - ``routing.rst``
-   * - layer adjustments 0.15, 0.25, 0, 0.05, global route stage
+   * - layer adjustments 0.15, 0.25, 0, 0.05
      - 3
-     - global route
-     - -0.242
+     - detailed route, fourth pass (stopped)
+     - -0.242 at global route
      - -0.242
      - repaired
      - 0
-     -
+     - 62,013 markers after the third pass
      - 60.6%
      - ``routing.rst``

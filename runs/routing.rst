@@ -1,8 +1,8 @@
 Routing
 =======
 
-Global route runs on the clock tree's database with layer adjustments of 0.15, 0.25, 0 and 0.05 on met1 to met4 (0.25,
-0.35, 0.05 and 0.1 until the last section below), inserts antenna diodes, and repairs timing on its own wires.
+Global route runs on the clock tree's database with layer adjustments of 0.25, 0.35, 0.05 and 0.1 on met1 to met4,
+inserts antenna diodes, and repairs timing on its own wires.
 
 Antenna diodes and timing
 -------------------------
@@ -247,10 +247,20 @@ tighter one. Three sets of adjustments were tried on the same tree, first global
      - 236
 
 Neither lower set overflowed, and the demand on met1 stayed about the same (127,475 against 130,222), since the
-wire that went was the detours'. The flow takes the middle set, which keeps some of met1 and met2 back for the router's
-pin access, where the last markers had been. The global route stage on it ended without overflow after the repair::
+wire that went was the detours'. The middle set keeps some of met1 and met2 back for the router's pin access, where the
+last markers had been, and the global route stage on it ended without overflow after the repair::
 
     global_route clock tree: insertion 3.817 ns, skew 0.637 ns over 4174 sinks, macros 3.362 to 3.712 ns
     global_route: worst slack -0.242 ns, total negative slack -0.242 ns, margin 0.15 ns, worst less margin -0.392 ns, utilization 60.6%
 
-It inserted 2,266 diodes and 130 jumpers.
+It inserted 2,266 diodes and 130 jumpers. The detailed router, on 14 threads alone on the machine, did much worse on
+it than on the first set, and its passes took 8 to 14 minutes against 4 to 7::
+
+    iteration      0      1      2
+    this set   71838  63423  62013
+    first set  55286  44777  44244
+
+Its fourth pass stood at 34,887 markers at 90%, against 13,530 at the end of the first set's, and the run was stopped
+there. Without the detours the global route put more wire in the band itself, and the detailed router had less room
+in its crowded places. The flow went back to 0.25, 0.35, 0.05 and 0.1, and the ECO stage, which routes the whole block
+again, now uses the same adjustments. The detours and the clock tree's figures on the global route's estimate stay open.
