@@ -238,3 +238,23 @@ clocks.
      - 62,013 markers after the third pass
      - 60.6%
      - ``routing.rst``
+   * - placement target held to 0.75, ECO with the whole block routed again
+     - 3
+     - ECO's antenna round (stopped)
+     - -1.645 on the ECO's estimate
+     -
+     - +0.075 on the ECO's estimate
+     -
+     - 0 after 14 passes; antenna round 438 after 10
+     -
+     - ``routing.rst``
+   * - same routed block, renaming only, sign-off run (recorded)
+     - 3
+     - GDS, sign-off
+     - -2.910
+     - -65.6
+     - -0.188 at tt, -0.181 at ff
+     -
+     - 0 DRC, LVS clean
+     - 368,635 um2 of cells, 75.0% by the sign-off's count
+     - ``signoff.rst``

@@ -264,3 +264,24 @@ Its fourth pass stood at 34,887 markers at 90%, against 13,530 at the end of the
 there. Without the detours the global route put more wire in the band itself, and the detailed router had less room
 in its crowded places. The flow went back to 0.25, 0.35, 0.05 and 0.1, and the ECO stage, which routes the whole block
 again, now uses the same adjustments. The detours and the clock tree's figures on the global route's estimate stay open.
+
+ECO with the whole block routed again
+-------------------------------------
+
+The ECO stage ran on the placement-change run's routed block with the whole-block route. The repair was the same as
+before (setup to -1.645 ns on its estimate), and the route of every net from the full global route's guides ended
+clean after 14 passes in 47 minutes on 14 threads::
+
+    iteration    0      1      2      3     4     5     6    7    8    9   10  11  12  13
+    markers  54076  43139  41380  14111  4874  2244  1159  776  474  345  116  18  18   0
+
+The antenna round after it then found 116 nets over the ratio on the new wires and inserted 552 diodes, and its global
+route left 1,309 nets without wires. Routed among the kept wires of the rest, they stalled as the repaired nets had::
+
+    iteration    0     1     2     3     4    5    6    7    8    9
+    markers  14630  7238  6603  2629  1572  971  696  607  487  438
+
+The run was stopped there, so the ECO stage has still not finished a run, and the sign-off run (``signoff.rst``) is on
+the routed block with the renaming alone. Two changes are left for the next run: the ECO's antenna round should go in
+ahead of its whole-block route, on the global route's wires, and the stage should save its database after the route,
+so that a stalled antenna round does not lose it.

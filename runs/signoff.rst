@@ -126,10 +126,70 @@ The project's own checks on the final database and netlists: ``scan-shift`` pass
 3.796 ns, skew 0.983 ns), ``check-rc`` failed (estimate 6.8% to 25.9% low per layer at ss, 18.9% of long nets within 15%),
 and ``check-margins`` failed (global route less its margin is 1.381 ns more optimistic than the signed-off slack).
 
-Third run, the recorded one
----------------------------
+Third run
+---------
 
 The whole run was repeated on the same database with the configuration as committed, the ``[[allow]]`` entries and the
-pending rows. Its figures are in ``runs/signoff.csv``::
+pending rows. Its figures were recorded at commit ad21bc3::
 
     SIGNOFF OPEN assabet_voq (not signed off): 25 passed; open: antenna, slack, clocks, electrical
+
+Fourth run, the committed flow's route, the recorded one
+--------------------------------------------------------
+
+The fourth run is on the first block routed by the committed flow: placement with the routability target held to 0.75
+(``placement_density.rst``), the tree with corner buffers (``clock_trunk.rst``), the global route stage with its
+antenna repair, and a clean detailed route (``routing.rst``). Its ECO stage did not finish (``routing.rst``), so, as in
+the runs above, the database is the routed block with the ECO stage's renaming alone. The placement, tree and global
+route ran on 2 and 4 threads and the detailed route on 14. Its figures are in ``runs/signoff.csv``::
+
+    PASS  lvs          11 of 11 items passed, 596 s
+    PASS  drc          3 of 3 items passed, 950 s
+    SIGNOFF OPEN assabet_voq (not signed off): 24 passed; open: antenna, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third run (ad21bc3)
+     - Fourth run
+   * - setup at ss, ``func`` (ns)
+     - -1.932, 413 endpoints
+     - -2.910, 111 endpoints
+   * - hold, tt and ff (ns)
+     - -0.019 and -0.082
+     - -0.188 and -0.181
+   * - clock insertion and skew at ss, ``check-clock`` (ns)
+     - 3.796 and 0.983
+     - 4.388 and 1.456
+   * - clock slew at tt
+     - 414 ps, 703 pins over 150 ps
+     - 153 ps, 20 pins over
+   * - slew and capacitance misses at ss
+     - 1,975 and 17
+     - 435 and 11
+   * - antenna nets
+     - 84
+     - 117
+   * - power, IR drop
+     - 72.1 mW, 0.12%
+     - 73.1 mW, 0.12% (2.2 mV)
+   * - DRC, LVS
+     - clean
+     - clean
+
+The clock leaf buffers did what they were for, and the slew misses fell to a fifth, but the setup and the tree are worse.
+Both have the global route's detours as their cause. The worst path, from ``u_scheduler.request[33]`` to
+``request[87]``, runs through ``net13216``, which the global route led round the north macro row (``routing.rst``), and
+the latest clock pins are those of the class gates' registers, whose nets went round by the die edge on the global
+route (4.795 ns and 1.526 ns on its estimate). Hold misses on the crossings from ``clk_ctrl`` to ``clk``
+(``u_axi_ctrl.dest_reserve[1]`` to ``u_core.u_enqueue.reserve_target[1]``), which only the ECO's hold round at ff
+repairs. Bank 2's ``dout0[26]`` drives 292 fF against 27.56 fF at ss. ``runs/worst_paths.txt`` has the worst setup and
+hold paths.
+
+The project's own checks on this database: ``scan-shift`` passed (8 chains of 520 to 521 flops, 2,054 bits),
+``xcheck`` passed (4 runs), ``check-clock`` failed at ss (4.388 ns, 1.456 ns), ``check-rc`` failed on the long nets
+(every layer's estimate within 1.8% of extraction at both corners, 72.9% of nets over 100 um within 15% at ss and 75.8%
+at ff, against 90%), and ``check-margins`` failed (the placement less its margin is 2.788 ns more optimistic than the
+signed-off -2.910 ns).
+
