@@ -245,8 +245,17 @@ tighter one. Three sets of adjustments were tried on the same tree, first global
      - -2.92
      - 3.849 / 0.666
      - 236
+   * - 0.25, 0.35, 0, 0.05
+     - 3.077
+     - 100
+     - -0.785
+     - -6.74
+     - 4.503 / 1.220
+     - 347
 
-Neither lower set overflowed, and the demand on met1 stayed about the same (127,475 against 130,222), since the
+The last row was tried after the detailed route below, to hold met1 and met2 back while giving met3 and met4 to the
+long nets. It took met1's demand down to 121,554 and moved it to met3, but the clock's nets still went round the rows,
+and it has not been routed. Neither of the two lower sets overflowed, and the demand on met1 stayed about the same (127,475 against 130,222), since the
 wire that went was the detours'. The middle set keeps some of met1 and met2 back for the router's pin access, where the
 last markers had been, and the global route stage on it ended without overflow after the repair::
 

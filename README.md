@@ -7,34 +7,32 @@ is one flat sky130hd block at 75 MHz with six OpenRAM macros, built with our own
 
 ![routed block](runs/route.png)
 
-The block is **not signed off**. It is routed to GDS with clean DRC and LVS, and the whole sign-off run in both modes
-and at every corner has been made on it. Its misses stand in `signoff/pending` and below. The figures in the table come
-from that routed run, whose sign-off was recorded at commit ad21bc3 and is described in `runs/`, and the sign-off run's
-figures are in `runs/signoff.csv`.
+The block is **not signed off**. It is routed to GDS with clean DRC and LVS by the committed flow, and the whole
+sign-off run in both modes and at every corner has been made on it. Its misses stand in `signoff/pending` and below. The
+figures in the table come from that run, recorded at commit 7b5c8b8 and described in `runs/signoff.rst` (fourth run),
+and the sign-off run's figures are in `runs/signoff.csv`. The previous record, at commit ad21bc3, was made on a block
+routed by an earlier flow, and `runs/signoff.rst` compares the two.
 
-The flow has changed since that run. The technology set-up's layer capacitance is fitted to the routed extraction, the
-clock gates drive their registers through leaf buffers, each clock trunk has a corner buffer at the top of the west
-channel, global route's antenna repair leaves the clock nets and every placed cell alone, the repairs legalize outside
-the macro channels, and the ECO stage routes only the nets that it changed. A run of this flow from the fitted-RC run's
-placement reached the detailed router, which had 2,689 markers left after its eleventh pass when this was written, so the committed flow has no routed result yet. `runs/clock_trunk.rst`
-and `runs/routing.rst` give its figures.
+The recorded block is the routed database with the ECO stage's renaming alone, because the ECO stage did not finish:
+after routing the whole block again clean, its antenna round rerouted 1,309 nets among the kept wires, and that route
+stalled at 438 markers (`runs/routing.rst`). So the ECO's timing, slew and hold repair are not in it.
 
 ## Targets and results
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 75 MHz at ss, 1.60 V, 100 C, setup and hold at every corner | setup -1.932 ns at ss in `func` (413 endpoints); hold -0.082 ns at ff; `shift` setup met | routed run, sign-off record |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C, setup and hold at every corner | setup -2.910 ns at ss in `func` (111 endpoints); hold -0.188 ns at tt and -0.181 ns at ff; `shift` setup met | recorded run, 7b5c8b8 |
 | Cycles per enqueue, sustained | at most 2.0 | 2.000 | testbench `workload`, sign-off record |
 | Cycles per release, sustained | at most 2.0 | 1.997 | testbench `workload`, sign-off record |
 | Release latency from eligibility | at most 7 cycles | 6 | every testbench run, sign-off record |
-| Instances | about 35,000 | 35,558 synthesized cells (3 classes), 43,242 placed cells with taps, tree and repair buffers | synthesis; routed run, sign-off record |
-| Starting utilization, outline | 45%, about 1.6:1 | 45.4%, die 2037.3 x 1262.1 um (1.61:1), core 2027.2 x 1251.2 um | floorplan of the routed run |
-| Clock insertion delay, skew | at most 3.5 ns, 0.6 ns at ss | 3.796 ns, 0.983 ns (missed); the committed flow's tree 3.714 ns, 0.589 ns on the placement estimate and 4.416 ns, 0.855 ns on the global route's | `check-clock` on the final database; `runs/clock_trunk.rst`, `runs/routing.rst` |
-| Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.12% (2.2 mV) at 72.1 mW | routed run, sign-off record |
-| Net capacitance, global route against extraction | within 5% per layer, 15% for 90% of nets over 100 um | 6.8% to 25.9% low per layer, 18.9% of long nets within 15% (missed); with the fitted set-up on the same databases, every layer within 1.3% and 71.5% of long nets within 15% (missed) | `check-rc`, `runs/rc_correlation.txt`; `runs/fitted_rc.rst` |
-| DRC, LVS, routing | clean | 0 DRC, LVS clean, 0 router markers; 84 antenna nets | routed run, sign-off record |
-| Scan | 8 chains, balanced within one flop | 8 chains of 520 to 521 flops, shift simulation passes | `scan-shift` on the final netlist |
-| Control outputs after reset | none unknown | none unknown in 4 runs | `xcheck` on the synthesized and final netlists |
+| Instances | about 35,000 | 35,558 synthesized cells (3 classes), 44,919 placed cells with taps, tree, diodes and repair buffers | synthesis; recorded run, 7b5c8b8 |
+| Starting utilization, outline | 45%, about 1.6:1 | 45.4%, die 2037.3 x 1262.1 um (1.61:1), core 2027.2 x 1251.2 um | floorplan of the recorded run |
+| Clock insertion delay, skew | at most 3.5 ns, 0.6 ns at ss | 4.388 ns, 1.456 ns (missed); the tree reads 3.712 ns, 0.582 ns on the placement estimate, and the global route's detours add the rest | `check-clock` on the final database of the recorded run; `runs/placement_density.rst`, `runs/routing.rst` |
+| Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.12% (2.2 mV) at 73.1 mW | recorded run, 7b5c8b8 |
+| Net capacitance, global route against extraction | within 5% per layer, 15% for 90% of nets over 100 um | every layer within 1.8% at ss and ff; 72.9% of long nets within 15% at ss and 75.8% at ff (missed) | `check-rc` on the recorded run's databases, `runs/rc_correlation.txt` |
+| DRC, LVS, routing | clean | 0 DRC, LVS clean, 0 router markers; 117 antenna nets | recorded run, 7b5c8b8 |
+| Scan | 8 chains, balanced within one flop | 8 chains of 520 to 521 flops, shift simulation passes | `scan-shift` on the final netlist of the recorded run |
+| Control outputs after reset | none unknown | none unknown in 4 runs | `xcheck` on the synthesized and final netlists of the recorded run |
 
 Figures that rest on the SRAMs use the macros' typical Liberty view, derated by 10%, and are estimates.
 
@@ -89,36 +87,31 @@ CI.
 
 ## Open items
 
-The recorded sign-off run ends SIGNOFF OPEN with 25 checks passed. Its failing checks, each with a row in
+The recorded sign-off run ends SIGNOFF OPEN with 24 checks passed. Its failing checks, each with a row in
 `signoff/pending`:
 
-- timing: setup -1.932 ns at ss on the chase from `read_next` through the bank select to `out_data`, and hold
-  -0.082 ns at ff on one path from `clk_ctrl` to `clk`
-- electrical: 1,975 slew and 17 capacitance misses at ss, mostly on nets that global route's antenna repair rerouted,
-  and bank 2's `dout0` pins at up to 49.6 fF against 27.56 fF
-- antenna: 84 nets
-- clocks: 414 ps clock slew at tt against 150 ps on 703 pins (on the global route's estimate, the fitted-RC run's leaf
-  buffers leave 21 pins over, worst 151 ps)
-- own checks: `check-clock` (3.796 ns, 0.983 ns), `check-rc` (the per-layer fit passes the averages but leaves about
-  72% of long nets within 15%, against 90%), and `check-margins` (the routed slack is far below every stage's estimate)
+- timing: setup -2.910 ns at ss on 111 endpoints, from `u_scheduler.request[33]` to `request[87]` through a net that the
+  global route led round the north macro row, and hold -0.188 ns at tt and -0.181 ns at ff on the crossings from
+  `clk_ctrl` to `clk`
+- electrical: 435 slew and 11 capacitance misses at ss, on detoured nets, and bank 2's `dout0[26]` at 292 fF against
+  27.56 fF
+- antenna: 117 nets
+- clocks: 153 ps clock slew at tt against 150 ps on 20 of 4,162 pins
+- own checks: `check-clock` (4.388 ns, 1.456 ns), `check-rc` (every layer within 1.8%, but 72.9% of long nets within
+  15% against 90%), and `check-margins` (the stages' estimates are up to 2.935 ns more optimistic than the routed slack)
 
-The signed-off database is the routed block with only the ECO stage's renaming of nets and instances, because that
-stage's detailed route then started over the whole block. The cause was the database's guides: the router reads every
-net's guides and track-assigns them again, even where the net keeps its wires. The stage now clears the guides of every
-net that keeps its wire, and a trial with 31 rerouted nets routed clean in 232 s on 6 threads. It repairs at both corners
-in one session (`flow/eco.tcl`), then holds the crossings between `clk` and `clk_ctrl` at ff in a session of that corner
-alone (`flow/eco_hold.tcl`), since with both corners loaded the control clock takes the slow corner's latency. On the
-signed-off database the repair took the wires off about 2,000 nets, and their route still had 1,144 markers after ten
-passes, so the ECO stage has not yet finished a run. The records in `runs/signoff.rst` give
-the figures of the signed-off run.
+Most of these have one cause. The band between the macro rows is full, and where the global router meets its overflow
+it leads nets round a macro row by the die edge's channels, some of them 2 mm, and the detailed router follows. The
+detours take the setup, the slew misses and the clock tree's skew, since the class gates' nets and the control trunk are
+among them. Giving the global router more of the band (lower layer adjustments) took the detours from 157 nets to 66
+and the tree to 3.817 ns and 0.637 ns on its estimate, but the detailed router then stalled, so the flow keeps the old
+adjustments (`runs/routing.rst`). Lowering only met3 and met4, which holds met1 and met2 back for the router's pin
+access, left 100 nets detoured and -0.785 ns on a first global route, and has not been routed.
 
-The committed flow's own run, from the fitted-RC run's placement, holds its clock tree at 4.416 ns and 0.855 ns on the
-global route's estimate (`runs/clock_trunk.rst`), and 21 register clock pins over 150 ps at tt, worst 151 ps, on the
-same estimate (read by a diagnostic session, not part of the flow). Its global route stage ends at -4.779 ns of setup on that estimate, on a few nets that the stage's last
-incremental route detoured after its repair had reached 0.000 ns, and about 230 nets run over 150 um beyond their pins:
-the band is full enough that the global router detours wherever it meets overflow (`runs/routing.rst`). That database
-reached the detailed router, with 2,689 markers left after its eleventh pass when this was written. Rerouting detoured nets inside their pins' box on a routed block did not
-converge in a trial, so the band's congestion is the next thing to take on, ahead of the ECO.
+The ECO stage repairs what is left on the extracted wires, and then routes the whole block again, which ended clean in
+47 minutes. Its antenna round after that route stalled, so the next change is to put the antenna round ahead of the
+whole-block route and to save the stage's database after it. The ECO's hold round at ff, which takes the crossings
+between the two clocks, has never run.
 
 Weaknesses that no check shows:
 
