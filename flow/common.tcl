@@ -339,9 +339,11 @@ proc route_open_nets {} {
     }
 }
 
-# Every net's wire goes, and the router starts from the full global route's guides, as the detailed route stage does.
+# Every net's wire goes, and the router starts from a full global route's guides, as the detailed route stage does.
+# Antennas are repaired on the global route's wires ahead of the route: repaired on the detailed wires afterwards,
+# 552 diodes left 1,309 nets to route among the kept wires of the rest, and that route stalled at 438 markers.
 proc route_all_nets {} {
-    global run
+    global run cell_prefix
     set block [ord::get_db_block]
     set count 0
     foreach net [$block getNets] {
@@ -351,6 +353,19 @@ proc route_all_nets {} {
         }
     }
     puts "detailed route of every net, $count wires taken off"
+
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    repair_antennas ${cell_prefix}diode_2 -iterations 3 -ratio_margin 10 -allow_congestion
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -allow_congestion
     detailed_route -output_drc $run/reports/eco_route_drc.rpt -verbose 1
 }
 
@@ -406,23 +421,6 @@ proc eco_finish {masters {route_all 0}} {
     if {$route_all} {
         route_all_nets
     } else {
-        route_open_nets
-    }
-
-    # Rerouted long nets can break the antenna rules again, and each round of diodes needs a route of its own.
-    # Every placed cell keeps its place and its wires, and the diodes take free sites.
-    for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-        set held {}
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus FIRM
-                lappend held $inst
-            }
-        }
-        repair_antennas ${cell_prefix}diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
-        foreach inst $held {
-            $inst setPlacementStatus PLACED
-        }
         route_open_nets
     }
 
