@@ -291,6 +291,5 @@ route left 1,309 nets without wires. Routed among the kept wires of the rest, th
     markers  14630  7238  6603  2629  1572  971  696  607  487  438
 
 The run was stopped there, so the ECO stage has still not finished a run, and the sign-off run (``signoff.rst``) is on
-the routed block with the renaming alone. Two changes are left for the next run: the ECO's antenna round should go in
-ahead of its whole-block route, on the global route's wires, and the stage should save its database after the route,
-so that a stalled antenna round does not lose it.
+the routed block with the renaming alone. The stage now repairs antennas on the global route's wires after taking
+every wire off and before the whole-block route, and has no antenna round on the detailed wires.

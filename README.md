@@ -109,9 +109,9 @@ adjustments (`runs/routing.rst`). Lowering only met3 and met4, which holds met1 
 access, left 100 nets detoured and -0.785 ns on a first global route, and has not been routed.
 
 The ECO stage repairs what is left on the extracted wires, and then routes the whole block again, which ended clean in
-47 minutes. Its antenna round after that route stalled, so the next change is to put the antenna round ahead of the
-whole-block route and to save the stage's database after it. The ECO's hold round at ff, which takes the crossings
-between the two clocks, has never run.
+47 minutes. Its antenna round after that route stalled, so the stage now repairs antennas on the global route's wires
+ahead of the whole-block route instead, and no block has yet been through that version of the stage. The ECO's hold
+round at ff, which takes the crossings between the two clocks, has never run.
 
 Weaknesses that no check shows:
 
