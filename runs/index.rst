@@ -258,3 +258,14 @@ clocks.
      - 0 DRC, LVS clean
      - 368,635 um2 of cells, 75.0% by the sign-off's count
      - ``signoff.rst``
+   * - ECO with antennas ahead of the whole-block route, first round, sign-off run (not recorded)
+     - 3
+     - ECO's hold round (stopped), GDS, sign-off
+     - -5.365
+     - -42.7
+     - -0.295 at tt, -0.245 at ff
+     -
+     - 0 after 17 passes; hold round 10 after 26; LVS clean
+     -
+     - ``routing.rst``, ``signoff.rst``
+

@@ -293,3 +293,21 @@ route left 1,309 nets without wires. Routed among the kept wires of the rest, th
 The run was stopped there, so the ECO stage has still not finished a run, and the sign-off run (``signoff.rst``) is on
 the routed block with the renaming alone. The stage now repairs antennas on the global route's wires after taking
 every wire off and before the whole-block route, and has no antenna round on the detailed wires.
+
+A second ECO run, with the antennas repaired on the global route's wires (274 violations, 402 diodes and 4 jumpers),
+routed the whole block clean after 17 passes in 45 minutes on 14 threads::
+
+    iteration    0      1      2      3     4     5     6    7    8    9   10  11  12  13  14  15  16
+    markers  54530  43861  42514  14663  5337  2519  1452  827  533  378  131  63  10   8   8   8   0
+
+The round's own report on its estimate for the changed nets read::
+
+    after the ECO: setup -0.917 ns (total -3.035 ns), hold -0.039 ns, 87 slew, 43 capacitance and 241 antenna misses
+
+so the detailed wires broke the antenna rules on more nets than the global route's had. The hold round at ff then found
+-0.245 ns on the crossings from ``clk_ctrl`` to ``clk`` and inserted 29 hold buffers, but the route of its 74 nets among
+the kept wires stalled at 10 to 14 markers for over 20 passes and was stopped. The final views of the fifth
+sign-off run (``signoff.rst``) were therefore written from the first round's database, with the stage's renaming, in a
+scratch session that ``make final`` does not repeat. That run came out worse than the routed block without the ECO. The hold round needs the same whole-block route, or a route that may
+move the kept wires near its new cells.
+

@@ -193,3 +193,23 @@ The project's own checks on this database: ``scan-shift`` passed (8 chains of 52
 at ff, against 90%), and ``check-margins`` failed (the placement less its margin is 2.788 ns more optimistic than the
 signed-off -2.910 ns).
 
+Fifth run, after the ECO's first round (not recorded)
+------------------------------------------------------
+
+The whole run was made again on the second ECO run's first round (``routing.rst``), whose hold round had stalled. Its
+figures were not kept in ``runs/signoff.csv``, because the fourth run stays the better record::
+
+    PASS  lvs          11 of 11 items passed, 432 s
+    OPEN  slack        29 of 36 items passed
+        fail setup/func/ss_100C_1v60: -5.3653 ns (at least 0), u_scheduler.request[33]$_SDFF_PP0_/Q to u_scheduler.request[11]$_SDFF_PP0_/D; 38 of 9413 endpoints miss
+        fail hold/func/ff_n40C_1v95: -0.24472 ns (at least 0), u_axi_ctrl.dest_reserve[1]$_SDFF_PP0_/Q to u_core.u_enqueue.reserve_target[1]$_DFF_P_/D; 33 of 9407 endpoints miss
+    OPEN  electrical   7 of 19 items passed
+        fail slew/func/ss_100C_1v60: 436 pins over; worst clone20916/A 7.521 ns (at most 0.75)
+    OPEN  antenna      0 of 1 items passed
+        fail nets: 241 nets break an antenna rule
+
+The ECO's repair had cut the endpoints that miss setup from 111 to 38, but the route of the whole block that followed it
+led the scheduler's request nets round a macro row again, by other ways, and the worst of them came out at -5.365 ns.
+``check-clock`` read 4.752 ns and 1.479 ns, ``scan-shift`` and ``xcheck`` passed. So rerouting the whole block after a
+repair is only as good as the global route's detours allow, and the detours are the next thing to take on.
+

@@ -110,8 +110,12 @@ access, left 100 nets detoured and -0.785 ns on a first global route, and has no
 
 The ECO stage repairs what is left on the extracted wires, and then routes the whole block again, which ended clean in
 47 minutes. Its antenna round after that route stalled, so the stage now repairs antennas on the global route's wires
-ahead of the whole-block route instead, and no block has yet been through that version of the stage. The ECO's hold
-round at ff, which takes the crossings between the two clocks, has never run.
+ahead of the whole-block route. A run of that version routed clean, but its hold round at ff, which routes its 74 nets
+among the kept wires, stalled at 10 markers, and a sign-off run on the first round's database came out worse than the
+record: -5.365 ns of setup on 38 endpoints, because the new route led the scheduler's nets round a macro row by other
+ways, and 241 antenna nets (`runs/signoff.rst`, fifth run). The hold round's route was stopped, so `make final` has not
+completed on this flow, and the recorded database is not one that `make final` writes: it is the routed block with the
+stage's renaming, made by a scratch session as in the earlier records.
 
 Weaknesses that no check shows:
 
