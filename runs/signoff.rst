@@ -141,7 +141,10 @@ The fourth run is on the first block routed by the committed flow: placement wit
 (``placement_density.rst``), the tree with corner buffers (``clock_trunk.rst``), the global route stage with its
 antenna repair, and a clean detailed route (``routing.rst``). Its ECO stage did not finish (``routing.rst``), so, as in
 the runs above, the database is the routed block with the ECO stage's renaming alone. The placement, tree and global
-route ran on 2 and 4 threads and the detailed route on 14. Its figures are in ``runs/signoff.csv``::
+route ran on 2 and 4 threads and the detailed route on 14. The run was made in a second checkout of commit 53fe52a
+outside the project's directory, where the command found no lock to compare and reported its lock check as not
+applicable; the fifth run below, in the project's own checkout with the same limits file, passed it. Its figures are in
+``runs/signoff.csv``::
 
     PASS  lvs          11 of 11 items passed, 596 s
     PASS  drc          3 of 3 items passed, 950 s
@@ -199,7 +202,10 @@ Fifth run, after the ECO's first round (not recorded)
 The whole run was made again on the second ECO run's first round (``routing.rst``), whose hold round had stalled. Its
 figures were not kept in ``runs/signoff.csv``, because the fourth run stays the better record::
 
+    PASS  lock         2 of 2 items passed, 0 s
     PASS  lvs          11 of 11 items passed, 432 s
+    PASS  drc          3 of 3 items passed, 704 s
+    SIGNOFF OPEN assabet_voq (not signed off): 25 passed; open: antenna, slack, clocks, electrical
     OPEN  slack        29 of 36 items passed
         fail setup/func/ss_100C_1v60: -5.3653 ns (at least 0), u_scheduler.request[33]$_SDFF_PP0_/Q to u_scheduler.request[11]$_SDFF_PP0_/D; 38 of 9413 endpoints miss
         fail hold/func/ff_n40C_1v95: -0.24472 ns (at least 0), u_axi_ctrl.dest_reserve[1]$_SDFF_PP0_/Q to u_core.u_enqueue.reserve_target[1]$_DFF_P_/D; 33 of 9407 endpoints miss
