@@ -86,16 +86,13 @@ $(RUN)/parasitics/5_route/ss.spef: $(RUN)/5_route.odb flow/extract.tcl $(FLOW_CO
 	EXTRACT_DB=5_route.odb $(OPENROAD) flow/extract.tcl > $(RUN)/logs/5_extract.log 2>&1 \
 		|| (tail -20 $(RUN)/logs/5_extract.log; exit 1)
 
-$(RUN)/6_1_eco.odb: $(RUN)/5_route.odb $(RUN)/parasitics/5_route/ss.spef flow/eco.tcl $(FLOW_COMMON)
-	$(OPENROAD) flow/eco.tcl > $(RUN)/logs/6_1_eco.log 2>&1 || (tail -20 $(RUN)/logs/6_1_eco.log; exit 1)
+# The hold round at ff first, then the timing round, which routes the whole block from its guides. Both read the routed
+# block's extraction.
+$(RUN)/6_1_eco.odb: $(RUN)/5_route.odb $(RUN)/parasitics/5_route/ss.spef flow/eco_hold.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/eco_hold.tcl > $(RUN)/logs/6_1_eco.log 2>&1 || (tail -20 $(RUN)/logs/6_1_eco.log; exit 1)
 
-# The hold ECO at ff reads only the fast corner's extraction of the first round.
-$(RUN)/parasitics/6_1_eco/ff.spef: $(RUN)/6_1_eco.odb flow/extract.tcl $(FLOW_COMMON)
-	EXTRACT_DB=6_1_eco.odb EXTRACT_CORNERS=ff $(OPENROAD) flow/extract.tcl > $(RUN)/logs/6_1_extract.log 2>&1 \
-		|| (tail -20 $(RUN)/logs/6_1_extract.log; exit 1)
-
-$(RUN)/6_final.odb: $(RUN)/6_1_eco.odb $(RUN)/parasitics/6_1_eco/ff.spef flow/eco_hold.tcl $(FLOW_COMMON)
-	$(OPENROAD) flow/eco_hold.tcl > $(RUN)/logs/6_final.log 2>&1 || (tail -20 $(RUN)/logs/6_final.log; exit 1)
+$(RUN)/6_final.odb: $(RUN)/6_1_eco.odb $(RUN)/parasitics/5_route/ss.spef flow/eco.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/eco.tcl > $(RUN)/logs/6_final.log 2>&1 || (tail -20 $(RUN)/logs/6_final.log; exit 1)
 
 $(RUN)/6_final.gds: $(RUN)/6_final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd design=$(RUN)/6_final.def -rd lefs="$(PICTURE_LEFS)" \

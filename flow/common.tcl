@@ -301,74 +301,6 @@ proc eco_begin {} {
     return $masters
 }
 
-# The database keeps every net's guides, and the router track-assigns every net that has them, so only the nets
-# without a wire keep theirs. A new cell can leave a pin of an untouched net without access, which stops the router
-# (DRT-1231). That net's wire then goes as well, and the route starts again.
-proc route_open_nets {} {
-    global run
-    set block [ord::get_db_block]
-    for {set attempt 1} {1} {incr attempt} {
-        set open 0
-        foreach net [$block getNets] {
-            if {[$net getWire] ne "NULL"} {
-                $net clearGuides
-            } elseif {![$net isSpecial] && [llength [$net getGuides]]} {
-                incr open
-            }
-        }
-        puts "detailed route of $open nets, attempt $attempt"
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $run/reports/eco_route_drc.rpt -verbose 1} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $log -> owner pin]} {
-            error $message
-        }
-        if {$owner eq "PIN"} {
-            set net [[$block findBTerm $pin] getNet]
-        } else {
-            set net [[[$block findInst $owner] findITerm $pin] getNet]
-        }
-        if {[$net getWire] eq "NULL"} {
-            error $message
-        }
-        puts "rerouting [$net getName], whose pin $owner/$pin lost its access"
-        reroute_net $net
-    }
-}
-
-# Every net's wire goes, and the router starts from a full global route's guides, as the detailed route stage does.
-# Antennas are repaired on the global route's wires ahead of the route: repaired on the detailed wires afterwards,
-# 552 diodes left 1,309 nets to route among the kept wires of the rest, and that route stalled at 438 markers.
-proc route_all_nets {} {
-    global run cell_prefix
-    set block [ord::get_db_block]
-    set count 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr count
-        }
-    }
-    puts "detailed route of every net, $count wires taken off"
-
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus FIRM
-            lappend held $inst
-        }
-    }
-    repair_antennas ${cell_prefix}diode_2 -iterations 3 -ratio_margin 10 -allow_congestion
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    global_route -allow_congestion
-    detailed_route -output_drc $run/reports/eco_route_drc.rpt -verbose 1
-}
-
 # A net whose guides are gone takes its pins' box, 10 um wider, on every signal layer.
 proc reroute_net {net} {
     global signal_layers
@@ -391,11 +323,11 @@ proc reroute_net {net} {
     }
 }
 
-proc eco_finish {masters {route_all 0}} {
-    global cell_prefix fill_cells run
+# New and resized cells are legalized with the rest locked, and the incremental global route gives the nets of those
+# cells new guides. Every other net keeps its guides from the global route stage: a full global route in the ECO led
+# the scheduler's nets round a macro row by other ways, and the setup miss went from -2.910 ns to -5.365 ns.
+proc eco_place_and_guide {masters} {
     set block [ord::get_db_block]
-
-    # Only new and resized cells may move, so that the rest of the routing stands.
     set locked {}
     dict for {name master} $masters {
         set inst [$block findInst $name]
@@ -408,21 +340,142 @@ proc eco_finish {masters {route_all 0}} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-
-    # The incremental global route takes the wires off every net of a new, resized or moved cell and frees their
-    # tracks. A wire destroyed here beforehand keeps its tracks counted, and the false congestion then sent 7,000
-    # untouched nets to be rerouted.
-    global_route -end_incremental
-
-    # The incremental global route sees only the nets that it reroutes, so their guides run through full tracks, and
-    # the detailed route of 2,000 such nets still had 3,800 markers after ten passes. A full global route gives every
-    # net guides that share the tracks with the rest.
-    global_route -allow_congestion
-    if {$route_all} {
-        route_all_nets
-    } else {
-        route_open_nets
+    global_route -end_incremental -allow_congestion
+    set open 0
+    set wired 0
+    set unguided 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            incr open
+        } else {
+            incr wired
+        }
+        if {![llength [$net getGuides]]} {
+            incr unguided
+        }
     }
+    puts "after the incremental global route: $wired nets keep their wires, $open have none, $unguided have no guides"
+}
+
+# The band's rows between the macro rows, from the macros' edges, with each channel's half of the way to the rows.
+proc band_rows {} {
+    global macro_channel
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set low [$core yMin]
+    set high [$core yMax]
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            if {[$box yMax] < $middle} {
+                set low [expr {max($low, [$box yMax])}]
+            } else {
+                set high [expr {min($high, [$box yMin])}]
+            }
+        }
+    }
+    set margin [expr {round($macro_channel / 2 * [$block getDbUnitsPerMicron])}]
+    return [list [expr {$low - $margin}] [expr {$high + $margin}]]
+}
+
+# A net whose pins all stand in the band, and whose guides the global route led out of it by more than the given
+# distance, or a clock net led that far beyond its pins anywhere, takes its pins' box as its guides. With clocks 0,
+# clock nets are left alone.
+proc straighten_band_nets {distance {clocks 1}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [band_rows] band_low band_high
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || ![llength [$net getGuides]] || (!$clocks && [$net getSigType] eq "CLOCK")} {
+            continue
+        }
+        set pins [$net getTermBBox]
+        if {[$pins yMin] < $band_low || [$pins yMax] > $band_high} {
+            continue
+        }
+        set x1 [$pins xMin]
+        set y1 [$pins yMin]
+        set x2 [$pins xMax]
+        set y2 [$pins yMax]
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set x1 [expr {min($x1, [$box xMin])}]
+            set y1 [expr {min($y1, [$box yMin])}]
+            set x2 [expr {max($x2, [$box xMax])}]
+            set y2 [expr {max($y2, [$box yMax])}]
+        }
+        set beyond [expr {max([$pins xMin] - $x1, $x2 - [$pins xMax], [$pins yMin] - $y1, $y2 - [$pins yMax])}]
+        set leaves [expr {$y1 < $band_low || $y2 > $band_high}]
+        if {$beyond > $distance * $dbu && ($leaves || [$net getSigType] eq "CLOCK")} {
+            puts [format "straight guides for %s, led %.0f um beyond its pins" [$net getName] [expr {$beyond / $dbu}]]
+            $net clearGuides
+            reroute_net $net
+            incr count
+        }
+    }
+    puts "$count nets take straight guides"
+}
+
+# Every signal net's wire goes, antennas are repaired on the kept guides, and the detailed router routes the whole
+# block from its guides. Routed among the kept wires of the rest, 545 repaired nets still had 266 markers after eleven
+# passes, 74 nets of a hold round 10 after 26, and the antenna round on detailed wires stalled at 438 markers. The
+# clock nets keep their wires and lose their guides, so that the router leaves them as they are (a clock net of a
+# register that the repair resized has no wire, and keeps its guides from the incremental route): the repair read
+# their latencies from the extraction, and a run that routed them again turned a hold pass into -0.123 ns at ff on a
+# class gate's branch.
+proc eco_route {} {
+    global run cell_prefix fill_cells straighten_distance
+    set block [ord::get_db_block]
+    set count 0
+    set clock_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend clock_nets $net
+        } elseif {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    puts "detailed route of every signal net from its guides, $count wires taken off, [llength $clock_nets] clock nets kept"
+
+    # Diodes take free sites, every placed cell keeps its place, and the clock nets sit the repair out as special nets.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    foreach net $clock_nets {
+        $net setSpecial
+    }
+    repair_antennas ${cell_prefix}diode_2 -iterations 3 -ratio_margin 10 -allow_congestion
+    foreach net $clock_nets {
+        $net clearSpecial
+        if {[$net getWire] ne "NULL"} {
+            $net clearGuides
+        }
+    }
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    straighten_band_nets $straighten_distance 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1
+                && ![llength [$net getGuides]]} {
+            puts "[$net getName] has no guides and takes its pins' box"
+            reroute_net $net
+        }
+    }
+    detailed_route -output_drc $run/reports/eco_route_drc.rpt -verbose 1
 
     filler_placement $fill_cells
     global_connect

@@ -1,13 +1,17 @@
-# Hold ECO on the crossings between the two clocks at ff alone, and the final views
+# First ECO round: hold at ff alone, on the crossings between the two clocks too
 
 source flow/common.tcl
 set ::clock_tree_built 1
 
 # With ff alone loaded, the SDC times hold between clk and clk_ctrl with each clock's own latency at ff, as
-# sign-off does.
+# sign-off does. The round runs first, on the routed block's own extraction, so that it reads every net as routed.
 set corner_liberty [dict filter $corner_liberty key ff]
-load_stage 6_1_eco.odb
-read_spef -corner ff $run/parasitics/6_1_eco/ff.spef
+load_stage 5_route.odb
+mend_names
+
+# parasitics
+# The routed block's own extraction at ff, made in a session of its own with the same names.
+read_spef -corner ff $run/parasitics/5_route/ff.spef
 
 proc report_crossings {label} {
     set slacks {}
@@ -23,20 +27,11 @@ report_misses "before the hold ECO at ff"
 report_crossings "before the hold ECO at ff"
 
 # repair
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_margin} {
-    set masters [eco_begin]
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $eco_hold_margin
-    set_dont_use $hold_cells
-    eco_finish $masters
-}
-
+set masters [eco_begin]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $hold_cells
+eco_place_and_guide $masters
 report_misses "after the hold ECO at ff"
 report_crossings "after the hold ECO at ff"
-
-# final views
-# The hold round's new cells and nets take names of their own, which are mended the same way.
-mend_names
-save_stage 6_final
-write_def $run/6_final.def
-write_verilog $run/6_final.v
+save_stage 6_1_eco

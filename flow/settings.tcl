@@ -119,6 +119,9 @@ set global_route_adjustments {met1 0.25 met2 0.35 met3 0.05 met4 0.1}
 set global_route_setup_margin 0.15
 
 # detailed route
+# A net that the global route led more than this far beyond its pins' box takes that box as its guides, where its pins
+# stand in the band and its guides leave it, or where it is a clock net.
+set straighten_distance 100.0
 set fill_cells [list ${cell_prefix}fill_8 ${cell_prefix}fill_4 ${cell_prefix}fill_2 ${cell_prefix}fill_1]
 
 # ECO

@@ -311,3 +311,50 @@ sign-off run (``signoff.rst``) were therefore written from the first round's dat
 scratch session that ``make final`` does not repeat. That run came out worse than the routed block without the ECO. The hold round needs the same whole-block route, or a route that may
 move the kept wires near its new cells.
 
+
+ECO that keeps the global route's guides
+----------------------------------------
+
+The full global route in the ECO had given every net new guides and led the scheduler's nets round the rows by other
+ways. The database keeps each net's guides from the global route stage, so two trial ECO runs on the same routed block
+(made by scratch sessions, in the order of the committed stage at the time: timing round on both corners, hold round at
+ff, antenna repair, route) kept them: the incremental global route gave guides only to the nets of new and resized
+cells, every wire was taken off, antennas were repaired on the guides (276 violations on the guides, 389 diodes and 28 jumpers, 44 s),
+and the detailed router routed the whole block from the guides. The timing round read the same as before (setup
+-1.645 ns on its estimate, ``makeBufferedNet failed`` on the detoured net's driver ``place13216``), and the hold round
+at ff took the crossings from -0.181 ns to 0.051 ns with 26 buffers.
+
+The first trial routed every net from its kept guides. It ended clean after 20 passes in 66 minutes on 8 threads, with
+another run on the machine::
+
+    iteration    0      1      2      3     4     5     6     7     8    9   10   11   12  13  14  15  16   17  18  19
+    markers  63394  53472  51547  18440  7836  4194  2403  1802  1159  920  318  171  101  87  85  54  54  160  34   0
+
+The second gave the band's nets that the global route had led out of the band (pins all between the macro rows,
+guides more than 100 um beyond the pins' box and out of the band), and clock nets led that far, their pins' box as
+guides: 7 signal nets (``net13436``, ``net15549``, ``net12928`` and others, each 430 to 650 um beyond its pins) and 4
+clock nets (``clock_control_corner``, the gate of class 1, ``clock_west``, ``clock_corner``). It ended clean after 17
+passes in 81 minutes on 7 threads beside the first::
+
+    iteration    0      1      2      3     4     5     6     7     8     9   10   11  12  13  14  15  16
+    markers  63528  54663  52875  19685  8304  4592  3020  2339  1632  1256  384  156  41  24  24  24   0
+
+Sign-off runs on both (``signoff.rst``, sixth and seventh runs, not recorded) showed what each change gave. Keeping the
+guides took the setup miss from -2.910 ns to -1.869 ns; the straight guides took it to -0.601 ns on 14 endpoints, and
+the tree from 4.291 ns and 1.381 ns to 3.556 ns and 0.737 ns on ``check-clock``. The first trial also showed two faults
+of the stage:
+
+- The route gave the clock nets new wires, after the repair had read their latencies from the extraction. The gate of
+  class 1 drives its branch through a net led round the south row, and its new wire made a scan path within
+  ``clk_ctrl`` (``g_class[0].age_limit[8]`` to ``g_class[1].age_limit[8]``) miss hold by 0.123 ns at ff and 0.177 ns at
+  tt. The stage now keeps the clock nets' wires and takes their guides off, so that the router leaves them, and they sit
+  the antenna repair out as special nets. The clock nets are straightened before the detailed route stage instead
+  (``detail_route.tcl``), so that the ECO's extraction holds their straight wires.
+- The repair reads the nets that it makes as bare pins, since the extraction does not hold them (EST-0027). On the
+  routed wires, ``wire20904``, a clkbuf_1 that the design repair had put in, drove a net of 680 um at 4.1 ns of slew,
+  and ``_57535_`` (o21ai_4), which the timing repair had given 740 um of load, 2.4 ns. The placement's estimate cannot
+  stand under the extraction for the new nets alone (``estimate_parasitics -placement`` ahead of ``read_spef`` stops the
+  repair with EST-0104), so the timing round ends with a second design repair on the placement's estimate of every net.
+
+The hold round now runs first, on the routed block's extraction, and the timing round second, so that the nets which
+the larger round makes are the ones that the second design repair sees.
