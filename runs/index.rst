@@ -268,4 +268,23 @@ clocks.
      - 0 after 17 passes; hold round 10 after 26; LVS clean
      -
      - ``routing.rst``, ``signoff.rst``
-
+   * - ECO keeping the guides, trial, sign-off run (not recorded)
+     - 3
+     - ECO, GDS, sign-off
+     - -1.869
+     - -14.6
+     - -0.177 at tt, -0.123 at ff
+     -
+     - 0 after 20 passes; LVS clean
+     - 370,970 um2 of cells
+     - ``routing.rst``, ``signoff.rst``
+   * - ECO keeping the guides, with straight guides for 11 nets led out of the band, trial, sign-off run (not recorded)
+     - 3
+     - ECO, GDS, sign-off
+     - -0.601
+     - -5.06
+     - met (0.071 at ff)
+     -
+     - 0 after 17 passes; LVS clean
+     - 370,970 um2 of cells
+     - ``routing.rst``, ``signoff.rst``

@@ -219,3 +219,58 @@ led the scheduler's request nets round a macro row again, by other ways, and the
 ``check-clock`` read 4.752 ns and 1.479 ns, ``scan-shift`` and ``xcheck`` passed. So rerouting the whole block after a
 repair is only as good as the global route's detours allow, and the detours are the next thing to take on.
 
+
+Sixth and seventh runs, trial ECOs that keep the guides (not recorded)
+----------------------------------------------------------------------
+
+The whole run was made on the final databases of the two trial ECO runs of ``routing.rst`` (section "ECO that keeps
+the global route's guides"), each in a second checkout of commit a39f432 outside the project's directory, where the
+lock check was not applicable. Neither was recorded: both were made by scratch sessions, and the record is kept for a
+run of the committed stage. The record check failed on each, as it does on any run whose figures differ from
+``runs/signoff.csv``, and the seventh run's pending hold row failed because nothing missed under it::
+
+    sixth:   SIGNOFF FAIL assabet_voq (not signed off): 24 passed; failed: record; open: antenna, slack, clocks, electrical
+    seventh: SIGNOFF FAIL assabet_voq (not signed off): 24 passed; failed: slack, record; open: antenna, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth run (recorded)
+     - Sixth run, guides kept
+     - Seventh run, and straight guides
+   * - setup at ss, ``func`` (ns)
+     - -2.910, 111 endpoints
+     - -1.869, 30 endpoints
+     - -0.601, 14 endpoints
+   * - hold, worst corner (ns)
+     - -0.188 at tt
+     - -0.177 at tt
+     - met (0.071 at ff)
+   * - clock insertion and skew at ss, ``check-clock`` (ns)
+     - 4.388 and 1.456
+     - 4.291 and 1.381
+     - 3.556 and 0.737
+   * - clock slew at tt
+     - 153 ps, 20 pins over
+     - 154 ps, 20 pins over
+     - 156 ps, 20 pins over
+   * - slew and capacitance misses at ss
+     - 435 and 11
+     - 248 and 6
+     - 244 and 6
+   * - antenna nets
+     - 117
+     - 96
+     - 104
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean
+
+The sixth run's setup path still ran through ``net13436``, which the global route had led to the north die edge
+(590 fF, 2.1 ns), and its hold miss was the scan path from ``g_class[0].age_limit[8]`` to ``g_class[1].age_limit[8]``
+within ``clk_ctrl``, whose capture branch the new route had made later. In the seventh, the straight clock nets took
+0.83 ns off the tree's insertion, and hold passed at every corner. The worst slew misses of both were on new nets that
+the ECO's repair had read as bare pins: ``wire20904`` (clkbuf_1, 4.1 ns) and the load of ``_57535_`` (2.4 ns). The
+committed stage answers both findings (``routing.rst``).
