@@ -288,3 +288,23 @@ clocks.
      - 0 after 17 passes; LVS clean
      - 370,970 um2 of cells
      - ``routing.rst``, ``signoff.rst``
+   * - straight guides for 16 nets in the detailed route, committed ECO stage (hold round at ff, timing round, whole-block route with guides and clock wires kept), sign-off run (recorded)
+     - 3
+     - GDS, sign-off
+     - -1.101
+     - -3.68
+     - met (+0.064)
+     -
+     - detailed route 0 after 17 passes; ECO route 0 after 48; 0 DRC, LVS clean
+     - 370,780 um2 of cells
+     - ``routing.rst``, ``signoff.rst``
+   * - committed ECO stage on the block without straight guides, trial, sign-off run (not recorded)
+     - 3
+     - ECO, GDS, sign-off
+     - -0.951
+     - -3.64
+     - met (+0.047)
+     -
+     - 0 after the ECO's route; LVS clean
+     - 371,310 um2 of cells
+     - ``routing.rst``

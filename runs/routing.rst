@@ -358,3 +358,27 @@ of the stage:
 
 The hold round now runs first, on the routed block's extraction, and the timing round second, so that the nets which
 the larger round makes are the ones that the second design repair sees.
+
+Straight guides ahead of the detailed route, and the committed ECO
+------------------------------------------------------------------
+
+The detailed route stage now gives the same nets straight guides before it routes (``straighten_band_nets`` in
+``flow/common.tcl``, 100 um). On the placement-change run's global route database it took 16 nets: 12 signal nets,
+``net13216`` of the old worst path among them, and the control trunk, ``clock_west``, ``clock_corner`` and the gates of
+classes 0, 1 and 2. The detailed route ended clean after 17 passes in 77 minutes on 7 threads, with other runs on the
+machine::
+
+    iteration    0      1      2      3     4     5     6     7    8    9   10   11  12  13  14  15  16
+    markers  57340  46370  45324  16126  5972  2945  1920  1374  829  726  294  159  82  18  18  18   0
+
+Its extraction read -0.823 ns of setup before the ECO (-2.910 ns on the run without them), with 358 slew misses.
+
+The committed ECO stage then ran on it: the hold round at ff first (-0.094 ns on the crossings, 18 hold buffers, 0.075
+ns after), the timing round on both corners (design repair, setup from -0.820 ns to -0.103 ns on 4 endpoints at the
+SRAMs' address pins, hold within each clock, and the second design repair on the placement's estimate, +0.227 ns on
+that estimate), antenna repair on the guides with the clock nets left out (260 violations, 398 diodes, 1 jumper), and
+the route of every signal net from its guides with the 842 clock nets' wires kept. No net needed straight guides in the
+ECO, since the route stage had given them. The same stage on the block without straight guides (scratch run directory,
+committed scripts) routed clean in 80 minutes, and its sign-off run read -0.951 ns of setup on 9 endpoints, hold met,
+75 antenna nets and 285 slew misses, the worst on the control trunk's branches (1.98 ns), whose wire it kept round the
+north row; ``check-clock`` read 4.335 ns and 1.430 ns.

@@ -274,3 +274,64 @@ within ``clk_ctrl``, whose capture branch the new route had made later. In the s
 0.83 ns off the tree's insertion, and hold passed at every corner. The worst slew misses of both were on new nets that
 the ECO's repair had read as bare pins: ``wire20904`` (clkbuf_1, 4.1 ns) and the load of ``_57535_`` (2.4 ns). The
 committed stage answers both findings (``routing.rst``).
+
+Eighth run, the committed flow with its ECO stage, the recorded one
+-------------------------------------------------------------------
+
+The eighth run is on the database that ``make final`` wrote at commit 23aeba0 (``routing.rst``, last section): the
+placement-change run's stages up to the global route, the detailed route with straight guides for 16 nets, and both ECO
+rounds with the whole-block route. It was made in the project's own checkout, where the lock check passed. A first run
+on it failed its slack check on the pending hold row alone, since nothing missed hold any more; with that row taken out
+of ``signoff/pending`` the run was made again and recorded in ``runs/signoff.csv``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  lvs          11 of 11 items passed, 520 s
+    PASS  drc          3 of 3 items passed, 776 s
+    SIGNOFF OPEN assabet_voq (not signed off): 25 passed; open: antenna, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth run (previous record)
+     - Eighth run
+   * - setup at ss, ``func`` (ns)
+     - -2.910, 111 endpoints
+     - -1.101, 11 endpoints
+   * - hold, worst (ns)
+     - -0.188 at tt
+     - met, +0.064
+   * - clock insertion and skew at ss, ``check-clock`` (ns)
+     - 4.388 and 1.456
+     - 3.565 and 0.726
+   * - clock slew at tt
+     - 153 ps, 20 pins over
+     - 158 ps, 20 pins over
+   * - slew misses at ss
+     - 435
+     - 268
+   * - capacitance misses at ss
+     - 11
+     - 2 (die-edge SRAM outputs)
+   * - antenna nets
+     - 117
+     - 79
+   * - power, IR drop
+     - 73.1 mW, 0.12% (2.2 mV)
+     - 73.1 mW, 0.11% on VPWR (2.1 mV) and 0.12% on VGND (2.2 mV)
+   * - DRC, LVS
+     - clean
+     - clean
+
+The worst setup path runs from ``u_scheduler.pointer_mask[1]`` to ``request[89]`` through a chain of long-wire
+buffers across the band; ``wire20917``, a clkbuf_8 that the ECO's second design repair put in on the placement's
+estimate, drives 227 fF there, and the next buffer's wire takes 0.80 ns. The worst slews are on the control trunk's
+branch inputs (1.401 ns at ss), whose single net spans the band from the west channel to the east end. The two
+capacitance misses are bank outputs that drive their buffers in the die-edge channel. ``runs/worst_paths.txt`` has the
+worst setup path and the worst hold paths at tt and ff.
+
+The project's own checks on this database: ``scan-shift`` passed (8 chains of 520 to 521 flops, 2,054 bits),
+``xcheck`` passed (4 runs), ``check-clock`` failed at ss (3.565 ns, 0.726 ns; 1.305 ns and 0.318 ns at ff),
+``check-rc`` failed on the long nets (every layer within 2.9% at both corners, 71.8% of nets over 100 um within 15% at
+ss and 74.8% at ff, against 90%), and ``check-margins`` failed (the clock tree stage less its margin is 1.125 ns more
+optimistic than the signed-off -1.100 ns).
