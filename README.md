@@ -7,30 +7,31 @@ is one flat sky130hd block at 75 MHz with six OpenRAM macros, built with our own
 
 ![routed block](runs/route.png)
 
-The block is **not signed off**. It is routed to GDS with clean DRC and LVS by the committed flow, and the whole
-sign-off run in both modes and at every corner has been made on it. Its misses stand in `signoff/pending` and below. The
-figures in the table come from that run, recorded at commit 7b5c8b8 and described in `runs/signoff.rst` (fourth run),
-and the sign-off run's figures are in `runs/signoff.csv`. The previous record, at commit ad21bc3, was made on a block
-routed by an earlier flow, and `runs/signoff.rst` compares the two.
+The block is **not signed off**. It is routed to GDS with clean DRC and LVS by the committed flow, ECO stage
+included, and the whole sign-off run in both modes and at every corner has been made on it. Its misses stand in
+`signoff/pending` and below. The figures in the table come from that run, recorded at commit 6c414f1 and described in
+`runs/signoff.rst` (eighth run), and the sign-off run's figures are in `runs/signoff.csv`. The earlier records, at
+commits ad21bc3 and 7b5c8b8, were made on routed blocks without the ECO's repair, and `runs/signoff.rst` compares them.
 
-The recorded block is the routed database with the ECO stage's renaming alone, because the ECO stage did not finish:
-after routing the whole block again clean, its antenna round rerouted 1,309 nets among the kept wires, and that route
-stalled at 438 markers (`runs/routing.rst`). So the ECO's timing, slew and hold repair are not in it.
+The recorded database is the one that `make final` writes at commit 23aeba0: the stages up to the global route are
+those of the placement-change run (`runs/placement_density.rst`), whose scripts have not changed since, and the
+detailed route with its straight guides, the extraction, both ECO rounds and the GDS were made by `make` on them
+(`runs/routing.rst`, last section).
 
 ## Targets and results
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 75 MHz at ss, 1.60 V, 100 C, setup and hold at every corner | setup -2.910 ns at ss in `func` (111 endpoints); hold -0.188 ns at tt and -0.181 ns at ff; `shift` setup met | recorded run, 7b5c8b8 |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C, setup and hold at every corner | setup -1.101 ns at ss in `func` (11 endpoints); hold met at every corner in both modes (worst +0.064 ns); `shift` setup met | recorded run, 6c414f1 |
 | Cycles per enqueue, sustained | at most 2.0 | 2.000 | testbench `workload`, sign-off record |
 | Cycles per release, sustained | at most 2.0 | 1.997 | testbench `workload`, sign-off record |
 | Release latency from eligibility | at most 7 cycles | 6 | every testbench run, sign-off record |
-| Instances | about 35,000 | 35,558 synthesized cells (3 classes), 44,919 placed cells with taps, tree, diodes and repair buffers | synthesis; recorded run, 7b5c8b8 |
+| Instances | about 35,000 | 35,558 synthesized cells (3 classes); 45,368 placed cells with the tree, diodes and repair buffers, besides 11,773 taps and the 6 SRAMs | synthesis; recorded run, 6c414f1 |
 | Starting utilization, outline | 45%, about 1.6:1 | 45.4%, die 2037.3 x 1262.1 um (1.61:1), core 2027.2 x 1251.2 um | floorplan of the recorded run |
-| Clock insertion delay, skew | at most 3.5 ns, 0.6 ns at ss | 4.388 ns, 1.456 ns (missed); the tree reads 3.712 ns, 0.582 ns on the placement estimate, and the global route's detours add the rest | `check-clock` on the final database of the recorded run; `runs/placement_density.rst`, `runs/routing.rst` |
-| Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.12% (2.2 mV) at 73.1 mW | recorded run, 7b5c8b8 |
-| Net capacitance, global route against extraction | within 5% per layer, 15% for 90% of nets over 100 um | every layer within 1.8% at ss and ff; 72.9% of long nets within 15% at ss and 75.8% at ff (missed) | `check-rc` on the recorded run's databases, `runs/rc_correlation.txt` |
-| DRC, LVS, routing | clean | 0 DRC, LVS clean, 0 router markers; 117 antenna nets | recorded run, 7b5c8b8 |
+| Clock insertion delay, skew | at most 3.5 ns, 0.6 ns at ss | 3.565 ns, 0.726 ns (missed); the tree reads 3.712 ns, 0.582 ns on the placement estimate | `check-clock` on the final database of the recorded run; `runs/routing.rst` |
+| Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.11% on VPWR (2.1 mV), 0.12% on VGND (2.2 mV) at 73.1 mW | recorded run, 6c414f1 |
+| Net capacitance, global route against extraction | within 5% per layer, 15% for 90% of nets over 100 um | every layer within 2.9% at ss and ff; 71.8% of long nets within 15% at ss and 74.8% at ff (missed) | `check-rc` on the recorded run's databases, `runs/rc_correlation.txt` |
+| DRC, LVS, routing | clean | 0 DRC, LVS clean, 0 router markers; 79 antenna nets | recorded run, 6c414f1 |
 | Scan | 8 chains, balanced within one flop | 8 chains of 520 to 521 flops, shift simulation passes | `scan-shift` on the final netlist of the recorded run |
 | Control outputs after reset | none unknown | none unknown in 4 runs | `xcheck` on the synthesized and final netlists of the recorded run |
 
@@ -87,35 +88,32 @@ CI.
 
 ## Open items
 
-The recorded sign-off run ends SIGNOFF OPEN with 24 checks passed. Its failing checks, each with a row in
+The recorded sign-off run ends SIGNOFF OPEN with 25 checks passed. Its failing checks, each with a row in
 `signoff/pending`:
 
-- timing: setup -2.910 ns at ss on 111 endpoints, from `u_scheduler.request[33]` to `request[87]` through a net that the
-  global route led round the north macro row, and hold -0.188 ns at tt and -0.181 ns at ff on the crossings from
-  `clk_ctrl` to `clk`
-- electrical: 435 slew and 11 capacitance misses at ss, on detoured nets, and bank 2's `dout0[26]` at 292 fF against
-  27.56 fF
-- antenna: 117 nets
-- clocks: 153 ps clock slew at tt against 150 ps on 20 of 4,162 pins
-- own checks: `check-clock` (4.388 ns, 1.456 ns), `check-rc` (every layer within 1.8%, but 72.9% of long nets within
-  15% against 90%), and `check-margins` (the stages' estimates are up to 2.935 ns more optimistic than the routed slack)
+- timing: setup -1.101 ns at ss on 11 endpoints, from `u_scheduler.pointer_mask[1]` to `request[89]`, through
+  long-wire buffers across the band; hold is met at every corner
+- electrical: 268 slew misses at ss and 5 at tt, the worst on the control trunk's branches (1.401 ns), and 2
+  capacitance misses on die-edge SRAM outputs (bank 3's `dout0[23]` at 106.6 fF, bank 2's `dout0[8]` at 47 fF, against
+  27.56 fF)
+- antenna: 79 nets
+- clocks: 158 ps clock slew at tt against 150 ps on 20 of 4,162 pins
+- own checks: `check-clock` (3.565 ns, 0.726 ns), `check-rc` (every layer within 2.9%, but 71.8% of long nets within
+  15% against 90%), and `check-margins` (the clock tree stage less its margin is 1.125 ns more optimistic than the
+  signed-off slack)
 
-Most of these have one cause. The band between the macro rows is full, and where the global router meets its overflow
-it leads nets round a macro row by the die edge's channels, some of them 2 mm, and the detailed router follows. The
-detours take the setup, the slew misses and the clock tree's skew, since the class gates' nets and the control trunk are
-among them. Giving the global router more of the band (lower layer adjustments) took the detours from 157 nets to 66
-and the tree to 3.817 ns and 0.637 ns on its estimate, but the detailed router then stalled, so the flow keeps the old
-adjustments (`runs/routing.rst`). Lowering only met3 and met4, which holds met1 and met2 back for the router's pin
-access, left 100 nets detoured and -0.785 ns on a first global route, and has not been routed.
-
-The ECO stage repairs what is left on the extracted wires, and then routes the whole block again, which ended clean in
-47 minutes. Its antenna round after that route stalled, so the stage now repairs antennas on the global route's wires
-ahead of the whole-block route. A run of that version routed clean, but its hold round at ff, which routes its 74 nets
-among the kept wires, stalled at 10 markers, and a sign-off run on the first round's database came out worse than the
-record: -5.365 ns of setup on 38 endpoints, because the new route led the scheduler's nets round a macro row by other
-ways, and 241 antenna nets (`runs/signoff.rst`, fifth run). The hold round's route was stopped, so `make final` has not
-completed on this flow, and the recorded database is not one that `make final` writes: it is the routed block with the
-stage's renaming, made by a scratch session as in the earlier records.
+The band between the macro rows is full, and where the global router meets its overflow it leads nets round a macro
+row by the die edge's channels. Since this record, the detailed route stage gives the nets that it led out of the band,
+and clock nets led far from their pins, their pins' box as guides (16 nets on this run), and the ECO stage keeps every
+net's guides and the clock nets' wires, repairs on the routed block's extraction, and routes the whole block again
+(`runs/routing.rst`). That took the setup miss from -2.910 ns to -1.101 ns, hold to a pass, and the tree from 4.388 ns
+and 1.456 ns to 3.565 ns and 0.726 ns. What is left comes from the same source: the ECO repairs on wires that its own
+whole-block route then replaces, so the nets that it buffers come out longer than it read them. A trial of the ECO
+that straightened the nets in its own route, on the block without straight guides, read -0.601 ns (`runs/signoff.rst`,
+seventh run), so the miss moves by some tenths of a nanosecond between routes of the same repair. The next steps are a
+second timing round on the ECO's own extraction (whose route of the nets that it changes, among the kept wires of the
+rest, has stalled at 10 markers on 74 nets before), and a stronger driver on the control trunk, whose single net spans
+the band.
 
 Weaknesses that no check shows:
 
