@@ -103,14 +103,15 @@ The recorded sign-off run ends SIGNOFF OPEN with 25 checks passed. Its failing c
   signed-off slack)
 
 The band between the macro rows is full, and where the global router meets its overflow it leads nets round a macro
-row by the die edge's channels. Since this record, the detailed route stage gives the nets that it led out of the band,
+row by the die edge's channels. Since the previous record, the detailed route stage gives the nets that it led out of the band,
 and clock nets led far from their pins, their pins' box as guides (16 nets on this run), and the ECO stage keeps every
 net's guides and the clock nets' wires, repairs on the routed block's extraction, and routes the whole block again
 (`runs/routing.rst`). That took the setup miss from -2.910 ns to -1.101 ns, hold to a pass, and the tree from 4.388 ns
-and 1.456 ns to 3.565 ns and 0.726 ns. What is left comes from the same source: the ECO repairs on wires that its own
-whole-block route then replaces, so the nets that it buffers come out longer than it read them. A trial of the ECO
-that straightened the nets in its own route, on the block without straight guides, read -0.601 ns (`runs/signoff.rst`,
-seventh run), so the miss moves by some tenths of a nanosecond between routes of the same repair. The next steps are a
+and 1.456 ns to 3.565 ns and 0.726 ns. Most of what is left comes from the ECO's own route: the ECO repairs on wires that its
+whole-block route then replaces, so some nets that it buffers come out longer than it read them (the worst path's
+`wire20917` drives 227 fF). Two trials of the ECO on the block without straight guides read -0.601 ns and -0.951 ns
+(`runs/signoff.rst`, seventh run; `runs/routing.rst`), so the routed miss varies by some tenths of a nanosecond from
+route to route. The next steps are a
 second timing round on the ECO's own extraction (whose route of the nets that it changes, among the kept wires of the
 rest, has stalled at 10 markers on 74 nets before), and a stronger driver on the control trunk, whose single net spans
 the band.
