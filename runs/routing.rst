@@ -255,7 +255,7 @@ tighter one. Three sets of adjustments were tried on the same tree, first global
 
 The last row was tried after the detailed route below, to hold met1 and met2 back while giving met3 and met4 to the
 long nets. It took met1's demand down to 121,554 and moved it to met3, but the clock's nets still went round the rows,
-and it has not been routed. Neither of the two lower sets overflowed, and the demand on met1 stayed about the same (127,475 against 130,222), since the
+and its detailed route, started later, was stopped after its first pass (60,079 markers, against 55,286 on the first set) to give the machine to the ECO trials below, so it has not been routed. Neither of the two lower sets overflowed, and the demand on met1 stayed about the same (127,475 against 130,222), since the
 wire that went was the detours'. The middle set keeps some of met1 and met2 back for the router's pin access, where the
 last markers had been, and the global route stage on it ended without overflow after the repair::
 
