@@ -496,3 +496,297 @@ proc eco_route {} {
         utl::error FLW 2 "The ECO's route left $markers markers and $unrouted unrouted nets."
     }
 }
+
+# Each net's pins, with the place and master of each pin's cell, so that a round can tell the nets whose pins it changed
+# or moved.
+proc net_connections {} {
+    set connections [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set pins {}
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            lappend pins "[$inst getName]/[[$term getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+        }
+        foreach term [$net getBTerms] {
+            lappend pins [$term getName]
+        }
+        dict set connections [$net getName] [lsort $pins]
+    }
+    return $connections
+}
+
+# A clock net whose far loads see a slew over the SDC's limit at the slow corner gets a repeater of its driver's master,
+# halfway between the driver and the farthest load, which then drives the loads that miss. The control trunk's
+# one net runs 1.76 mm along the band to the four branches, and its far branch saw 1.40 ns at ss against 0.75 ns.
+proc split_clock_trunks {} {
+    global clock_trunk_slew
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver NULL
+        set late {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            } elseif {[get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] slew_max] \
+                    > $clock_trunk_slew} {
+                lappend late $term
+            }
+        }
+        if {$driver eq "NULL" || ![llength $late]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x0 y0
+        set farthest {}
+        set distance -1
+        foreach term $late {
+            lassign [$term getAvgXY] found x y
+            set d [expr {abs($x - $x0) + abs($y - $y0)}]
+            if {$d > $distance} {
+                set distance $d
+                set farthest [list $x $y]
+            }
+        }
+        lassign $farthest x1 y1
+        set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+        set master [[[$driver getInst] getMaster] getName]
+        set pins [lmap term $late {get_pins [[$term getInst] getName]/[[$term getMTerm] getName]}]
+        set name [$net getName]_repeater
+        insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins $pins -location $location \
+            -buffer_name $name -net_name ${name}_net
+        # The command appends a number to both names.
+        set repeater_net [[lindex $late 0] getNet]
+        $repeater_net setSigType CLOCK
+        set repeater [[$repeater_net getFirstOutput] getInst]
+        puts [format "clock net %s: %s at (%.1f, %.1f) drives %d loads over %.2f ns on %s" [$net getName] \
+            [$repeater getName] {*}$location [llength $late] $clock_trunk_slew [$repeater_net getName]]
+    }
+}
+
+# The driver of a register's clock net whose clock pins see more than the given slew at the slow corner takes the next
+# stronger clock buffer. Sign-off limits clock-pin slew at tt to 150 ps, which is about 0.24 ns at ss on these nets.
+proc upsize_clock_leaves {} {
+    global clock_leaf_slew_ss clock_tree_buffers
+    set block [ord::get_db_block]
+    set drivers [dict create]
+    foreach inst [$block getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock]
+                || [$clock getNet] eq "NULL"} {
+            continue
+        }
+        if {[get_property [get_pins [$inst getName]/CLK] slew_max] > $clock_leaf_slew_ss} {
+            foreach term [[$clock getNet] getITerms] {
+                if {[$term isOutputSignal]} {
+                    dict set drivers [[$term getInst] getName] [[$clock getNet] getName]
+                }
+            }
+        }
+    }
+    dict for {name net} $drivers {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set index [lsearch -exact $clock_tree_buffers $master]
+        if {$index < 0 || $index == [llength $clock_tree_buffers] - 1} {
+            puts "clock net $net: its driver $name ($master) has no stronger clock buffer"
+            continue
+        }
+        set stronger [lindex $clock_tree_buffers [expr {$index + 1}]]
+        replace_cell [get_cells $name] [lindex [get_lib_cells $stronger] 0]
+        puts "clock net $net: $name from $master to $stronger"
+    }
+}
+
+# The round's route: the nets whose pins it changed or moved lose their wires and are routed again from the incremental
+# global route's guides, while every other net keeps its wire and its guides. The router then routes only the nets
+# without wires, and may tear up a kept one that it has guides for: with the guides of the kept nets taken off, the
+# router could not move them, and its markers stalled near 160 after fourteen passes. Should markers be left after a
+# set of passes, the nets that they name lose their wires and are routed again. Then antennas are repaired on the
+# detailed wires, with every placed cell held, and the nets that took a diode are routed again the same way.
+proc eco_route_changed {before} {
+    global run cell_prefix fill_cells eco_antenna_rounds
+    set block [ord::get_db_block]
+    set guides [net_guides]
+    set changed [route_changed_nets $before]
+    puts "detailed route of the $changed nets that the round changed"
+    route_until_clean $guides
+
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
+        set violations [check_antennas]
+        if {!$violations} {
+            break
+        }
+        set before [net_connections]
+        repair_antennas ${cell_prefix}diode_2 -iterations 1 -ratio_margin 10
+        set changed [route_changed_nets $before]
+        puts "antenna round $round: $violations nets over the ratio, $changed nets take diodes and are routed again"
+        route_until_clean $guides
+    }
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+
+    set markers [llength [marker_nets $run/reports/eco_final_drc.rpt]]
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            incr unrouted
+        }
+    }
+    puts "after detailed route: markers on $markers nets, $unrouted unrouted nets, [check_antennas] antenna misses"
+    if {$markers || $unrouted} {
+        utl::error FLW 3 "The last round's route left markers on $markers nets and $unrouted unrouted nets."
+    }
+}
+
+# Every net's guides, by name, as layer names and boxes.
+proc net_guides {} {
+    set guides [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set list {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set via [$guide getViaLayer]
+            if {$via eq "NULL"} {
+                set via [$guide getLayer]
+            }
+            lappend list [list [[$guide getLayer] getName] [$via getName] [$box xMin] [$box yMin] [$box xMax] \
+                [$box yMax]]
+        }
+        if {[llength $list]} {
+            dict set guides [$net getName] $list
+        }
+    }
+    return $guides
+}
+
+# The nets named in a detailed-route marker report.
+proc marker_nets {report} {
+    if {![file exists $report]} {
+        utl::error FLW 4 "$report is missing"
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets [dict create]
+    foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+        dict set nets $name 1
+    }
+    if {[regexp {violation type} $text] && ![dict size $nets]} {
+        utl::error FLW 5 "$report has markers that name no net"
+    }
+    return [dict keys $nets]
+}
+
+# Each attempt runs a set of passes. Where markers are left, every net whose guides from before the round reach within
+# a margin of a marker loses its wire, so that the next attempt routes the spot afresh; torn-up nets without guides
+# take back their guides, or their pins' box. The last attempt runs up to the full count of passes.
+proc route_until_clean {guides} {
+    global run eco_route_passes eco_route_attempts eco_route_last_passes eco_tear_margin
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set margin [expr {round($eco_tear_margin * [$block getDbUnitsPerMicron])}]
+    set report $run/reports/eco_final_drc.rpt
+    for {set attempt 1} {1} {incr attempt} {
+        set passes [expr {$attempt == $eco_route_attempts ? $eco_route_last_passes : $eco_route_passes}]
+        detailed_route -output_drc $report -droute_end_iter $passes -verbose 1
+        set names [marker_nets $report]
+        if {![llength $names] || $attempt == $eco_route_attempts} {
+            break
+        }
+        set boxes {}
+        set channel [open $report]
+        foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} \
+                [read $channel]] {
+            set dbu [$block getDbUnitsPerMicron]
+            lappend boxes [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+                [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+        }
+        close $channel
+        set torn [dict create]
+        foreach name $names {
+            dict set torn $name 1
+        }
+        dict for {name list} $guides {
+            foreach guide $list {
+                lassign $guide layer via gx1 gy1 gx2 gy2
+                foreach box $boxes {
+                    lassign $box x1 y1 x2 y2
+                    if {$gx1 < $x2 && $gx2 > $x1 && $gy1 < $y2 && $gy2 > $y1} {
+                        dict set torn $name 1
+                        break
+                    }
+                }
+                if {[dict exists $torn $name]} {
+                    break
+                }
+            }
+        }
+        set count 0
+        foreach name [dict keys $torn] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            incr count
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            if {[llength [$net getGuides]]} {
+                continue
+            }
+            if {[dict exists $guides $name]} {
+                foreach guide [dict get $guides $name] {
+                    lassign $guide layer via x1 y1 x2 y2
+                    set box [odb::Rect]
+                    $box init $x1 $y1 $x2 $y2
+                    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0
+                }
+            } else {
+                reroute_net $net
+            }
+        }
+        puts "route attempt $attempt ($passes passes) left [llength $boxes] markers on [llength $names] nets;\
+            $count nets near them lose their wires and are routed again"
+    }
+}
+
+# Nets whose pins changed against the given connections lose their wires, and nets with neither wires nor guides take
+# their pins' box. Returns the count of changed nets.
+proc route_changed_nets {before} {
+    set block [ord::get_db_block]
+    set count 0
+    dict for {name pins} [net_connections] {
+        set net [$block findNet $name]
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr count
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1
+                && ![llength [$net getGuides]]} {
+            reroute_net $net
+        }
+    }
+    return $count
+}

@@ -1,4 +1,4 @@
-# Second ECO round: timing and slew with both corners loaded, the route of the whole block, and the final views
+# Second ECO round: timing and slew with both corners loaded, and the route of the whole block
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -33,9 +33,7 @@ report_misses "after the ECO, before the route"
 # route
 eco_route
 
-# final views
-# The rounds' new cells and nets take names of their own, which are mended the same way.
+# The round's new cells and nets take names of their own, which are mended the same way, so that the extraction of
+# this database and the last round read the same names.
 mend_names
-save_stage 6_final
-write_def $run/6_final.def
-write_verilog $run/6_final.v
+save_stage 6_2_eco

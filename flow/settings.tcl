@@ -128,3 +128,19 @@ set fill_cells [list ${cell_prefix}fill_8 ${cell_prefix}fill_4 ${cell_prefix}fil
 set eco_setup_margin 0.05
 # Sign-off also checks hold at tt, where the crossings from clk_ctrl to clk miss by less than at ff.
 set eco_hold_margin 0.05
+# The last round repairs setup to this margin, and routes the whole block again from its guides (block) or only the
+# nets that it changed among the kept wires (changed).
+set eco_final_setup_margin 0.05
+set eco_final_route block
+# The last round: a clock net's loads over this slew at ss get a repeater, and a register's clock pin over this slew at
+# ss has its leaf driver upsized (tt 0.157 ns read 0.256 ns at ss on the worst leaf).
+set clock_trunk_slew 0.70
+set clock_leaf_slew_ss 0.235
+set eco_antenna_rounds 3
+# Passes of each detailed route in the last round, and attempts, each of which tears up the nets of the markers left;
+# the last attempt runs up to the router's full count.
+set eco_route_passes 10
+set eco_route_attempts 3
+set eco_route_last_passes 40
+# Nets whose guides reach within this many um of a marker left by an attempt are torn up for the next one.
+set eco_tear_margin 2.0
