@@ -130,7 +130,7 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 # The last round repairs setup to this margin, and routes the whole block again from its guides (block) or only the
 # nets that it changed among the kept wires (changed).
-set eco_final_setup_margin 0.05
+set eco_final_setup_margin 0.3
 set eco_final_route block
 # The last round: a clock net's loads over this slew at ss get a repeater, and a register's clock pin over this slew at
 # ss has its leaf driver upsized (tt 0.157 ns read 0.256 ns at ss on the worst leaf).
