@@ -308,3 +308,33 @@ clocks.
      - 0 after the ECO's route; LVS clean
      - 371,310 um2 of cells
      - ``routing.rst``
+   * - third ECO round on the second round's extraction, route of the changed nets among the kept wires, trials (stopped)
+     - 3
+     - ECO route (stopped)
+     - +0.055 on the round's estimate
+     - 0.000
+     - +0.106 on the estimate
+     -
+     - 32 markers on 16 nets left after ten passes; tear-ups did not clear them
+     -
+     - ``routing.rst``
+   * - third ECO round with the whole-block route, setup margin 0.05 ns, trial, sign-off run (not recorded)
+     - 3
+     - ECO, GDS, sign-off
+     - -0.632
+     - -1.50
+     - met (+0.022 at ff)
+     -
+     - 0 after 27 passes; LVS clean
+     - 371,287 um2 of cells
+     - ``routing.rst``, ``signoff.rst``
+   * - third ECO round with the whole-block route, setup margin 0.3 ns (committed), sign-off run (recorded)
+     - 3
+     - ECO, GDS, sign-off
+     - -0.426
+     - -0.85
+     - met (+0.053 at ff)
+     -
+     - 0 after 31 passes; 0 DRC, LVS clean
+     - 371,689 um2 of cells
+     - ``routing.rst``, ``signoff.rst``

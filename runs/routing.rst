@@ -382,3 +382,82 @@ ECO, since the route stage had given them. The same stage on the block without s
 committed scripts) routed clean in 80 minutes, and its sign-off run read -0.951 ns of setup on 9 endpoints, hold met,
 75 antenna nets and 285 slew misses, the worst on the control trunk's branches (1.98 ns), whose wire it kept round the
 north row; ``check-clock`` read 4.335 ns and 1.430 ns.
+
+Third ECO round on the second round's extraction
+------------------------------------------------
+
+The second round repairs on the extraction of the routed block and then routes the whole block again, so its repair
+reads wires that its own route replaces. A third round (``flow/eco_final.tcl``) reads the extraction of the second
+round's database (``make`` extracts it in a session of its own; that extraction was byte for byte the one that sign-off
+made of the recorded database, apart from the date in the header) and repairs the misses that sign-off saw there:
+
+- ``split_clock_trunks``: a clock net whose loads see more than 0.70 ns at ss gets a repeater of its driver's master,
+  halfway between the driver and the farthest load, driving the loads that miss. On the recorded database this took
+  the control trunk (``clock_control_corner_net``, 1.76 mm along the band): a clkbuf_16 at (898.1, 628.2) now drives
+  branches 1 to 3.
+- ``upsize_clock_leaves``: the leaf driver of register clock pins over 0.235 ns at ss (about 150 ps at tt on these nets)
+  takes the next clock buffer: ``clkbuf_2_1__f_clock_tap_10`` from clkbuf_8 to clkbuf_16, for the 20 pins at 158 ps.
+- design repair (71 slew and 3 capacitance misses: 22 cells resized, 10 buffers), setup repair, hold within each clock
+  (nothing to repair), and the second design repair on the placement's estimate (7 cells resized, 4 buffers). With a
+  setup margin of 0.05 ns the setup repair went from -1.100 ns to +0.035 ns (37 cells resized, one cloned), and the
+  estimate read +0.055 ns; with 0.3 ns, to +0.189 ns (115 cells resized, four cloned), and the estimate read +0.304 ns.
+  Hold read +0.106 ns and 6 slew misses remained on the estimate in both.
+
+The round changes the pins of 203 nets. Trials of its route, all from the same repaired database (scratch run
+directories, the figures from their logs):
+
+- Kept wires without guides. Every net that keeps its wire loses its guides, as the clock nets do in the second round:
+  3,226 markers after the first pass, 156 after fourteen, still falling by one or two a pass, stopped. A net without
+  guides cannot be torn up, so the router could not move a kept wire that a new or moved cell now met.
+- The same, with the nets named in the markers torn up after each set of passes and given back their guides: 189
+  markers on 114 nets after ten passes, then 248 on 129 (the changed nets kept their guides and were routed again as
+  well), stopped; with every other wired net's guides taken off again before each set of four passes, 173, 259 and 391
+  nets, stopped.
+- A probe on the second round's database settled what the router does with a net that has both a wire and guides:
+  with the wires of 21 signal nets taken off and every guide kept, the first pass routed only those nets (34 markers, 7
+  after the second pass). The router keeps a wired net, and may tear it up where it has guides.
+- Kept wires with their guides: 2,707 markers after the first pass, 32 on 16 nets after ten. Those 16 nets, torn up
+  and routed again, came back to the same 32 markers twice (611 and 623 after the first pass of each attempt), and forty
+  more passes left them there. They stand at four spots in the band's densest logic, round the write buffer's
+  o21ai/a21oi rows near (577, 689), (644, 671), (629, 670) and (514, 591) um.
+- Tearing up every net whose guides reach within 2 um of a marker: 279 nets, then 141 markers on 59 nets after ten
+  passes; 688 nets, then 141 markers that forty passes did not move. Within 5 um: 378 nets, 307 markers after ten passes,
+  stopped. With another order of the nets (``-or_seed`` 2, ``-or_k`` 10) for the 16 nets: 87 markers, stopped.
+- Antennas on the detailed wires (a probe with every cell held): ``repair_antennas`` found 90 violations, put in 455
+  diodes and took the wires of those 90 nets off, and three passes took the route from 2,268 markers to 270, with one
+  antenna violation left. In the run with 32 markers left, the antenna round's route began at 9,883 and was stopped.
+
+None of these routes ended clean in the time that a run has, so the round routes the whole block again from its guides,
+as the second round does, with the clock nets' wires kept (``eco_final_route`` is ``block``; ``changed`` selects the
+route of the changed nets, with ``eco_route_attempts`` sets of ``eco_route_passes`` passes and the tear-up above).
+
+Two runs of the round with the whole-block route, both from the same database with the committed scripts (scratch run
+directories; ``eco_final_setup_margin`` 0.05 in the first, 0.3 in the second), routed clean:
+
+- setup margin 0.05 ns, 7 threads beside the other run: clean after 27 passes, 85 minutes for the round. Its antenna
+  repair on the guides found 6 violations and put in 6 diodes.
+
+  ::
+
+      iteration     0     1     2     3    4    5    6    7    8   9  10  11 12 13 14 15
+      markers   58477 47370 40717 16712 7776 4171 2582 1630 1098 850 274 106 76 51 49 49
+
+      iteration 16 17 18 19 20 21 22 23 24 25 26
+      markers    7  7  7  1  1  1  1  1  1  1  0
+
+- setup margin 0.3 ns, 8 threads beside the other run: clean after 31 passes, 80 minutes for the round; 8 antenna
+  violations on the guides, 9 diodes.
+
+  ::
+
+      iteration     0     1     2     3    4    5    6    7   8   9  10  11 12 13 14 15
+      markers   59445 47204 41163 16528 6768 3522 1854 1272 855 527 213 120 84 58 57 54
+
+      iteration 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30
+      markers   49 49 12 11 11  4  4  1  1  1  1  1  1  1  0
+
+Their sign-off runs (``signoff.rst``, ninth and tenth runs) read -0.632 ns on 7 endpoints and -0.426 ns on 2 endpoints
+of setup; the second is the committed setting and the recorded run. On both, the whole-block route again took back part
+of what the repair had read (+0.189 ns on the extraction before the route, -0.426 ns after it), on the scheduler's paths
+that cross the band through long-wire buffers. The clock-pin slew and the control trunk's slew were mended; the
+trunk's repeater brought the control registers forward, and ``check-clock``'s skew went from 0.726 ns to 0.789 ns.

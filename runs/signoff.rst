@@ -335,3 +335,84 @@ The project's own checks on this database: ``scan-shift`` passed (8 chains of 52
 ``check-rc`` failed on the long nets (every layer within 2.9% at both corners, 71.8% of nets over 100 um within 15% at
 ss and 74.8% at ff, against 90%), and ``check-margins`` failed (the clock tree stage less its margin is 1.125 ns more
 optimistic than the signed-off -1.100 ns).
+
+Ninth run, third ECO round with a setup margin of 0.05 ns (not recorded)
+------------------------------------------------------------------------
+
+The ninth run is on a scratch run directory: the recorded eighth run's database as the second round's output, its
+extraction, and the third ECO round (``flow/eco_final.tcl``, ``routing.rst``, last section) with the whole-block route
+and a setup margin of 0.05 ns, then the GDS by ``make``. It was made in a scratch checkout of commit b31d043 with the
+build folder pointing at that run directory, so the lock check had nothing to compare. It read SIGNOFF FAIL with 24
+checks passed: ``clocks`` failed only on the pending clock-slew row, since no clock pin was over 150 ps any more, and
+``record`` on the setup figure's change; antenna, slack and electrical were open.
+
+- setup at ss in ``func``: -0.632 ns on 7 endpoints (-1.501 ns in all), from ``u_scheduler.request[67]`` to
+  ``request[92]``; hold met, +0.022 ns at ff
+- slew: 114 pins over at ss and 1 at tt; capacitance: the same two SRAM outputs
+- antenna: 80 nets; DRC and LVS clean
+- ``check-clock`` at ss: 3.577 ns and 0.901 ns
+
+Tenth run, the committed flow with the third ECO round, the recorded one
+------------------------------------------------------------------------
+
+The same round with the committed setup margin of 0.3 ns, in its own scratch run directory, read -0.426 ns on 2
+endpoints in the same kind of scratch checkout. Its final views (``6_final.odb``, ``.def``, ``.v`` and the GDS) were
+copied into ``build/flow`` beside the second round's database that they were made from; ``make`` writes the same files
+there, since the round's extraction in ``build/flow`` is the one that the run directory read (byte for byte, apart from
+the date in the header) and the run's scripts differ from the commit only in comments, in the name of the round's
+setup-margin setting (0.3 ns in both), and in the commit's setting that selects the whole-block route, which the run's
+script called directly. With the clock-slew row taken out of ``signoff/pending`` and the other rows brought to the new figures,
+the run was made again in the project's own checkout and recorded in ``runs/signoff.csv``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  lvs          11 of 11 items passed, 402 s
+    PASS  drc          3 of 3 items passed, 628 s
+    SIGNOFF OPEN assabet_voq (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Eighth run (previous record)
+     - Tenth run
+   * - setup at ss, ``func`` (ns)
+     - -1.101, 11 endpoints
+     - -0.426, 2 endpoints
+   * - hold, worst (ns)
+     - met, +0.064
+     - met, +0.053 at ff
+   * - clock insertion and skew at ss, ``check-clock`` (ns)
+     - 3.565 and 0.726
+     - 3.564 and 0.789
+   * - clock slew at tt
+     - 158 ps, 20 pins over
+     - within 150 ps at every pin
+   * - slew misses at ss
+     - 268
+     - 105
+   * - capacitance misses at ss
+     - 2 (die-edge SRAM outputs)
+     - 2 (the same)
+   * - antenna nets
+     - 79
+     - 81
+   * - power, IR drop
+     - 73.1 mW, 0.11% on VPWR and 0.12% on VGND
+     - 73.2 mW, 0.11% on VPWR (2.1 mV) and 0.12% on VGND (2.2 mV)
+   * - cell area (um2)
+     - 370,782
+     - 371,689
+   * - DRC, LVS
+     - clean
+     - clean
+
+The worst setup path runs from ``u_scheduler.request[67]`` to ``request[28]``, a deep path of the round-robin scheduler
+that crosses the band through a chain of long-wire buffers. The worst slew is now at ``wire20730/A`` (1.279 ns at ss), a
+long-wire buffer at the die's south edge whose input net comes 510 um from the band; the control trunk's branches are
+within the limit. ``runs/worst_paths.txt`` has the worst setup path and the worst hold paths at tt and ff.
+
+The project's own checks on this database: ``scan-shift`` passed (8 chains of 520 to 521 flops, 2,054 bits), ``xcheck``
+passed (4 runs), ``check-clock`` failed at ss (3.564 ns, 0.789 ns; 1.304 ns and 0.337 ns at ff), ``check-margins``
+failed (place and the clock tree stage, less their margins, are 0.304 ns and 0.451 ns more optimistic than the
+signed-off -0.426 ns). ``check-rc`` reads the global route and detailed route stages' databases, which this round does not change, so
+it was not run again: its figures stand from the eighth run.
