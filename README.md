@@ -7,31 +7,36 @@ is one flat sky130hd block at 75 MHz with six OpenRAM macros, built with our own
 
 ![routed block](runs/route.png)
 
-The block is **not signed off**. It is routed to GDS with clean DRC and LVS by the committed flow, ECO stage
+The block is **not signed off**. It is routed to GDS with clean DRC and LVS by the committed flow, ECO stages
 included, and the whole sign-off run in both modes and at every corner has been made on it. Its misses stand in
-`signoff/pending` and below. The figures in the table come from that run, recorded at commit 6c414f1 and described in
-`runs/signoff.rst` (eighth run), and the sign-off run's figures are in `runs/signoff.csv`. The earlier records, at
-commits ad21bc3 and 7b5c8b8, were made on routed blocks without the ECO's repair, and `runs/signoff.rst` compares them.
+`signoff/pending` and below. The figures in the table come from that run, recorded at commit ae892c1 and
+described in `runs/signoff.rst` (tenth run), and the sign-off run's figures are in `runs/signoff.csv`. The previous
+record, at commit 6c414f1 (eighth run), was made before the third ECO round; the earlier ones, at commits ad21bc3 and
+7b5c8b8, on routed blocks without the ECO's repair.
 
-The recorded database is the one that `make final` writes at commit 23aeba0: the stages up to the global route are
-those of the placement-change run (`runs/placement_density.rst`), whose scripts have not changed since, and the
-detailed route with its straight guides, the extraction, both ECO rounds and the GDS were made by `make` on them
-(`runs/routing.rst`, last section).
+The recorded database is the one that `make final` writes at commit 572df79. The stages up to the global route are
+those of the placement-change run (`runs/placement_density.rst`); their scripts have since gained only procedures and
+settings that those stages do not use. The detailed
+route with its straight guides, its extraction and the first two ECO rounds were made by `make` at commit 23aeba0;
+since then their scripts have changed only in the name of the second round's output (then `6_final.odb`, with a DEF and
+a netlist beside it, now `6_2_eco.odb`). The second round's extraction was made by `make` with the committed rule, and
+the third round at 8 threads in a scratch run directory from those same files with the committed scripts, its final
+views copied into `build/flow` (`runs/signoff.rst`, tenth run; `runs/routing.rst`, last section).
 
 ## Targets and results
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 75 MHz at ss, 1.60 V, 100 C, setup and hold at every corner | setup -1.101 ns at ss in `func` (11 endpoints); hold met at every corner in both modes (worst +0.064 ns); `shift` setup met | recorded run, 6c414f1 |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C, setup and hold at every corner | setup -0.426 ns at ss in `func` (2 endpoints); hold met at every corner in both modes (worst +0.053 ns at ff); `shift` setup met | recorded run, ae892c1 |
 | Cycles per enqueue, sustained | at most 2.0 | 2.000 | testbench `workload`, sign-off record |
 | Cycles per release, sustained | at most 2.0 | 1.997 | testbench `workload`, sign-off record |
 | Release latency from eligibility | at most 7 cycles | 6 | every testbench run, sign-off record |
-| Instances | about 35,000 | 35,558 synthesized cells (3 classes); 45,368 placed cells with the tree, diodes and repair buffers, besides 11,773 taps and the 6 SRAMs | synthesis; recorded run, 6c414f1 |
+| Instances | about 35,000 | 35,558 synthesized cells (3 classes); 45,396 placed cells with the tree, diodes and repair buffers, besides 11,773 taps and the 6 SRAMs | synthesis; recorded run, ae892c1 |
 | Starting utilization, outline | 45%, about 1.6:1 | 45.4%, die 2037.3 x 1262.1 um (1.61:1), core 2027.2 x 1251.2 um | floorplan of the recorded run |
-| Clock insertion delay, skew | at most 3.5 ns, 0.6 ns at ss | 3.565 ns, 0.726 ns (missed); the tree reads 3.712 ns, 0.582 ns on the placement estimate | `check-clock` on the final database of the recorded run; `runs/routing.rst` |
-| Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.11% on VPWR (2.1 mV), 0.12% on VGND (2.2 mV) at 73.1 mW | recorded run, 6c414f1 |
-| Net capacitance, global route against extraction | within 5% per layer, 15% for 90% of nets over 100 um | every layer within 2.9% at ss and ff; 71.8% of long nets within 15% at ss and 74.8% at ff (missed) | `check-rc` on the recorded run's databases, `runs/rc_correlation.txt` |
-| DRC, LVS, routing | clean | 0 DRC, LVS clean, 0 router markers; 79 antenna nets | recorded run, 6c414f1 |
+| Clock insertion delay, skew | at most 3.5 ns, 0.6 ns at ss | 3.564 ns, 0.789 ns (missed); the tree reads 3.712 ns, 0.582 ns on the placement estimate | `check-clock` on the final database of the recorded run; `runs/routing.rst` |
+| Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.11% on VPWR (2.1 mV), 0.12% on VGND (2.2 mV) at 73.2 mW | recorded run, ae892c1 |
+| Net capacitance, global route against extraction | within 5% per layer, 15% for 90% of nets over 100 um | every layer within 2.9% at ss and ff; 71.8% of long nets within 15% at ss and 74.8% at ff (missed) | `check-rc` on the recorded run's global and detailed route databases (made for the previous record; the third ECO round does not change them), `runs/rc_correlation.txt` |
+| DRC, LVS, routing | clean | 0 DRC, LVS clean, 0 router markers; 81 antenna nets | recorded run, ae892c1 |
 | Scan | 8 chains, balanced within one flop | 8 chains of 520 to 521 flops, shift simulation passes | `scan-shift` on the final netlist of the recorded run |
 | Control outputs after reset | none unknown | none unknown in 4 runs | `xcheck` on the synthesized and final netlists of the recorded run |
 
@@ -46,7 +51,7 @@ SIGNOFF PASS signs the block off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: RTL checks, testbench, coverage and mutants through `signoff`, the flow through global placement with the floorplan and scan check and their failing self-tests, and `signoff --early` on the placed database |
-| `make final` | synthesis, floorplan, placement, clock tree, routing, extraction, ECO and GDS into `build/flow` |
+| `make final` | synthesis, floorplan, placement, clock tree, routing, extraction, the three ECO rounds and GDS into `build/flow` |
 | `make signoff` | `make final`, the whole `signoff` run, and the project's own checks below |
 | `make check-selftests` | each own check on a bad input, where it must fail |
 | `make handoff` | timing models, abstract, netlist, constraints, SPEF and GDS into `build/views`, after a sign-off run |
@@ -75,7 +80,8 @@ The block has one level, so flat timing across a hierarchy does not apply and th
 - `doc/interface.rst`: ports, registers and reset outcomes, enough to verify the block from outside
 - `doc/design_review.rst`: the review findings with their fixes and covering runs
 - `doc/models.rst`: the Murphi models of the queue protocol and the queue-state pipeline
-- `runs/`: the run table and records, the routed picture, the worst paths and `runs/signoff.csv`
+- `runs/`: the run table and records, the routed picture, the worst paths (`scripts/worst_paths.py` from the recorded
+  sign-off run's reports) and `runs/signoff.csv`
 
 ## RTL freeze
 
@@ -88,33 +94,32 @@ CI.
 
 ## Open items
 
-The recorded sign-off run ends SIGNOFF OPEN with 25 checks passed. Its failing checks, each with a row in
+The recorded sign-off run ends SIGNOFF OPEN with 26 checks passed. Its failing checks, each with a row in
 `signoff/pending`:
 
-- timing: setup -1.101 ns at ss on 11 endpoints, from `u_scheduler.pointer_mask[1]` to `request[89]`, through
-  long-wire buffers across the band; hold is met at every corner
-- electrical: 268 slew misses at ss and 5 at tt, the worst on the control trunk's branches (1.401 ns), and 2
-  capacitance misses on die-edge SRAM outputs (bank 3's `dout0[23]` at 106.6 fF, bank 2's `dout0[8]` at 47 fF, against
-  27.56 fF)
-- antenna: 79 nets
-- clocks: 158 ps clock slew at tt against 150 ps on 20 of 4,162 pins
-- own checks: `check-clock` (3.565 ns, 0.726 ns), `check-rc` (every layer within 2.9%, but 71.8% of long nets within
-  15% against 90%), and `check-margins` (the clock tree stage less its margin is 1.125 ns more optimistic than the
-  signed-off slack)
+- timing: setup -0.426 ns at ss on 2 endpoints, from `u_scheduler.request[67]` to `request[28]`, a deep path of the
+  round-robin scheduler that crosses the band through long-wire buffers; hold is met at every corner
+- electrical: 105 slew misses at ss and 1 at tt, the worst at `wire20730/A` (1.279 ns at ss), a long-wire buffer at the
+  die's south edge, and 2 capacitance misses on die-edge SRAM outputs (bank 3's `dout0[23]` at 109.6 fF, bank 2's
+  `dout0[8]` at 48.5 fF, against 27.56 fF)
+- antenna: 81 nets
+- own checks: `check-clock` (3.564 ns, 0.789 ns), `check-rc` (every layer within 2.9%, but 71.8% of long nets within
+  15% against 90%), and `check-margins` (place and the clock tree stage, less their
+  margins, are 0.304 ns and 0.451 ns more optimistic than the signed-off slack)
 
 The band between the macro rows is full, and where the global router meets its overflow it leads nets round a macro
-row by the die edge's channels. Since the previous record, the detailed route stage gives the nets that it led out of the band,
-and clock nets led far from their pins, their pins' box as guides (16 nets on this run), and the ECO stage keeps every
-net's guides and the clock nets' wires, repairs on the routed block's extraction, and routes the whole block again
-(`runs/routing.rst`). That took the setup miss from -2.910 ns to -1.101 ns, hold to a pass, and the tree from 4.388 ns
-and 1.456 ns to 3.565 ns and 0.726 ns. Most of what is left comes from the ECO's own route: the ECO repairs on wires that its
-whole-block route then replaces, so some nets that it buffers come out longer than it read them (the worst path's
-`wire20917` drives 227 fF). Two trials of the ECO on the block without straight guides read -0.601 ns and -0.951 ns
-(`runs/signoff.rst`, seventh run; `runs/routing.rst`), so the routed miss varies by some tenths of a nanosecond from
-route to route. The next steps are a
-second timing round on the ECO's own extraction (whose route of the nets that it changes, among the kept wires of the
-rest, has stalled at 10 markers on 74 nets before), and a stronger driver on the control trunk, whose single net spans
-the band.
+row by the die edge's channels. The detailed route stage gives the nets that it led out of the band, and clock nets led
+far from their pins, their pins' box as guides, and the ECO keeps every net's guides and the clock nets' wires, repairs
+on the routed block's extraction, and routes the whole block again. Since the previous record, a third ECO round
+repairs on the second round's own extraction: a repeater on the control trunk took its branches' slew within the
+limit, a stronger leaf driver took the last 20 clock pins under 150 ps, and the setup repair to a margin of 0.3 ns took
+the miss from -1.101 ns to -0.426 ns (`runs/routing.rst`). What is left comes from the round's own route: it repairs on
+wires that its whole-block route then replaces (+0.189 ns on the extraction before the route), and the same round with
+a margin of 0.05 ns read -0.632 ns. A route of only the nets that the round changes, among the kept wires of the rest,
+left 32 markers on 16 nets at four spots of the band's densest logic, and no tear-up tried cleared them; an antenna
+repair on the detailed wires takes the wires of every net that it gives a diode, whose route among the kept wires did
+not end clean either. The repeater brought the control registers forward, so `check-clock`'s skew grew from 0.726 ns
+to 0.789 ns; a repeater of a weaker master, or delay on the early control leaves, is the next step there.
 
 Weaknesses that no check shows:
 
