@@ -403,8 +403,8 @@ made of the recorded database, apart from the date in the header) and repairs th
   estimate read +0.055 ns; with 0.3 ns, to +0.189 ns (115 cells resized, four cloned), and the estimate read +0.304 ns.
   Hold read +0.106 ns and 6 slew misses remained on the estimate in both.
 
-The round changes the pins of 203 nets. Trials of its route, all from the same repaired database (scratch run
-directories, the figures from their logs):
+At a setup margin of 0.05 ns the round changes the pins of 203 nets. Trials of its route, all from that repaired
+database (scratch run directories, the figures from their logs):
 
 - Kept wires without guides. Every net that keeps its wire loses its guides, as the clock nets do in the second round:
   3,226 markers after the first pass, 156 after fourteen, still falling by one or two a pass, stopped. A net without
@@ -415,14 +415,16 @@ directories, the figures from their logs):
   nets, stopped.
 - A probe on the second round's database settled what the router does with a net that has both a wire and guides:
   with the wires of 21 signal nets taken off and every guide kept, the first pass routed only those nets (34 markers, 7
-  after the second pass). The router keeps a wired net, and may tear it up where it has guides.
+  after the second pass). The router left the wired nets as they were in its first pass; how far it tears them up in
+later passes was not measured.
 - Kept wires with their guides: 2,707 markers after the first pass, 32 on 16 nets after ten. Those 16 nets, torn up
   and routed again, came back to the same 32 markers twice (611 and 623 after the first pass of each attempt), and forty
   more passes left them there. They stand at four spots in the band's densest logic, round the write buffer's
   o21ai/a21oi rows near (577, 689), (644, 671), (629, 670) and (514, 591) um.
 - Tearing up every net whose guides reach within 2 um of a marker: 279 nets, then 141 markers on 59 nets after ten
   passes; 688 nets, then 141 markers that forty passes did not move. Within 5 um: 378 nets, 307 markers after ten passes,
-  stopped. With another order of the nets (``-or_seed`` 2, ``-or_k`` 10) for the 16 nets: 87 markers, stopped.
+  stopped. With another order of the nets (``-or_seed`` 2, ``-or_k`` 10) for the 16 nets: 87 markers after seven
+passes, stopped.
 - Antennas on the detailed wires (a probe with every cell held): ``repair_antennas`` found 90 violations, put in 455
   diodes and took the wires of those 90 nets off, and three passes took the route from 2,268 markers to 270, with one
   antenna violation left. In the run with 32 markers left, the antenna round's route began at 9,883 and was stopped.

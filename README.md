@@ -16,10 +16,9 @@ record, at commit 6c414f1 (eighth run), was made before the third ECO round; the
 
 The recorded database is the one that `make final` writes at commit 572df79. The stages up to the global route are
 those of the placement-change run (`runs/placement_density.rst`); their scripts have since gained only procedures and
-settings that those stages do not use. The detailed
-route with its straight guides, its extraction and the first two ECO rounds were made by `make` at commit 23aeba0;
-since then their scripts have changed only in the name of the second round's output (then `6_final.odb`, with a DEF and
-a netlist beside it, now `6_2_eco.odb`). The second round's extraction was made by `make` with the committed rule, and
+settings that those stages do not use. The detailed route with its straight guides, its extraction and the first two
+ECO rounds were made by `make` at commit 23aeba0; since then their scripts have changed only in the name of the second
+round's output (then `6_final.odb`, with a DEF and a netlist beside it, now `6_2_eco.odb`). The second round's extraction was made by `make` with the committed rule, and
 the third round at 8 threads in a scratch run directory from those same files with the committed scripts, its final
 views copied into `build/flow` (`runs/signoff.rst`, tenth run; `runs/routing.rst`, last section).
 
