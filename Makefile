@@ -94,13 +94,20 @@ $(RUN)/6_1_eco.odb: $(RUN)/5_route.odb $(RUN)/parasitics/5_route/ss.spef flow/ec
 $(RUN)/6_2_eco.odb: $(RUN)/6_1_eco.odb $(RUN)/parasitics/5_route/ss.spef flow/eco.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/eco.tcl > $(RUN)/logs/6_2_eco.log 2>&1 || (tail -20 $(RUN)/logs/6_2_eco.log; exit 1)
 
-# The last round reads the second round's own extraction and routes again only the nets that it changes.
+# The third round reads the second round's own extraction, and the fourth the third's; each routes the whole block.
 $(RUN)/parasitics/6_2_eco/ss.spef: $(RUN)/6_2_eco.odb flow/extract.tcl $(FLOW_COMMON)
 	EXTRACT_DB=6_2_eco.odb $(OPENROAD) flow/extract.tcl > $(RUN)/logs/6_2_extract.log 2>&1 \
 		|| (tail -20 $(RUN)/logs/6_2_extract.log; exit 1)
 
-$(RUN)/6_final.odb: $(RUN)/6_2_eco.odb $(RUN)/parasitics/6_2_eco/ss.spef flow/eco_final.tcl $(FLOW_COMMON)
-	$(OPENROAD) flow/eco_final.tcl > $(RUN)/logs/6_final.log 2>&1 || (tail -20 $(RUN)/logs/6_final.log; exit 1)
+$(RUN)/6_3_eco.odb: $(RUN)/6_2_eco.odb $(RUN)/parasitics/6_2_eco/ss.spef flow/eco_final.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/eco_final.tcl > $(RUN)/logs/6_3_eco.log 2>&1 || (tail -20 $(RUN)/logs/6_3_eco.log; exit 1)
+
+$(RUN)/parasitics/6_3_eco/ss.spef: $(RUN)/6_3_eco.odb flow/extract.tcl $(FLOW_COMMON)
+	EXTRACT_DB=6_3_eco.odb $(OPENROAD) flow/extract.tcl > $(RUN)/logs/6_3_extract.log 2>&1 \
+		|| (tail -20 $(RUN)/logs/6_3_extract.log; exit 1)
+
+$(RUN)/6_final.odb: $(RUN)/6_3_eco.odb $(RUN)/parasitics/6_3_eco/ss.spef flow/eco_last.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/eco_last.tcl > $(RUN)/logs/6_final.log 2>&1 || (tail -20 $(RUN)/logs/6_final.log; exit 1)
 
 $(RUN)/6_final.gds: $(RUN)/6_final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd design=$(RUN)/6_final.def -rd lefs="$(PICTURE_LEFS)" \

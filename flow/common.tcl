@@ -293,6 +293,16 @@ proc eco_begin {} {
             dict set masters [$inst getName] [[$inst getMaster] getName]
         }
     }
+    # A clock net that took its pins' box as its guides (reroute_net) keeps them after the route, and the incremental
+    # global route cannot read them (GRT-0703). Clock nets with wires lose their guides before every route anyway.
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+            $net clearGuides
+            incr cleared
+        }
+    }
+    puts "$cleared routed clock nets lose their guides"
     global global_route_adjustments
     dict for {layer adjustment} $global_route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
@@ -428,7 +438,7 @@ proc straighten_band_nets {distance {clocks 1}} {
 # register that the repair resized has no wire, and keeps its guides from the incremental route): the repair read
 # their latencies from the extraction, and a run that routed them again turned a hold pass into -0.123 ns at ff on a
 # class gate's branch.
-proc eco_route {} {
+proc eco_route {{antenna_margin 10} {antenna_iterations 3}} {
     global run cell_prefix fill_cells straighten_distance
     set block [ord::get_db_block]
     set count 0
@@ -457,7 +467,7 @@ proc eco_route {} {
     foreach net $clock_nets {
         $net setSpecial
     }
-    repair_antennas ${cell_prefix}diode_2 -iterations 3 -ratio_margin 10 -allow_congestion
+    repair_antennas ${cell_prefix}diode_2 -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
     foreach net $clock_nets {
         $net clearSpecial
         if {[$net getWire] ne "NULL"} {
@@ -789,4 +799,334 @@ proc route_changed_nets {before} {
         }
     }
     return $count
+}
+
+# A buffer chain between a driver and loads that all stand in the band, with buffers outside it. The global route stage
+# led such nets round a macro row through the die-edge or macro channels, and its design repair put long-wire buffers
+# along that way, so that the chain now runs that way whatever the router does. The chain's buffers are the ones that
+# the flow's repairs named (wire, place, rebuffer, split, max_cap, load_slew); hold, port and clock buffers stay.
+proc chain_buffer {inst} {
+    return [expr {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]
+        && [regexp {^(wire|place|rebuffer|split|max_cap|load_slew)\d} [$inst getName]]}]
+}
+
+proc detoured_chains {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [band_rows] band_low band_high
+    set chains {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver NULL
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq "NULL" || [chain_buffer [$driver getInst]]} {
+            continue
+        }
+        set stack [list $net]
+        set buffers {}
+        set ends [list $driver]
+        while {[llength $stack]} {
+            set next [lindex $stack end]
+            set stack [lrange $stack 0 end-1]
+            foreach term [$next getITerms] {
+                if {[$term isOutputSignal]} {
+                    continue
+                }
+                set inst [$term getInst]
+                if {[chain_buffer $inst]} {
+                    lappend buffers $inst
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend stack [$output getNet]
+                        }
+                    }
+                } elseif {![regexp {diode} [[$inst getMaster] getName]]} {
+                    lappend ends $term
+                }
+            }
+            if {[llength [$next getBTerms]]} {
+                set ends {}
+                break
+            }
+        }
+        if {![llength $buffers] || ![llength $ends]} {
+            continue
+        }
+        set inside 1
+        foreach term $ends {
+            lassign [$term getAvgXY] found x y
+            if {!$found || $y < $band_low || $y > $band_high} {
+                set inside 0
+            }
+        }
+        set outside 0
+        foreach inst $buffers {
+            set box [$inst getBBox]
+            if {[$box yMax] < $band_low || [$box yMin] > $band_high} {
+                incr outside
+            }
+        }
+        if {$inside && $outside} {
+            lappend chains [list [$net getName] [lmap inst $buffers {$inst getName}]]
+        }
+    }
+    return $chains
+}
+
+# The buffers of each detoured chain go, and the design repair that follows buffers the chain's one net again along
+# its pins' tree in the band. This runs ahead of the incremental global route, whose merge of the removed buffers'
+# routes stops (GRT-0703); the chain's net then loses its wire and its guides, and takes new ones in the round.
+proc unwind_detoured_chains {} {
+    set block [ord::get_db_block]
+    set names {}
+    set drivers {}
+    foreach chain [detoured_chains] {
+        lassign $chain net buffers
+        puts "detoured chain from $net: [llength $buffers] buffers go ([join $buffers { }])"
+        lappend names {*}$buffers
+        lappend drivers [[$block findNet $net] getFirstOutput]
+    }
+    # remove_buffers with no names takes every buffer of the block.
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+    foreach driver $drivers {
+        set net [$driver getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
+    }
+    puts "[llength $names] buffers of [llength $drivers] detoured chains removed"
+    return [llength $names]
+}
+
+# A macro output whose net loads it with more than the given capacitance at the slow corner takes a buffer beside its
+# pin, outside the macro, which then drives the net. The design repair leaves macro outputs alone: the SRAMs' dout
+# pins allow 27.56 fF, and the routed nets of two of them read 109.6 and 48.5 fF, one of them led 200 um away from
+# its one load by the router.
+proc buffer_macro_outputs {capacitance} {
+    global macro_output_buffer
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {![$term isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            utl::teeStringBegin
+            report_net -corner ss -digits 5 [get_full_name [get_nets -of_objects [get_pins [$inst getName]/[[$term getMTerm] getName]]]]
+            set text [utl::teeStringEnd]
+            if {![regexp {Total capacitance: ([0-9.]+)(-[0-9.]+)?} $text found total upper]} {
+                utl::error FLW 3 "no capacitance for [$net getName]"
+            }
+            if {$upper ne ""} {
+                set total [string range $upper 1 end]
+            }
+            if {$total <= $capacitance || [$net getITermCount] + [$net getBTermCount] < 2} {
+                continue
+            }
+            # the pin's nearest edge of the macro, and 3 um outside it
+            lassign [$term getAvgXY] found x y
+            set offset [expr {3 * $dbu}]
+            set edges [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+            set side [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+            set location [lindex [list [list [expr {[$box xMin] - $offset}] $y] [list [expr {[$box xMax] + $offset}] $y] \
+                [list $x [expr {[$box yMin] - $offset}]] [list $x [expr {[$box yMax] + $offset}]]] $side]
+            set location [lmap value $location {expr {double($value) / $dbu}}]
+            set name [$net getName]
+            insert_buffer -buffer_cell $macro_output_buffer -net [get_nets -of_objects [get_pins [$inst getName]/[[$term getMTerm] getName]]] \
+                -location $location -buffer_name macro_output -net_name macro_output_net
+            puts [format "macro output %s/%s: %.1f fF, buffered at (%.1f, %.1f)" [$inst getName] [[$term getMTerm] getName] \
+                [expr {$total * 1000}] {*}$location]
+            incr count
+        }
+    }
+    puts "$count macro outputs buffered"
+}
+
+# Clock pins of registers and macros at the slow corner without the SDC's derates, which scale every cell and net of
+# the tree by the same late factor, so that the figures compare with the clock tree check's.
+proc clock_pin_arrivals {} {
+    global clock_late_derate
+    set arrivals [dict create]
+    dict for {pin latency} [clock_arrivals] {
+        dict set arrivals $pin [expr {$latency / $clock_late_derate}]
+    }
+    return $arrivals
+}
+
+# The driver of each clock pin's net, and the pins that it drives.
+proc clock_leaf_groups {arrivals} {
+    set groups [dict create]
+    dict for {name latency} $arrivals {
+        set pin [get_pins $name]
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+        if {$driver ne ""} {
+            dict lappend groups [get_full_name [$driver instance]] $latency
+        }
+    }
+    return $groups
+}
+
+# The input of a clock cell that the clock passes through: a buffer's A, a clock gate's CLK.
+proc clock_input_pin {inst} {
+    foreach name {A CLK} {
+        set pin [get_pins -quiet [get_full_name $inst]/$name]
+        if {$pin ne ""} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+proc report_clock_pins {label} {
+    set latencies [lsort -real [dict values [clock_pin_arrivals]]]
+    puts [format "%s: clock pins %.3f to %.3f ns, skew %.3f ns, %d pins" $label [lindex $latencies 0] \
+        [lindex $latencies end] [expr {[lindex $latencies end] - [lindex $latencies 0]}] [llength $latencies]]
+}
+
+# Early leaves: a clock buffer ahead of the leaf driver of each group of clock pins whose earliest pin is below the
+# window and whose latest leaves room, until the window holds or the passes run out. On the third round's extraction
+# the window was 2.775 to 3.564 ns, the credit counters' gated leaves of clk_ctrl at its early end.
+proc delay_early_clock_leaves {low high passes} {
+    global clock_delay_buffer
+    set block [ord::get_db_block]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set count 0
+        dict for {driver latencies} [clock_leaf_groups [clock_pin_arrivals]] {
+            set earliest [tcl::mathfunc::min {*}$latencies]
+            set latest [tcl::mathfunc::max {*}$latencies]
+            if {$earliest >= $low || $latest > $high - 0.15} {
+                continue
+            }
+            set inst [get_cells $driver]
+            set input [clock_input_pin $inst]
+            if {$input eq ""} {
+                continue
+            }
+            set db_inst [sta::sta_to_db_inst $inst]
+            set location [lmap value [lrange [[$db_inst findITerm [get_name $input]] getAvgXY] 1 2] \
+                {expr {double($value) / [$block getDbUnitsPerMicron]}}]
+            insert_buffer -buffer_cell $clock_delay_buffer -net [get_nets -of_objects $input] -load_pins [list $input] \
+                -location $location -buffer_name clock_delay -net_name clock_delay_net
+            [[$db_inst findITerm [get_name $input]] getNet] setSigType CLOCK
+            incr count
+            puts [format "clock leaf %s (%.3f to %.3f ns): a delay buffer ahead of it" $driver $earliest $latest]
+        }
+        report_clock_pins "early leaves, pass $pass: $count delay buffers"
+        if {!$count} {
+            break
+        }
+    }
+}
+
+# Late leaves: a clock net that drives at least the given number of clock buffers, one of which drives a pin over the
+# window, is split: a copy of its driver, on the same input, takes the half of its loads that lies east or west of the
+# median, whichever holds the later pins. On the third round's extraction the clk branch taps drove 16 leaf buffers of
+# clkbuf_16 each, at 0.36 ns of slew, and their leaves held the pins over 3.47 ns.
+proc split_late_clock_taps {high fanout} {
+    global clock_gate_buffer
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set arrivals [clock_pin_arrivals]
+    set groups [clock_leaf_groups $arrivals]
+    set taps [dict create]
+    dict for {driver latencies} $groups {
+        if {[tcl::mathfunc::max {*}$latencies] <= $high} {
+            continue
+        }
+        set input [clock_input_pin [get_cells $driver]]
+        if {$input eq ""} {
+            continue
+        }
+        set parent [lindex [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output"] 0]
+        if {$parent ne ""} {
+            dict lappend taps [get_full_name [$parent instance]] [tcl::mathfunc::max {*}$latencies]
+        }
+    }
+    set count 0
+    set gated 0
+    dict for {tap late} $taps {
+        set inst [sta::sta_to_db_inst [get_cells $tap]]
+        set master [$inst getMaster]
+        # A clock gate behind late leaves drives them through a clock buffer of the strongest kind beside it.
+        if {[$inst findITerm GCLK] ne "NULL" && [[[$inst findITerm GCLK] getNet] getITermCount] > 3} {
+            set net [[$inst findITerm GCLK] getNet]
+            set location [lmap value [lrange [[$inst findITerm GCLK] getAvgXY] 1 2] {expr {double($value) / $dbu}}]
+            insert_buffer -buffer_cell $clock_gate_buffer -net [get_nets -of_objects [get_pins $tap/GCLK]] \
+                -location $location -buffer_name clock_gate_drive -net_name clock_gate_drive_net
+            set gate_net [[$inst findITerm GCLK] getNet]
+            $gate_net setSigType CLOCK
+            foreach term [$gate_net getITerms] {
+                if {[$term isInputSignal]} {
+                    [[[$term getInst] getFirstOutput] getNet] setSigType CLOCK
+                }
+            }
+            incr gated
+            puts [format "clock gate %s (latest leaf %.3f ns): a %s drives its %d loads" $tap \
+                [tcl::mathfunc::max {*}$late] $clock_gate_buffer [expr {[$net getITermCount] - 1}]]
+            continue
+        }
+        if {![regexp {clkbuf_\d+$} [$master getName]]} {
+            continue
+        }
+        set output [$inst getFirstOutput]
+        set loads {}
+        foreach term [[$output getNet] getITerms] {
+            if {$term ne $output} {
+                lassign [$term getAvgXY] found x y
+                lappend loads [list $x $term]
+            }
+        }
+        if {[llength $loads] < $fanout} {
+            continue
+        }
+        set loads [lsort -integer -index 0 $loads]
+        set half [expr {[llength $loads] / 2}]
+        set west [lrange $loads 0 [expr {$half - 1}]]
+        set east [lrange $loads $half end]
+        # the half with the latest leaf
+        set worst -1
+        set side $east
+        foreach part [list $west $east] {
+            foreach load $part {
+                set leaf [[[lindex $load 1] getInst] getName]
+                if {[dict exists $groups $leaf] && [tcl::mathfunc::max {*}[dict get $groups $leaf]] > $worst} {
+                    set worst [tcl::mathfunc::max {*}[dict get $groups $leaf]]
+                    set side $part
+                }
+            }
+        }
+        set pins [lmap load $side {get_pins [[[lindex $load 1] getInst] getName]/[[[lindex $load 1] getMTerm] getName]}]
+        set xs [lmap load $side {lindex $load 0}]
+        set ys [lmap load $side {lindex [[lindex $load 1] getAvgXY] 2}]
+        set location [list [expr {[mean $xs] / $dbu}] [expr {[mean $ys] / $dbu}]]
+        insert_buffer -buffer_cell [$master getName] -net [get_nets [[$output getNet] getName]] -load_pins $pins \
+            -location $location -buffer_name ${tap}_split -net_name ${tap}_split_net
+        # The new buffer hangs on the tap's output: move its input to the tap's input, beside the tap.
+        set split_net [[lindex $side 0 1] getNet]
+        $split_net setSigType CLOCK
+        set split [[$split_net getFirstOutput] getInst]
+        set split_input [$split findITerm A]
+        set tap_input_net [[$inst findITerm A] getNet]
+        $split_input disconnect
+        $split_input connect $tap_input_net
+        incr count
+        puts [format "clock tap %s (%d loads, latest leaf %.3f ns): %s takes %d of them" $tap [llength $loads] $worst \
+            [$split getName] [llength $side]]
+    }
+    report_clock_pins "late taps: $count split, $gated gates buffered"
 }

@@ -128,11 +128,11 @@ set fill_cells [list ${cell_prefix}fill_8 ${cell_prefix}fill_4 ${cell_prefix}fil
 set eco_setup_margin 0.05
 # Sign-off also checks hold at tt, where the crossings from clk_ctrl to clk miss by less than at ff.
 set eco_hold_margin 0.05
-# The last round repairs setup to this margin, and routes the whole block again from its guides (block) or only the
+# The third round repairs setup to this margin, and routes the whole block again from its guides (block) or only the
 # nets that it changed among the kept wires (changed).
 set eco_final_setup_margin 0.3
 set eco_final_route block
-# The last round: a clock net's loads over this slew at ss get a repeater, and a register's clock pin over this slew at
+# The third round: a clock net's loads over this slew at ss get a repeater, and a register's clock pin over this slew at
 # ss has its leaf driver upsized (tt 0.157 ns read 0.256 ns at ss on the worst leaf).
 set clock_trunk_slew 0.70
 set clock_leaf_slew_ss 0.235
@@ -144,3 +144,25 @@ set eco_route_attempts 3
 set eco_route_last_passes 40
 # Nets whose guides reach within this many um of a marker left by an attempt are torn up for the next one.
 set eco_tear_margin 2.0
+
+# The fourth and last round repairs slew and capacitance with these margins (per cent of the limit), since its
+# whole-block route gives the repaired nets new wires: in the third round 6 slew misses on the estimate became 105 on
+# the extraction, most of them within 10% of the limit. Antennas are repaired on the guides with a ratio margin of 30%
+# and up to five rounds of diodes, as the third round's route broke the rule on 81 nets repaired with 10% and three.
+set eco_last_slew_margin 20
+set eco_last_cap_margin 20
+set eco_last_antenna_margin 30
+set eco_last_antenna_iterations 5
+# A macro output net loaded with more than this (pF) at ss takes a buffer beside its pin; the SRAMs' limit is 0.02756.
+set macro_output_cap 0.018
+set macro_output_buffer ${cell_prefix}buf_4
+# The last round balances the clock pins into this window (ns at ss, without derates; the clock tree check allows
+# insertion up to 3.5 ns and 0.6 ns of skew): a delay buffer ahead of early leaves, in up to three passes, and a copy
+# of each tap that drives this many leaf buffers or more, where one of them is late. The SDC derates late delays by
+# this factor.
+set clock_window_low 2.96
+set clock_window_high 3.46
+set clock_split_fanout 8
+set clock_delay_buffer ${cell_prefix}clkbuf_1
+set clock_gate_buffer ${cell_prefix}clkbuf_16
+set clock_late_derate 1.05

@@ -1,0 +1,55 @@
+# Fourth and last ECO round: the misses read on the third round's own extraction, the detoured buffer chains of the
+# global route stage taken out, then the route and the final views
+
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage 6_3_eco.odb
+
+# parasitics
+foreach corner [dict keys $corner_liberty] {
+    read_spef -corner $corner $run/parasitics/6_3_eco/$corner.spef
+}
+report_misses "before the last round"
+
+# Buffer chains between cells in the band that run through a die-edge or macro channel lose their buffers, ahead of
+# the incremental global route (runs/routing.rst): the worst setup path of the third round ran 3 mm through five such
+# buffers between two cells 870 um apart.
+unwind_detoured_chains
+report_misses "after the detoured chains are taken out"
+
+# repair on the extraction
+set masters [eco_begin]
+buffer_macro_outputs $macro_output_cap
+
+# clock balance
+# The clock tree check read 3.564 ns of insertion and 0.789 ns of skew on the third round: late leaves under the clk
+# taps and the age stamps' gates, early ones under the credit counters' gates of clk_ctrl.
+report_clock_pins "before the clock balance"
+split_late_clock_taps $clock_window_high $clock_split_fanout
+delay_early_clock_leaves $clock_window_low $clock_window_high 3
+repair_design -slew_margin $eco_last_slew_margin -cap_margin $eco_last_cap_margin
+repair_timing -setup -setup_margin $eco_final_setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $hold_cells
+report_misses "after the repair on the extraction"
+
+# The chains' nets and the round's new nets have no extraction and read as bare pins (EST-0027). On the placement's
+# estimate of every net, a second repair buffers them, and setup and hold are repaired again on them.
+estimate_parasitics -placement
+repair_design -slew_margin $eco_last_slew_margin -cap_margin $eco_last_cap_margin
+repair_timing -setup -setup_margin $eco_final_setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $hold_cells
+eco_place_and_guide $masters
+report_misses "after the last round, before the route"
+
+# route
+eco_route $eco_last_antenna_margin $eco_last_antenna_iterations
+
+# final views
+mend_names
+save_stage 6_final
+write_def $run/6_final.def
+write_verilog $run/6_final.v
