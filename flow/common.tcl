@@ -810,7 +810,7 @@ proc chain_buffer {inst} {
         && [regexp {^(wire|place|rebuffer|split|max_cap|load_slew)\d} [$inst getName]]}]
 }
 
-proc detoured_chains {} {
+proc detoured_chains {min_excess} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     lassign [band_rows] band_low band_high
@@ -831,9 +831,12 @@ proc detoured_chains {} {
         set stack [list $net]
         set buffers {}
         set ends [list $driver]
+        set length 0
         while {[llength $stack]} {
             set next [lindex $stack end]
             set stack [lrange $stack 0 end-1]
+            set box [$next getTermBBox]
+            set length [expr {$length + [$box dx] + [$box dy]}]
             foreach term [$next getITerms] {
                 if {[$term isOutputSignal]} {
                     continue
@@ -859,12 +862,23 @@ proc detoured_chains {} {
             continue
         }
         set inside 1
+        set xs {}
+        set ys {}
         foreach term $ends {
             lassign [$term getAvgXY] found x y
             if {!$found || $y < $band_low || $y > $band_high} {
                 set inside 0
             }
+            lappend xs $x
+            lappend ys $y
         }
+        if {!$inside} {
+            continue
+        }
+        # the chain's nets' pin boxes, summed, beyond the box of its driver and end loads
+        set direct [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+            - [tcl::mathfunc::min {*}$ys]}]
+        set excess [expr {($length - $direct) / double($dbu)}]
         set outside 0
         foreach inst $buffers {
             set box [$inst getBBox]
@@ -872,8 +886,8 @@ proc detoured_chains {} {
                 incr outside
             }
         }
-        if {$inside && $outside} {
-            lappend chains [list [$net getName] [lmap inst $buffers {$inst getName}]]
+        if {$outside && $excess > $min_excess} {
+            lappend chains [list [$net getName] [lmap inst $buffers {$inst getName}] $excess]
         }
     }
     return $chains
@@ -882,13 +896,14 @@ proc detoured_chains {} {
 # The buffers of each detoured chain go, and the design repair that follows buffers the chain's one net again along
 # its pins' tree in the band. This runs ahead of the incremental global route, whose merge of the removed buffers'
 # routes stops (GRT-0703); the chain's net then loses its wire and its guides, and takes new ones in the round.
-proc unwind_detoured_chains {} {
+proc unwind_detoured_chains {min_excess} {
     set block [ord::get_db_block]
     set names {}
     set drivers {}
-    foreach chain [detoured_chains] {
-        lassign $chain net buffers
-        puts "detoured chain from $net: [llength $buffers] buffers go ([join $buffers { }])"
+    foreach chain [detoured_chains $min_excess] {
+        lassign $chain net buffers excess
+        puts [format "detoured chain from %s, %.0f um beyond its ends' box: %d buffers go (%s)" $net $excess \
+            [llength $buffers] [join $buffers { }]]
         lappend names {*}$buffers
         lappend drivers [[$block findNet $net] getFirstOutput]
     }
@@ -992,8 +1007,11 @@ proc clock_input_pin {inst} {
     return ""
 }
 
-proc report_clock_pins {label} {
-    set latencies [lsort -real [dict values [clock_pin_arrivals]]]
+proc report_clock_pins {label {arrivals ""}} {
+    if {$arrivals eq ""} {
+        set arrivals [clock_pin_arrivals]
+    }
+    set latencies [lsort -real [dict values $arrivals]]
     puts [format "%s: clock pins %.3f to %.3f ns, skew %.3f ns, %d pins" $label [lindex $latencies 0] \
         [lindex $latencies end] [expr {[lindex $latencies end] - [lindex $latencies 0]}] [llength $latencies]]
 }
@@ -1006,7 +1024,9 @@ proc delay_early_clock_leaves {low high passes} {
     set block [ord::get_db_block]
     for {set pass 1} {$pass <= $passes} {incr pass} {
         set count 0
-        dict for {driver latencies} [clock_leaf_groups [clock_pin_arrivals]] {
+        set arrivals [clock_pin_arrivals]
+        report_clock_pins "early leaves, before pass $pass" $arrivals
+        dict for {driver latencies} [clock_leaf_groups $arrivals] {
             set earliest [tcl::mathfunc::min {*}$latencies]
             set latest [tcl::mathfunc::max {*}$latencies]
             if {$earliest >= $low || $latest > $high - 0.15} {
@@ -1026,7 +1046,7 @@ proc delay_early_clock_leaves {low high passes} {
             incr count
             puts [format "clock leaf %s (%.3f to %.3f ns): a delay buffer ahead of it" $driver $earliest $latest]
         }
-        report_clock_pins "early leaves, pass $pass: $count delay buffers"
+        puts "early leaves, pass $pass: $count delay buffers"
         if {!$count} {
             break
         }
@@ -1042,6 +1062,7 @@ proc split_late_clock_taps {high fanout} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set arrivals [clock_pin_arrivals]
+    report_clock_pins "before the clock balance" $arrivals
     set groups [clock_leaf_groups $arrivals]
     set taps [dict create]
     dict for {driver latencies} $groups {
@@ -1128,5 +1149,5 @@ proc split_late_clock_taps {high fanout} {
         puts [format "clock tap %s (%d loads, latest leaf %.3f ns): %s takes %d of them" $tap [llength $loads] $worst \
             [$split getName] [llength $side]]
     }
-    report_clock_pins "late taps: $count split, $gated gates buffered"
+    puts "late taps: $count split, $gated gates buffered"
 }

@@ -11,10 +11,10 @@ foreach corner [dict keys $corner_liberty] {
 }
 report_misses "before the last round"
 
-# Buffer chains between cells in the band that run through a die-edge or macro channel lose their buffers, ahead of
-# the incremental global route (runs/routing.rst): the worst setup path of the third round ran 3 mm through five such
-# buffers between two cells 870 um apart.
-unwind_detoured_chains
+# Buffer chains between cells in the band that run through a die-edge or macro channel, far beyond their ends' box,
+# lose their buffers, ahead of the incremental global route (runs/routing.rst): the worst setup path of the third round
+# ran 3 mm through five such buffers between two cells 870 um apart.
+unwind_detoured_chains $eco_last_unwind_excess
 report_misses "after the detoured chains are taken out"
 
 # repair on the extraction
@@ -24,9 +24,9 @@ buffer_macro_outputs $macro_output_cap
 # clock balance
 # The clock tree check read 3.564 ns of insertion and 0.789 ns of skew on the third round: late leaves under the clk
 # taps and the age stamps' gates, early ones under the credit counters' gates of clk_ctrl.
-report_clock_pins "before the clock balance"
 split_late_clock_taps $clock_window_high $clock_split_fanout
 delay_early_clock_leaves $clock_window_low $clock_window_high 3
+report_clock_pins "after the clock balance"
 repair_design -slew_margin $eco_last_slew_margin -cap_margin $eco_last_cap_margin
 repair_timing -setup -setup_margin $eco_final_setup_margin
 unset_dont_use $hold_cells

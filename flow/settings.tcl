@@ -145,16 +145,19 @@ set eco_route_last_passes 40
 # Nets whose guides reach within this many um of a marker left by an attempt are torn up for the next one.
 set eco_tear_margin 2.0
 
-# The fourth and last round repairs slew and capacitance with these margins (per cent of the limit), since its
-# whole-block route gives the repaired nets new wires: in the third round 6 slew misses on the estimate became 105 on
-# the extraction, most of them within 10% of the limit. Antennas are repaired on the guides with a ratio margin of 30%
-# and up to five rounds of diodes, as the third round's route broke the rule on 81 nets repaired with 10% and three.
-set eco_last_slew_margin 20
-set eco_last_cap_margin 20
-set eco_last_antenna_margin 30
-set eco_last_antenna_iterations 5
+# The fourth and last round repairs slew and capacitance with these margins (per cent of the limit), and antennas on
+# the guides with this ratio margin and number of rounds. A run with margins of 20%, antennas at 30% and five rounds
+# and all 39 detoured chains taken out still had 363 markers after 26 passes of its route, against none after 31 in
+# the third round, and was stopped (runs/routing.rst); these settings keep the third round's.
+set eco_last_slew_margin 0
+set eco_last_cap_margin 0
+set eco_last_antenna_margin 10
+set eco_last_antenna_iterations 3
+# A buffer chain between band cells whose nets' pin boxes sum to more than this (um) beyond its ends' box loses its
+# buffers: 39 chains reach 300 um, 9 reach 2,000 um.
+set eco_last_unwind_excess 2000
 # A macro output net loaded with more than this (pF) at ss takes a buffer beside its pin; the SRAMs' limit is 0.02756.
-set macro_output_cap 0.018
+set macro_output_cap 0.025
 set macro_output_buffer ${cell_prefix}buf_4
 # The last round balances the clock pins into this window (ns at ss, without derates; the clock tree check allows
 # insertion up to 3.5 ns and 0.6 ns of skew): a delay buffer ahead of early leaves, in up to three passes, and a copy

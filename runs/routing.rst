@@ -463,3 +463,38 @@ of setup; the second is the committed setting and the recorded run. On both, the
 of what the repair had read (+0.189 ns on the extraction before the route, -0.426 ns after it), on the scheduler's paths
 that cross the band through long-wire buffers. The clock-pin slew and the control trunk's slew were mended; the
 trunk's repeater brought the control registers forward, and ``check-clock``'s skew went from 0.726 ns to 0.789 ns.
+
+Fourth ECO round: detoured chains, SRAM outputs and the clock window
+--------------------------------------------------------------------
+The tenth run's worst setup path (``worst_paths.txt`` of that record) runs from ``place13411`` at (1062, 683) um to
+``_48737_`` at (200, 672) um, both in the band, through four long-wire buffers: ``wire20617`` at (1468, 487),
+``wire20951`` at (1322, 495), ``wire20965`` at (1041, 517) and ``wire20616`` at (547, 5), on the die's south edge. The
+chain's nets are 1,012 and 1,020 um long where the two ends stand 870 um apart, and its wires took 3.0 ns of the
+path. Reading the stage databases in turn, ``wire20616`` and ``wire20617`` first appear in the global route stage
+(``5_1_grt.odb``): that stage's design repair put long-wire buffers along the way that the global route had led the net,
+round the south macro row, and every later route kept the chain, since its buffers now stand there. The slew miss at
+``wire20730/A`` (1.279 ns) is a buffer of the same stage at (516, 5).
+
+A script over the third round's database (``detoured_chains`` in ``flow/common.tcl``) follows each chain of repair
+buffers (``wire``, ``place``, ``rebuffer``, ``split``, ``max_cap``, ``load_slew``) from a driver to its end loads, and
+lists the chains whose driver and end loads all stand in the band while some of its buffers stand outside it: 39
+chains with 135 buffers whose nets' pin boxes add up to more than 300 um beyond the box of their ends, 9 of them (42
+buffers) by more than 2,000 um, up to 2,880 um.
+
+The capacitance miss at bank 3's ``dout0[23]`` (109.6 fF) is a net from the SRAM pin at (1208, 456) to one buffer at
+(1160, 494): its detailed wire runs east on met1 to x = 1414 and back, about 600 um for a pin box of 86 um. The design
+repair does not buffer a macro's output, so the round puts a ``buf_4`` 3 um outside the macro beside each SRAM output
+whose net is loaded over a set capacitance.
+
+The clock tree check on the tenth run read 2.775 to 3.564 ns at ss over 4,174 pins. The 151 pins under 3.0 ns are the
+credit counters' gated leaves and the control registers of one tap, all of ``clk_ctrl``; the 57 pins over 3.5 ns hang
+under the ``clk`` taps 1 to 3, which drive 16 leaf buffers of ``clkbuf_16`` each at 0.36 ns of slew, and under the
+age stamps' clock gates of queues 83, 81 and 90, whose ``sdlclkp_4`` drives 0.093 pF at 0.44 ns of slew (0.62 ns of
+delay). The round splits each such tap (a copy of it on the same input takes the half of its leaves that holds the
+latest one), puts a ``clkbuf_16`` behind each late gate, and puts a ``clkbuf_1`` ahead of each early leaf driver, in up
+to three passes, until the earliest pin reads 2.96 ns. The split taps' and the gates' new nets have no extraction in
+the round, and the gates keep their old extracted net, so the round's own figures after these steps (2.964 to 3.758
+ns) are not a measure of the result; the extraction after the route is.
+
+Runs of the round, each from the third round's database with its extraction (scratch run directories; the markers are
+the router's count after each pass):
