@@ -293,16 +293,6 @@ proc eco_begin {} {
             dict set masters [$inst getName] [[$inst getMaster] getName]
         }
     }
-    # A clock net that took its pins' box as its guides (reroute_net) keeps them after the route, and the incremental
-    # global route cannot read them (GRT-0703). Clock nets with wires lose their guides before every route anyway.
-    set cleared 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
-            $net clearGuides
-            incr cleared
-        }
-    }
-    puts "$cleared routed clock nets lose their guides"
     global global_route_adjustments
     dict for {layer adjustment} $global_route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
@@ -1150,4 +1140,17 @@ proc split_late_clock_taps {high fanout} {
             [$split getName] [llength $side]]
     }
     puts "late taps: $count split, $gated gates buffered"
+}
+
+# A clock net that took its pins' box as its guides (reroute_net) keeps them after the route; the fourth round takes
+# the guides off every routed clock net ahead of its incremental global route, as the route does anyway.
+proc clear_routed_clock_guides {} {
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+            $net clearGuides
+            incr cleared
+        }
+    }
+    puts "$cleared routed clock nets lose their guides"
 }

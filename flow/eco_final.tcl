@@ -1,4 +1,4 @@
-# Third ECO round: the misses read on the second round's own extraction, then the route
+# Third ECO round: the last misses, read on the second round's own extraction, then the route and the final views
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -40,7 +40,8 @@ if {$eco_final_route eq "changed"} {
     eco_route
 }
 
-# The round's new cells and nets take names of their own, mended as in the second round, so that the extraction of
-# this database and the last round read the same names.
+# final views
 mend_names
-save_stage 6_3_eco
+save_stage 6_final
+write_def $run/6_final.def
+write_verilog $run/6_final.v

@@ -1,13 +1,15 @@
-# Fourth and last ECO round: the misses read on the third round's own extraction, the detoured buffer chains of the
-# global route stage taken out, then the route and the final views
+# Fourth ECO round, a trial outside `make final`: the misses read on the third round's own extraction, the detoured
+# buffer chains of the global route stage taken out, the SRAM outputs buffered and the clock pins balanced, then the
+# route. Its one run with these settings stopped in the detailed route with a C++ exception after twenty passes
+# (runs/routing.rst, last section).
 
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage 6_3_eco.odb
+load_stage 6_final.odb
 
 # parasitics
 foreach corner [dict keys $corner_liberty] {
-    read_spef -corner $corner $run/parasitics/6_3_eco/$corner.spef
+    read_spef -corner $corner $run/parasitics/6_final/$corner.spef
 }
 report_misses "before the last round"
 
@@ -18,6 +20,7 @@ unwind_detoured_chains $eco_last_unwind_excess
 report_misses "after the detoured chains are taken out"
 
 # repair on the extraction
+clear_routed_clock_guides
 set masters [eco_begin]
 buffer_macro_outputs $macro_output_cap
 
@@ -48,8 +51,7 @@ report_misses "after the last round, before the route"
 # route
 eco_route $eco_last_antenna_margin $eco_last_antenna_iterations
 
-# final views
 mend_names
-save_stage 6_final
-write_def $run/6_final.def
-write_verilog $run/6_final.v
+save_stage 6_4_eco
+write_def $run/6_4_eco.def
+write_verilog $run/6_4_eco.v

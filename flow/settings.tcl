@@ -128,11 +128,11 @@ set fill_cells [list ${cell_prefix}fill_8 ${cell_prefix}fill_4 ${cell_prefix}fil
 set eco_setup_margin 0.05
 # Sign-off also checks hold at tt, where the crossings from clk_ctrl to clk miss by less than at ff.
 set eco_hold_margin 0.05
-# The third round repairs setup to this margin, and routes the whole block again from its guides (block) or only the
+# The last round repairs setup to this margin, and routes the whole block again from its guides (block) or only the
 # nets that it changed among the kept wires (changed).
 set eco_final_setup_margin 0.3
 set eco_final_route block
-# The third round: a clock net's loads over this slew at ss get a repeater, and a register's clock pin over this slew at
+# The last round: a clock net's loads over this slew at ss get a repeater, and a register's clock pin over this slew at
 # ss has its leaf driver upsized (tt 0.157 ns read 0.256 ns at ss on the worst leaf).
 set clock_trunk_slew 0.70
 set clock_leaf_slew_ss 0.235
@@ -145,10 +145,10 @@ set eco_route_last_passes 40
 # Nets whose guides reach within this many um of a marker left by an attempt are torn up for the next one.
 set eco_tear_margin 2.0
 
-# The fourth and last round repairs slew and capacitance with these margins (per cent of the limit), and antennas on
-# the guides with this ratio margin and number of rounds. A run with margins of 20%, antennas at 30% and five rounds
-# and all 39 detoured chains taken out still had 363 markers after 26 passes of its route, against none after 31 in
-# the third round, and was stopped (runs/routing.rst); these settings keep the third round's.
+# The fourth round (a trial outside make final) repairs slew and capacitance with these margins (per cent of the
+# limit), and antennas on the guides with this ratio margin and number of rounds. A run with margins of 20%, antennas
+# at 30% and five rounds and all 39 detoured chains taken out still had 363 markers after 26 passes of its route,
+# against none after 31 in the third round, and was stopped (runs/routing.rst); these settings keep the third round's.
 set eco_last_slew_margin 0
 set eco_last_cap_margin 0
 set eco_last_antenna_margin 10
@@ -159,7 +159,7 @@ set eco_last_unwind_excess 2000
 # A macro output net loaded with more than this (pF) at ss takes a buffer beside its pin; the SRAMs' limit is 0.02756.
 set macro_output_cap 0.025
 set macro_output_buffer ${cell_prefix}buf_4
-# The last round balances the clock pins into this window (ns at ss, without derates; the clock tree check allows
+# The fourth round balances the clock pins into this window (ns at ss, without derates; the clock tree check allows
 # insertion up to 3.5 ns and 0.6 ns of skew): a delay buffer ahead of early leaves, in up to three passes, and a copy
 # of each tap that drives this many leaf buffers or more, where one of them is late. The SDC derates late delays by
 # this factor.

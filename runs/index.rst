@@ -338,3 +338,33 @@ clocks.
      - 0 after 31 passes; 0 DRC, LVS clean
      - 371,689 um2 of cells
      - ``routing.rst``, ``signoff.rst``
+   * - fourth ECO round trial: all 39 detoured chains out, 54 SRAM outputs buffered, 20% slew and capacitance margins, antennas at 30% in five rounds (stopped)
+     - 3
+     - ECO route (stopped)
+     - +0.053 on the round's estimate
+     - 0.000
+     - +0.106 on the estimate
+     -
+     - 363 markers after 26 passes
+     -
+     - ``routing.rst``
+   * - the same with the clock balance and antennas at 10% in three rounds (stopped)
+     - 3
+     - ECO route (stopped)
+     - +0.053 on the round's estimate
+     - 0.000
+     - +0.106 on the estimate
+     -
+     - 19,854 markers after 5 passes, the course of the run above
+     -
+     - ``routing.rst``
+   * - fourth ECO round trial: 9 chains out, 7 SRAM outputs buffered, clock balance, the third round's margins (committed as ``make eco-last``)
+     - 3
+     - ECO route (router exception)
+     - +0.325 on the round's estimate
+     - 0.000
+     - +0.106 on the estimate
+     -
+     - 79 markers in the 21st pass, then a C++ exception; nothing saved
+     -
+     - ``routing.rst``

@@ -498,3 +498,54 @@ ns) are not a measure of the result; the extraction after the route is.
 
 Runs of the round, each from the third round's database with its extraction (scratch run directories; the markers are
 the router's count after each pass):
+
+- All 39 chains out, 54 SRAM outputs over 18 fF buffered, slew and capacitance repaired with margins of 20%, antennas
+  on the guides at a ratio margin of 30% in up to five rounds, no clock balance; 8 threads. Before the route, on the
+  placement estimate: setup +0.053 ns, 6 slew and no capacitance misses, 67 antenna violations on the guides, which
+  took 31 jumpers and 225 diodes. The repair on the extraction stopped at +0.056 ns (``RSZ-0062``) on the SRAM address
+  paths of bank 0, whose chains it had taken out. The route's total wire was 2.439 m after eight passes, against 2.507 m
+  in the third round, but its markers fell far more slowly, mostly met1 shorts:
+
+  ::
+
+      iteration     0     1     2     3     4     5     6    7    8    9   10   11   12   13   14   15   16   17
+      markers   74506 65319 58471 32706 20705 14335 10786 8916 6686 5207 3085 2237 1649 1490 1321 1230 1101 1614
+
+      iteration  18  19  20  21  22  23  24  25
+      markers   809 554 513 452 353 337 313 363
+
+  It was stopped after 26 passes (about three and a half hours).
+- The same with the clock balance, 7 threads beside it: stopped in the repair, since the gates' new buffers left the
+  gates on their old extraction (the clock pins read up to 3.758 ns).
+- The same with the clock balance, and antennas at 10% in three rounds (21 diodes): 73,237, 64,581, 57,246, 30,651 and
+  19,854 markers after its first five passes, the first run's course; stopped. So the diodes were not what slowed the
+  route; the chains' nets, now in the band, and the margins' 318 buffers and 490 resized cells there, are left as the
+  likely cause (not measured apart).
+- Only the 9 chains over 2,000 um out (42 buffers), the 7 SRAM outputs over 25 fF buffered, the third round's repair
+  (no margins; antennas at 10% in three rounds, 3 diodes) and the clock balance (3 taps split, 7 gates buffered, 52
+  delay buffers ahead of early leaves in two passes); 7 threads. Before the route, on the placement estimate: setup
+  +0.325 ns, 6 slew and no capacitance misses; 247 nets had lost their wires. The repair on the extraction left 81
+  slew misses: the design repair buffers by each net's Steiner tree, which it reads as within the limit, and it
+  resized 10 cells.
+
+  Its route followed the third round's course more closely, then stopped with a C++ exception in the router, after
+  twenty passes with 79 markers left in the pass under way; the log's last lines:
+
+  ::
+
+      iteration     0     1     2     3    4    5    6    7    8    9  10  11  12  13  14  15 16  17  18 19
+      markers   60344 48774 42270 18188 7589 4370 2639 1753 1408 1288 539 354 238 166 142 108 98 139 111 83
+
+          Completing 90% with 79 violations.
+          elapsed time = 00:00:01, memory = 3980.86 (MB).
+      Error: eco_last.tcl, 49 vector<bool>::_M_fill_insert
+
+  The round saves nothing before its route, so nothing of it was kept, and no sign-off run was made on it. Whether the
+  exception comes back at this thread count, or at another, was not tried.
+
+So the fourth round is not part of ``make final``: ``make eco-last`` runs it on the final database's own extraction
+and writes ``6_4_eco.odb``, and the recorded database stays the third round's. What the trials showed, for the next
+run: the detoured chains and the looping SRAM net are real and each has a direct fix in the round; taking every chain
+out and repairing with slew margins slowed the route beyond the time of a run; and the design repair does not buffer a
+net whose Steiner tree it reads as within the limit, so the slew misses that the route's longer wires make (81 on the
+extraction) need buffers placed from the extraction, as ``split_clock_trunks`` does for clock nets.

@@ -20,7 +20,9 @@ settings that those stages do not use. The detailed route with its straight guid
 ECO rounds were made by `make` at commit 23aeba0; since then their scripts have changed only in the name of the second
 round's output (then `6_final.odb`, with a DEF and a netlist beside it, now `6_2_eco.odb`). The second round's extraction was made by `make` with the committed rule, and
 the third round at 8 threads in a scratch run directory from those same files with the committed scripts, its final
-views copied into `build/flow` (`runs/signoff.rst`, tenth run; `runs/routing.rst`, last section).
+views copied into `build/flow` (`runs/signoff.rst`, tenth run; `runs/routing.rst`, section on the third round). Since
+commit 572df79 the scripts of those stages have gained only procedures, settings and a trial target (`make eco-last`)
+that they do not use; `eco_route` takes its antenna margin and rounds as arguments, whose defaults are the values it had.
 
 ## Targets and results
 
@@ -52,6 +54,7 @@ SIGNOFF PASS signs the block off.
 | `make ci` | the test command: RTL checks, testbench, coverage and mutants through `signoff`, the flow through global placement with the floorplan and scan check and their failing self-tests, and `signoff --early` on the placed database |
 | `make final` | synthesis, floorplan, placement, clock tree, routing, extraction, the three ECO rounds and GDS into `build/flow` |
 | `make signoff` | `make final`, the whole `signoff` run, and the project's own checks below |
+| `make eco-last` | a fourth ECO round on the final database (a trial, not part of `make final`; its one run stopped in the router, `runs/routing.rst`) |
 | `make check-selftests` | each own check on a bad input, where it must fail |
 | `make handoff` | timing models, abstract, netlist, constraints, SPEF and GDS into `build/views`, after a sign-off run |
 | `make model` | the two Murphi models (needs Debian's `rumur`; outside CI) |
@@ -118,7 +121,21 @@ a margin of 0.05 ns read -0.632 ns. A route of only the nets that the round chan
 left 32 markers on 16 nets at four spots of the band's densest logic, and no tear-up tried cleared them; an antenna
 repair on the detailed wires takes the wires of every net that it gives a diode, whose route among the kept wires did
 not end clean either. The repeater brought the control registers forward, so `check-clock`'s skew grew from 0.726 ns
-to 0.789 ns; a repeater of a weaker master, or delay on the early control leaves, is the next step there.
+to 0.789 ns.
+
+A fourth round was tried on the recorded database (`runs/routing.rst`, last section; `make eco-last`, outside `make
+final`). Reading the recorded run's paths showed where the worst setup path and the worst slew come from: the global
+route stage's design repair put long-wire buffers along the ways that the global route had led nets round a macro row,
+down to the die's south edge, and every later route kept those chains (39 chains between cells in the band, 9 of them
+over 2,000 um longer than their ends' box). The capacitance miss at bank 3's `dout0[23]` is a route that loops 200 um
+east of its one load, and the design repair does not buffer a macro's output. The round takes such chains out, buffers
+SRAM outputs over a set load, and balances the clock pins: it splits the `clk` taps that drive 16 leaf buffers, puts a
+clock buffer behind the age stamps' late gates, and delays the credit counters' early leaves of `clk_ctrl`. With every
+chain out and 20% slew margins its route still had 363 markers after 26 passes and was stopped; with 9 chains out and
+the third round's margins (setup +0.325 ns on its estimate) the router stopped with a C++ exception after twenty passes,
+at 79 markers, and nothing of it was kept. No sign-off run was made on either. The slew misses also need buffers placed
+from the extraction, since the design repair reads the route's longer nets by their Steiner trees (81 misses were left
+after its repair on the extraction).
 
 Weaknesses that no check shows:
 
