@@ -469,8 +469,8 @@ Fourth ECO round: detoured chains, SRAM outputs and the clock window
 The tenth run's worst setup path (``worst_paths.txt`` of that record) runs from ``place13411`` at (1062, 683) um to
 ``_48737_`` at (200, 672) um, both in the band, through four long-wire buffers: ``wire20617`` at (1468, 487),
 ``wire20951`` at (1322, 495), ``wire20965`` at (1041, 517) and ``wire20616`` at (547, 5), on the die's south edge. The
-chain's nets are 1,012 and 1,020 um long where the two ends stand 870 um apart, and its wires took 3.0 ns of the
-path. Reading the stage databases in turn, ``wire20616`` and ``wire20617`` first appear in the global route stage
+chain's last two nets span pin boxes of 1,012 and 1,020 um where the two ends stand 870 um apart, and the chain took
+3.0 ns of the path. Reading the stage databases in turn, ``wire20616`` and ``wire20617`` first appear in the global route stage
 (``5_1_grt.odb``): that stage's design repair put long-wire buffers along the way that the global route had led the net,
 round the south macro row, and every later route kept the chain, since its buffers now stand there. The slew miss at
 ``wire20730/A`` (1.279 ns) is a buffer of the same stage at (516, 5).
@@ -503,7 +503,7 @@ the router's count after each pass):
   on the guides at a ratio margin of 30% in up to five rounds, no clock balance; 8 threads. Before the route, on the
   placement estimate: setup +0.053 ns, 6 slew and no capacitance misses, 67 antenna violations on the guides, which
   took 31 jumpers and 225 diodes. The repair on the extraction stopped at +0.056 ns (``RSZ-0062``) on the SRAM address
-  paths of bank 0, whose chains it had taken out. The route's total wire was 2.439 m after eight passes, against 2.507 m
+  and write-enable paths of bank 0 (one of its address chains was among those taken out). The route's total wire was 2.439 m after eight passes, against 2.507 m
   in the third round, but its markers fell far more slowly, mostly met1 shorts:
 
   ::

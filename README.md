@@ -126,8 +126,8 @@ to 0.789 ns.
 A fourth round was tried on the recorded database (`runs/routing.rst`, last section; `make eco-last`, outside `make
 final`). Reading the recorded run's paths showed where the worst setup path and the worst slew come from: the global
 route stage's design repair put long-wire buffers along the ways that the global route had led nets round a macro row,
-down to the die's south edge, and every later route kept those chains (39 chains between cells in the band, 9 of them
-over 2,000 um longer than their ends' box). The capacitance miss at bank 3's `dout0[23]` is a route that loops 200 um
+down to the die's south edge, and every later route kept those chains (39 chains between cells in the band; in 9 of them
+the nets' pin boxes add up to over 2,000 um beyond their ends' box). The capacitance miss at bank 3's `dout0[23]` is a route that loops 200 um
 east of its one load, and the design repair does not buffer a macro's output. The round takes such chains out, buffers
 SRAM outputs over a set load, and balances the clock pins: it splits the `clk` taps that drive 16 leaf buffers, puts a
 clock buffer behind the age stamps' late gates, and delays the credit counters' early leaves of `clk_ctrl`. With every
