@@ -303,14 +303,19 @@ proc eco_begin {} {
 
 # A net whose guides are gone takes its pins' box, 10 um wider, on every signal layer.
 proc reroute_net {net} {
-    global signal_layers
-    set block [ord::get_db_block]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
     if {[llength [$net getGuides]]} {
         return
     }
+    box_guides $net
+}
+
+# A net's pins' box, 10 um wider, as its guides on every signal layer.
+proc box_guides {net} {
+    global signal_layers
+    set block [ord::get_db_block]
     set box [$net getTermBBox]
     set die [$block getDieArea]
     set margin [expr {10 * [$block getDbUnitsPerMicron]}]
@@ -428,7 +433,7 @@ proc straighten_band_nets {distance {clocks 1}} {
 # register that the repair resized has no wire, and keeps its guides from the incremental route): the repair read
 # their latencies from the extraction, and a run that routed them again turned a hold pass into -0.123 ns at ff on a
 # class gate's branch.
-proc eco_route {{antenna_margin 10} {antenna_iterations 3}} {
+proc eco_route {{antenna_margin 10} {antenna_iterations 3} {route 1}} {
     global run cell_prefix fill_cells straighten_distance
     set block [ord::get_db_block]
     set count 0
@@ -475,7 +480,41 @@ proc eco_route {{antenna_margin 10} {antenna_iterations 3}} {
             reroute_net $net
         }
     }
-    detailed_route -output_drc $run/reports/eco_route_drc.rpt -verbose 1
+    # With route 0, the caller saves the round's database for a route stage of its own.
+    if {$route} {
+        eco_detailed_route
+    }
+}
+
+# The detailed route of a round, its fill and its checks. With split_passes, the route stops after that many passes and
+# a second route goes on from its wires, with every routed clock net given its pins' box as guides first. The clock
+# nets keep their wires and have no guides in the first route, so that it leaves them as they are; but two runs of the
+# fourth round stopped with a C++ exception (vector<bool>::_M_fill_insert) in the router's first pass of the kind that
+# it starts from the guides of the nets at its markers, and the second route gives the clock nets guides for it.
+proc eco_detailed_route {{split_passes 0}} {
+    global run fill_cells
+    set block [ord::get_db_block]
+    if {$split_passes > 0} {
+        detailed_route -output_drc $run/reports/eco_route_drc.rpt -droute_end_iter [expr {$split_passes - 1}] -verbose 1
+        set channel [open $run/reports/eco_route_drc.rpt]
+        set markers [regexp -all {violation type} [read $channel]]
+        close $channel
+        puts "route stopped after $split_passes passes with $markers markers"
+        if {$markers} {
+            set guided 0
+            foreach net [$block getNets] {
+                if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"
+                        && ![llength [$net getGuides]]} {
+                    box_guides $net
+                    incr guided
+                }
+            }
+            puts "$guided routed clock nets take their pins' box as guides"
+            detailed_route -output_drc $run/reports/eco_route_drc.rpt -verbose 1
+        }
+    } else {
+        detailed_route -output_drc $run/reports/eco_route_drc.rpt -verbose 1
+    }
 
     filler_placement $fill_cells
     global_connect
@@ -1153,4 +1192,176 @@ proc clear_routed_clock_guides {} {
         }
     }
     puts "$cleared routed clock nets lose their guides"
+}
+
+# The point halfway along a net's guides from one point to another: the guides' boxes, on any layer, are joined where
+# they touch, and the shortest chain of box centres from the box nearest the first point to the box nearest the second
+# is walked to half its length. Returns {x y} in database units, or {} where the net has no guides.
+proc guided_midpoint {net from to} {
+    set boxes {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set boxes [lsort -unique $boxes]
+    set count [llength $boxes]
+    if {!$count} {
+        return {}
+    }
+    set centres [lmap box $boxes {
+        lassign $box x1 y1 x2 y2
+        list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+    }]
+    # the box nearest each end
+    set ends {}
+    foreach point [list $from $to] {
+        lassign $point px py
+        set best -1
+        set nearest {}
+        for {set i 0} {$i < $count} {incr i} {
+            lassign [lindex $boxes $i] x1 y1 x2 y2
+            set d [expr {max(0, $x1 - $px, $px - $x2) + max(0, $y1 - $py, $py - $y2)}]
+            if {$best < 0 || $d < $best} {
+                set best $d
+                set nearest $i
+            }
+        }
+        lappend ends $nearest
+    }
+    lassign $ends first last
+    # Dijkstra over touching boxes, by the distance between centres
+    set distance [lrepeat $count -1]
+    set previous [lrepeat $count -1]
+    set done [lrepeat $count 0]
+    lset distance $first 0
+    while {1} {
+        set current -1
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $done $i] && [lindex $distance $i] >= 0
+                    && ($current < 0 || [lindex $distance $i] < [lindex $distance $current])} {
+                set current $i
+            }
+        }
+        if {$current < 0 || $current == $last} {
+            break
+        }
+        lset done $current 1
+        lassign [lindex $boxes $current] ax1 ay1 ax2 ay2
+        lassign [lindex $centres $current] acx acy
+        for {set i 0} {$i < $count} {incr i} {
+            if {[lindex $done $i]} {
+                continue
+            }
+            lassign [lindex $boxes $i] bx1 by1 bx2 by2
+            if {$bx1 > $ax2 || $bx2 < $ax1 || $by1 > $ay2 || $by2 < $ay1} {
+                continue
+            }
+            lassign [lindex $centres $i] bcx bcy
+            set d [expr {[lindex $distance $current] + abs($bcx - $acx) + abs($bcy - $acy)}]
+            if {[lindex $distance $i] < 0 || $d < [lindex $distance $i]} {
+                lset distance $i $d
+                lset previous $i $current
+            }
+        }
+    }
+    if {[lindex $distance $last] < 0} {
+        return {}
+    }
+    set chain [list $last]
+    while {[lindex $chain 0] != $first} {
+        set chain [linsert $chain 0 [lindex $previous [lindex $chain 0]]]
+    }
+    set points [list $from {*}[lmap i $chain {lindex $centres $i}] $to]
+    set total 0
+    for {set i 1} {$i < [llength $points]} {incr i} {
+        lassign [lindex $points [expr {$i - 1}]] x1 y1
+        lassign [lindex $points $i] x2 y2
+        set total [expr {$total + abs($x2 - $x1) + abs($y2 - $y1)}]
+    }
+    set walked 0
+    for {set i 1} {$i < [llength $points]} {incr i} {
+        lassign [lindex $points [expr {$i - 1}]] x1 y1
+        lassign [lindex $points $i] x2 y2
+        set step [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        if {$walked + $step >= $total / 2.0 && $step > 0} {
+            set part [expr {($total / 2.0 - $walked) / $step}]
+            return [list [expr {$x1 + ($x2 - $x1) * $part}] [expr {$y1 + ($y2 - $y1) * $part}] $total]
+        }
+        set walked [expr {$walked + $step}]
+    }
+    return [list {*}$to $total]
+}
+
+# A signal net whose loads see more than the given slew at the slow corner on the extraction, and whose guided way from
+# its driver to the farthest such load is longer than the given length (um), gets a repeater halfway along its guides,
+# which then drives those loads. The design repair buffers a net by its Steiner tree, which for these nets is much
+# shorter than the way that the global route led them (the recorded run's slew misses were on nets routed 1.5 to 2.8
+# times their pins' box, round the macro rows).
+proc split_long_nets {slew length} {
+    global long_net_repeater
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set candidates {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver NULL
+        set late {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            } elseif {[$term isInputSignal]} {
+                lappend late $term
+            }
+        }
+        if {$driver eq "NULL" || ![llength $late]} {
+            continue
+        }
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] < $length * $dbu / 4} {
+            continue
+        }
+        set late [lmap term $late {
+            if {[get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] slew_max] <= $slew} {
+                continue
+            }
+            set term
+        }]
+        if {[llength $late]} {
+            lappend candidates [list $net $driver $late]
+        }
+    }
+    set count 0
+    foreach candidate $candidates {
+        lassign $candidate net driver late
+        lassign [$driver getAvgXY] found x0 y0
+        set farthest {}
+        set distance -1
+        foreach term $late {
+            lassign [$term getAvgXY] found x y
+            set d [expr {abs($x - $x0) + abs($y - $y0)}]
+            if {$d > $distance} {
+                set distance $d
+                set farthest [list $x $y]
+            }
+        }
+        set middle [guided_midpoint $net [list $x0 $y0] $farthest]
+        if {![llength $middle]} {
+            puts "long net [$net getName]: no guides"
+            continue
+        }
+        lassign $middle mx my way
+        if {$way < $length * $dbu} {
+            continue
+        }
+        set location [list [expr {$mx / $dbu}] [expr {$my / $dbu}]]
+        set pins [lmap term $late {get_pins [[$term getInst] getName]/[[$term getMTerm] getName]}]
+        insert_buffer -buffer_cell $long_net_repeater -net [get_nets [$net getName]] -load_pins $pins -location $location \
+            -buffer_name long_net_repeater -net_name long_net_repeater_net
+        puts [format "long net %s: guided way %.0f um for a box of %.0f um, a repeater at (%.1f, %.1f) drives %d loads" \
+            [$net getName] [expr {$way / $dbu}] [expr {$distance / $dbu}] {*}$location [llength $late]]
+        incr count
+    }
+    puts "$count long nets split"
 }

@@ -156,9 +156,18 @@ set eco_last_antenna_iterations 3
 # A buffer chain between band cells whose nets' pin boxes sum to more than this (um) beyond its ends' box loses its
 # buffers: 39 chains reach 300 um, 9 reach 2,000 um.
 set eco_last_unwind_excess 2000
+# The fourth round's route stops after this many passes and goes on from its wires in a second route, with the routed
+# clock nets given guides; two runs stopped with a C++ exception in the router's first guides-tiles pass, the
+# sixteenth and the twenty-first (runs/routing.rst).
+set eco_last_route_split 13
 # A macro output net loaded with more than this (pF) at ss takes a buffer beside its pin; the SRAMs' limit is 0.02756.
 set macro_output_cap 0.025
 set macro_output_buffer ${cell_prefix}buf_4
+# A signal net whose loads see more than this slew (ns) at ss on the extraction, and whose guided way to them is longer
+# than this (um), gets a repeater of this master halfway along its guides.
+set long_net_slew 0.70
+set long_net_length 600
+set long_net_repeater ${cell_prefix}buf_12
 # The fourth round balances the clock pins into this window (ns at ss, without derates; the clock tree check allows
 # insertion up to 3.5 ns and 0.6 ns of skew): a delay buffer ahead of early leaves, in up to three passes, and a copy
 # of each tap that drives this many leaf buffers or more, where one of them is late. The SDC derates late delays by
