@@ -103,7 +103,7 @@ $(RUN)/6_final.odb: $(RUN)/6_2_eco.odb $(RUN)/parasitics/6_2_eco/ss.spef flow/ec
 	$(OPENROAD) flow/eco_final.tcl > $(RUN)/logs/6_final.log 2>&1 || (tail -20 $(RUN)/logs/6_final.log; exit 1)
 
 # A fourth round on the final database's own extraction, a trial outside `make final` (runs/routing.rst).
-eco-last: $(RUN)/6_4_eco.odb
+eco-last: $(RUN)/6_4_route.odb
 
 $(RUN)/parasitics/6_final/ss.spef: $(RUN)/6_final.odb flow/extract.tcl $(FLOW_COMMON)
 	EXTRACT_DB=6_final.odb $(OPENROAD) flow/extract.tcl > $(RUN)/logs/6_final_extract.log 2>&1 \
@@ -111,6 +111,10 @@ $(RUN)/parasitics/6_final/ss.spef: $(RUN)/6_final.odb flow/extract.tcl $(FLOW_CO
 
 $(RUN)/6_4_eco.odb: $(RUN)/6_final.odb $(RUN)/parasitics/6_final/ss.spef flow/eco_last.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/eco_last.tcl > $(RUN)/logs/6_4_eco.log 2>&1 || (tail -20 $(RUN)/logs/6_4_eco.log; exit 1)
+
+# The fourth round's route is a stage of its own, so that it can start again from the round's database.
+$(RUN)/6_4_route.odb: $(RUN)/6_4_eco.odb flow/eco_last_route.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/eco_last_route.tcl > $(RUN)/logs/6_4_route.log 2>&1 || (tail -20 $(RUN)/logs/6_4_route.log; exit 1)
 
 $(RUN)/6_final.gds: $(RUN)/6_final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd design=$(RUN)/6_final.def -rd lefs="$(PICTURE_LEFS)" \

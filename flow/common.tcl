@@ -492,7 +492,7 @@ proc eco_route {{antenna_margin 10} {antenna_iterations 3} {route 1}} {
 # fourth round stopped with a C++ exception (vector<bool>::_M_fill_insert) in the router's first pass of the kind that
 # it starts from the guides of the nets at its markers, and the second route gives the clock nets guides for it.
 proc eco_detailed_route {{split_passes 0}} {
-    global run fill_cells
+    global run fill_cells eco_route_end_passes
     set block [ord::get_db_block]
     if {$split_passes > 0} {
         detailed_route -output_drc $run/reports/eco_route_drc.rpt -droute_end_iter [expr {$split_passes - 1}] -verbose 1
@@ -510,7 +510,8 @@ proc eco_detailed_route {{split_passes 0}} {
                 }
             }
             puts "$guided routed clock nets take their pins' box as guides"
-            detailed_route -output_drc $run/reports/eco_route_drc.rpt -verbose 1
+            # The router keeps the last route's count of passes unless it is given again.
+            detailed_route -output_drc $run/reports/eco_route_drc.rpt -droute_end_iter $eco_route_end_passes -verbose 1
         }
     } else {
         detailed_route -output_drc $run/reports/eco_route_drc.rpt -verbose 1
@@ -532,7 +533,8 @@ proc eco_detailed_route {{split_passes 0}} {
     }
     puts "after detailed route: $markers markers, $unrouted unrouted nets"
     if {$markers || $unrouted} {
-        utl::error FLW 2 "The ECO's route left $markers markers and $unrouted unrouted nets."
+        write_db $run/unfinished_route.odb
+        utl::error FLW 2 "The ECO's route left $markers markers and $unrouted unrouted nets (database in unfinished_route.odb)."
     }
 }
 
@@ -1364,4 +1366,67 @@ proc split_long_nets {slew length} {
         incr count
     }
     puts "$count long nets split"
+}
+
+# The gate pins that break the antenna rule on the routed block's wires, read before the round takes any wire off;
+# clock nets are left out, since they keep their wires and are not routed again.
+proc antenna_gate_pins {report} {
+    check_antennas -report_file $report
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set pins [dict create]
+    set net ""
+    set pin ""
+    foreach line [split $text \n] {
+        if {[regexp {^Net: (\S+)} $line all net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line all pin]} {
+        } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+            set db_net [[ord::get_db_block] findNet $net]
+            if {$db_net eq "NULL"} {
+                set db_net [[ord::get_db_block] findNet [string map {\\ {}} $net]]
+            }
+            if {$db_net eq "NULL"} {
+                utl::error FLW 6 "antenna report names net $net, which the block does not have"
+            }
+            if {[$db_net getSigType] ne "CLOCK"} {
+                dict set pins $pin 1
+            }
+        }
+    }
+    return [dict keys $pins]
+}
+
+# A diode beside each given gate pin, on the pin's net as it now stands; the round's legalization places it and the
+# incremental global route gives the net new guides, so that the route that follows reaches it. The repair on the
+# global router's routes judges only the nets that the round changed, and the whole-block routes left about 80 nets
+# over the antenna ratio in every round.
+proc add_antenna_diodes {pins} {
+    global cell_prefix
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster ${cell_prefix}diode_2]
+    set count 0
+    foreach name $pins {
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 7 "no instance for antenna pin $name"
+        }
+        set term [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        set net [$term getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set diode [odb::dbInst_create $block $master antenna_diode_$count]
+        lassign [$inst getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        incr count
+    }
+    puts "$count antenna diodes beside gate pins over the ratio on the routed wires"
 }

@@ -1,7 +1,7 @@
-# Fourth ECO round, a trial outside `make final`: the misses read on the third round's own extraction, the detoured
-# buffer chains of the global route stage taken out, the SRAM outputs buffered and the clock pins balanced, then the
-# route. Its one run with these settings stopped in the detailed route with a C++ exception after twenty passes
-# (runs/routing.rst, last section).
+# Fourth ECO round, a trial outside `make final`: the misses read on the final database's own extraction, the detoured
+# buffer chains of the global route stage taken out, the SRAM outputs buffered, diodes beside the gate pins over the
+# antenna ratio, the long nets split and the clock pins balanced, then the preparation of the whole block's route;
+# the route is a stage of its own, flow/eco_last_route.tcl (runs/routing.rst, last two sections).
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -12,6 +12,8 @@ foreach corner [dict keys $corner_liberty] {
     read_spef -corner $corner $run/parasitics/6_final/$corner.spef
 }
 report_misses "before the last round"
+# the gate pins over the antenna ratio on the third round's wires, before any wire is taken off
+set antenna_pins [antenna_gate_pins $run/reports/eco_last_antenna.rpt]
 
 # Buffer chains between cells in the band that run through a die-edge or macro channel, far beyond their ends' box,
 # lose their buffers, ahead of the incremental global route (runs/routing.rst): the worst setup path of the third round
@@ -23,6 +25,10 @@ report_misses "after the detoured chains are taken out"
 clear_routed_clock_guides
 set masters [eco_begin]
 buffer_macro_outputs $macro_output_cap
+add_antenna_diodes $antenna_pins
+# Nets that the global route led round the macro rows read slew misses on the extraction that the design repair, by
+# their Steiner trees, does not see; each takes a repeater halfway along its guides.
+split_long_nets $long_net_slew $long_net_length
 
 # clock balance
 # The clock tree check read 3.564 ns of insertion and 0.789 ns of skew on the third round: late leaves under the clk
@@ -48,10 +54,7 @@ set_dont_use $hold_cells
 eco_place_and_guide $masters
 report_misses "after the last round, before the route"
 
-# route
-eco_route $eco_last_antenna_margin $eco_last_antenna_iterations
-
-mend_names
+# route preparation: antennas on the global router's routes, guides; the route is a stage of its own
+# (flow/eco_last_route.tcl), so that it can start again from this database
+eco_route $eco_last_antenna_margin $eco_last_antenna_iterations 0
 save_stage 6_4_eco
-write_def $run/6_4_eco.def
-write_verilog $run/6_4_eco.v

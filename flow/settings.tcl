@@ -160,6 +160,8 @@ set eco_last_unwind_excess 2000
 # clock nets given guides; two runs stopped with a C++ exception in the router's first guides-tiles pass, the
 # sixteenth and the twenty-first (runs/routing.rst).
 set eco_last_route_split 13
+# the second route's last pass
+set eco_route_end_passes 64
 # A macro output net loaded with more than this (pF) at ss takes a buffer beside its pin; the SRAMs' limit is 0.02756.
 set macro_output_cap 0.025
 set macro_output_buffer ${cell_prefix}buf_4
