@@ -368,3 +368,43 @@ clocks.
      - 79 markers in the 21st pass, then a C++ exception; nothing saved
      -
      - ``routing.rst``
+   * - long nets split on the tenth run's database and extraction (63 repeaters, 7 SRAM output buffers), route of the 140 changed nets among the kept wires, trial, own extraction at ss
+     - 3
+     - ECO route
+     - -0.486 on its extraction
+     - -1.89
+     -
+     -
+     - 0 after nine passes
+     -
+     - ``routing.rst``
+   * - fourth ECO round as committed in 3751dc8, route stopping after 20 passes to save its wires
+     - 3
+     - ECO route (router exception)
+     - +0.325 on the round's estimate
+     - 0.000
+     - +0.106 on the estimate
+     -
+     - 72 markers after 15 passes, then the same exception in the 16th
+     -
+     - ``routing.rst``
+   * - the same with the long nets split, route as a stage of its own from the saved database, second route after 13 passes
+     - 3
+     - ECO route (stopped with markers)
+     - +0.326 on the round's estimate
+     - 0.000
+     - +0.106 on the estimate
+     -
+     - 168 markers after 13 passes; the second route kept the first one's count of passes and ended with 228
+     -
+     - ``routing.rst``
+   * - the same with diodes beside the 85 gate pins over the antenna ratio on the tenth run's wires (committed ``make eco-last``), second route to pass 64
+     - 3
+     - ECO route (stopped with markers)
+     - +0.326 on the round's estimate
+     - 0.000
+     - +0.106 on the estimate
+     -
+     - 284 markers after 13 passes; 295 after the second route's 65 passes, 54 of them on one chain's merged net with pin-box guides
+     -
+     - ``routing.rst``

@@ -549,3 +549,100 @@ run: the detoured chains and the looping SRAM net are real and each has a direct
 out and repairing with slew margins slowed the route beyond the time of a run; and the design repair does not buffer a
 net whose Steiner tree it reads as within the limit, so the slew misses that the route's longer wires make (81 on the
 extraction) need buffers placed from the extraction, as ``split_clock_trunks`` does for clock nets.
+
+Fourth ECO round: long nets, antenna pins and the router's exception
+--------------------------------------------------------------------
+
+The tenth run's 105 slew misses at ss lie on 45 nets (``max_slew.rpt`` of that record, read against the final
+database). 33 of them are routed 650 to 2,270 um, 1.5 to 2.8 times their pins' box, and are driven by the global route
+stage's and the placement's long-wire buffers (``buf_6`` to ``buf_16``, ``clkbuf_16``): the global route led them round a
+macro row, through the die-edge strips or the macro gaps, and the design repair buffers a net by its Steiner tree, which
+for these nets is within the limit. The other 12 are short nets behind them or small gates. ``split_long_nets`` (in
+``flow/common.tcl``) takes each signal net whose loads read over 0.70 ns at ss on the extraction and whose guided way to
+the farthest of them is over 600 um, finds the way along its guides (the shortest chain of touching guide boxes from
+the driver to that load, by the distance between their centres; on the four nets compared, ``net18250``, ``net12956``,
+``net13256`` and ``net20665``, it came within 6% of the routed length),
+and puts a ``buf_12`` at its halfway point, driving those loads.
+
+A trial of it on the tenth run's database and extraction, with the SRAM output buffers and no other repair (scratch run
+directory, 4 threads): 63 nets split, 140 nets routed among the kept wires of the rest, clean after nine passes; on the
+result's own extraction at ss the slew misses fell from 105 to 34, most of them under 0.05 ns over the limit, and the
+capacitance misses from 2 to 0, while setup read -0.486 ns, since the round had not taken out the detoured chains. The
+same trial with the antenna round on the detailed wires (diodes beside 92 nets' gates, 460 diodes) went from 9,532
+markers to 841 in eight passes and was stopped.
+
+The antenna misses had stood at about 80 nets through every round. Each round's antenna repair runs on the global
+router's routes, and in an ECO round the global router holds routes only for the nets that the round's incremental
+global route changed (``GRT-0012`` found 4 violations among them in the run that stopped with the exception), so the
+repair never judged the
+rest, whose routes follow the guides that left them over the ratio. A repair on the detailed wires, in a session that
+had not itself routed, stopped with a segmentation fault in ``grt::GlobalRouter::mergeSegments`` (twice, with and
+without an incremental global route before it). ``antenna_gate_pins`` now reads the gate pins over the ratio on the
+third round's wires before the round takes any off, and ``add_antenna_diodes`` puts a diode beside each (85 pins; clock
+nets left out, since they keep their wires), which the round's legalization places and its incremental global route
+reaches with new guides.
+
+The router's exception came back: the round of commit 3751dc8, with its route set to stop after 20 passes and save its
+wires, stopped in its 16th pass with the same ``vector<bool>::_M_fill_insert`` exception, after 72 markers in the 15th, where
+the earlier run had stopped in its 21st. Both were the router's first pass of the kind that it starts from the guides
+of the nets at its markers (``Start 15th guides tiles iteration``); the third round's route, which passed through such
+passes, had none of the round's new clock nets. The routed clock nets keep their wires and have no guides, so that the
+router leaves them as they are, and a pass that builds its tiles from the guides of a net with none is the likely
+cause; this was not confirmed in the router's source. The route is now a stage of its own (``flow/eco_last_route.tcl``
+on ``6_4_eco.odb``): it stops after 13 passes, gives each routed clock net its pins' box as guides, and goes on.
+
+The route stage's first run, on the round with the long nets split (62 repeaters; before the route, on the placement
+estimate, setup +0.326 ns, no slew and no capacitance misses), came to 168 markers after 13 passes (7 threads); its
+second route, with 800 clock nets guided, went through 13 passes, all of the kind that the exception had not come in, and ended with 228 markers,
+since the router keeps the count of passes of its last call unless it is given again (``-droute_end_iter``), and the
+stage stopped without saving:
+
+::
+
+    first route, pass     0     1     2     3    4    5    6    7    8    9  10  11  12
+    markers           60873 48409 42250 18174 8261 4466 2963 2074 1578 1088 548 257 168
+
+    second route, pass    0   1   2   3   4   5   6   7   8   9  10  11  12
+    markers             336 336 336 271 257 251 251 242 240 240 240 240 228
+
+The second route now runs to pass 64, and a stage that ends with markers saves its database as
+``unfinished_route.odb``.
+
+The committed round adds the antenna diodes to it (85 diodes beside the gate pins, 7 SRAM output buffers, 62 long nets
+split, 3 taps split, 7 gates buffered, 52 delay buffers; before the route, on the placement estimate: setup +0.326 ns,
+hold +0.106 ns, no slew and no capacitance misses, and 1 net over the antenna ratio among the nets that keep their
+wires; the repair on the global router's routes then found 7 violations among the changed nets and put 16 diodes). Its
+route stage ran from the saved ``6_4_eco.odb`` at 14 threads; its passes were exactly those of a start of the same
+stage at 7 threads, which was stopped by hand in its second route's third pass, once the second route's count of
+passes was found:
+
+::
+
+    first route, pass     0     1     2     3    4    5    6    7    8    9  10  11  12
+    markers           61178 50519 44326 18806 8188 4963 3414 2616 2223 1742 910 436 284
+
+    second route, pass    0   1   2   3   4   5   6   7   8   9  10  11  12  13  14  15  16
+    markers             568 568 568 511 486 462 450 448 437 427 395 349 333 333 333 330 330
+
+    ... passes 17 to 64 between 371 and 295; the last 13 all at 297 or 295
+
+The second route ended at pass 64 with 295 markers (221 shorts, 74 spacing; 174 of the shorts on met1), and the stage
+stopped with ``FLW-0002`` after saving ``unfinished_route.odb``; no sign-off run was made on the round. All 78 passes
+of the two routes were of the optimization kind, so the exception's cause was not put to the test either. The
+markers sit in the band's densest logic, at x = 500 to 900 um and y = 500 to 800 um (215 of the 295), and
+one net has 54 of them: ``_29669_``, a net whose detoured chain the round took out. It had no guides at the route
+and took its pins' box (1,074 by 653 um, from the die's south edge to the band) on every layer, as did the nets of two
+more of the nine chains (``_09486_``, ``cfg_dest_reserve[3]``); the chains are taken out before the incremental global
+route starts, and that route gives guides only to nets changed while it runs, so a merged net that the repair does not
+touch again keeps none. The round stays a trial outside ``make final`` (``make eco-last`` makes ``6_4_eco.odb`` and
+then ``6_4_route.odb``), and the recorded database stays the third round's.
+
+What these runs leave for the next one: the merged nets of the chains taken out need guides from the incremental global
+route (for example by being changed again once it has started), since a pin-box guide across the macro row put 54
+markers on one net in the densest logic; and stopping the route and going on from its wires cost convergence here, as
+the second route numbers its passes from 0 again and had 568 markers after its first pass against 284 before it. A
+single route with the routed clock nets given guides from its start, which lets the router move them, is the other
+way round the exception and was not tried. The long-net repeaters and the SRAM output buffers took the slew and
+capacitance misses of the tenth run's database from 105 and 2 to 34 and 0 on their own (trial above); the diodes are
+meant for the antenna nets that no round's repair had judged, and their effect was not measured, since no route with
+them finished.

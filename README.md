@@ -22,7 +22,9 @@ round's output (then `6_final.odb`, with a DEF and a netlist beside it, now `6_2
 the third round at 8 threads in a scratch run directory from those same files with the committed scripts, its final
 views copied into `build/flow` (`runs/signoff.rst`, tenth run; `runs/routing.rst`, section on the third round). Since
 commit 572df79 the scripts of those stages have gained only procedures, settings and a trial target (`make eco-last`)
-that they do not use; `eco_route` takes its antenna margin and rounds as arguments, whose defaults are the values it had.
+that they do not use; `eco_route` takes its antenna margin and rounds as arguments, whose defaults are the values it had,
+and its detailed route and checks moved into `eco_detailed_route`, which it calls and which now saves the database
+before it stops on a route that left markers.
 
 ## Targets and results
 
@@ -54,7 +56,7 @@ SIGNOFF PASS signs the block off.
 | `make ci` | the test command: RTL checks, testbench, coverage and mutants through `signoff`, the flow through global placement with the floorplan and scan check and their failing self-tests, and `signoff --early` on the placed database |
 | `make final` | synthesis, floorplan, placement, clock tree, routing, extraction, the three ECO rounds and GDS into `build/flow` |
 | `make signoff` | `make final`, the whole `signoff` run, and the project's own checks below |
-| `make eco-last` | a fourth ECO round on the final database (a trial, not part of `make final`; its one run stopped in the router, `runs/routing.rst`) |
+| `make eco-last` | a fourth ECO round on the final database and its route as a stage of its own (a trial, not part of `make final`; no run of it has finished, `runs/routing.rst`) |
 | `make check-selftests` | each own check on a bad input, where it must fail |
 | `make handoff` | timing models, abstract, netlist, constraints, SPEF and GDS into `build/views`, after a sign-off run |
 | `make model` | the two Murphi models (needs Debian's `rumur`; outside CI) |
@@ -136,6 +138,21 @@ the third round's margins (setup +0.325 ns on its estimate) the router stopped w
 at 79 markers, and nothing of it was kept. No sign-off run was made on either. The slew misses also need buffers placed
 from the extraction, since the design repair reads the route's longer nets by their Steiner trees (81 misses were left
 after its repair on the extraction).
+
+The round now also splits such nets and answers the antenna nets (`runs/routing.rst`, last section). 33 of the 45
+nets behind the recorded run's slew misses are routed 1.5 to 2.8 times their pins' box; each net whose loads miss the
+limit on the extraction and whose guided way runs over 600 um takes a repeater halfway along its guides. A trial of
+that and the SRAM output buffers alone on the recorded database, routed among the kept wires, read 34 slew misses
+(from 105) and no capacitance miss on its own extraction, but -0.486 ns of setup, since it kept the detoured chains;
+it was not a sign-off run. Every round's antenna repair had run on the global router's routes, which in an ECO round
+hold only the nets that the round changed, so the other nets' antennas were never judged; the round now puts a diode
+beside each gate pin over the ratio on the last route's wires (85). The router's exception came back in the 16th pass
+of a second run, both times in its first pass of the kind that starts from the guides of the nets at its markers,
+whose clock nets have none in this route; the route is now a stage of its own that stops after 13 passes, gives the
+routed clock nets guides and goes on. That second route ended at its 64th pass with 295 markers (284 before it), and
+no run of the round has reached sign-off: 54 of the markers are on one net of a chain that the round took out, which
+had no guides from the incremental global route (the chains go before it starts) and took its pins' box, 1,074 by 653
+um across the south macro row.
 
 Weaknesses that no check shows:
 
