@@ -638,8 +638,10 @@ touch again keeps none. The round stays a trial outside ``make final`` (``make e
 then ``6_4_route.odb``), and the recorded database stays the third round's.
 
 What these runs leave for the next one: the merged nets of the chains taken out need guides from the incremental global
-route (for example by being changed again once it has started), since a pin-box guide across the macro row put 54
-markers on one net in the densest logic; and stopping the route and going on from its wires cost convergence here, as
+route, since a pin-box guide across the macro row put 54 markers on one net in the densest logic. Taking each merged
+net's driver off its net and putting it back once the incremental route had started did not do it (a test session on
+the tenth run's database: all 9 merged nets still without guides after the incremental route, and the change was not
+kept); and stopping the route and going on from its wires cost convergence here, as
 the second route numbers its passes from 0 again and had 568 markers after its first pass against 284 before it. A
 single route with the routed clock nets given guides from its start, which lets the router move them, is the other
 way round the exception and was not tried. The long-net repeaters and the SRAM output buffers took the slew and
