@@ -926,7 +926,8 @@ proc detoured_chains {min_excess} {
 
 # The buffers of each detoured chain go, and the design repair that follows buffers the chain's one net again along
 # its pins' tree in the band. This runs ahead of the incremental global route, whose merge of the removed buffers'
-# routes stops (GRT-0703); the chain's net then loses its wire and its guides, and takes new ones in the round.
+# routes stops (GRT-0703); the chain's net then loses its wire and its guides, and renew_nets gives it new ones inside
+# the incremental route. Returns the chains' drivers (pins).
 proc unwind_detoured_chains {min_excess} {
     set block [ord::get_db_block]
     set names {}
@@ -950,7 +951,62 @@ proc unwind_detoured_chains {min_excess} {
         $net clearGuides
     }
     puts "[llength $names] buffers of [llength $drivers] detoured chains removed"
-    return [llength $names]
+    return $drivers
+}
+
+# The nets on the given driver pins are made again under their own names, inside the incremental global route, so that
+# its end routes them: a net that lost its guides before the incremental route started took none from it, even with
+# its driver taken off and put back, and took its pins' box (1,074 x 653 um across the south macro row for one merged
+# chain net, with 54 of the route's 295 markers). A new net with the same pins takes guides like any that the repair
+# makes.
+proc renew_nets {drivers} {
+    set block [ord::get_db_block]
+    foreach driver $drivers {
+        set old [$driver getNet]
+        set name [$old getName]
+        set type [$old getSigType]
+        set terms [$old getITerms]
+        set new [odb::dbNet_create $block "${name}_renewed"]
+        $new setSigType $type
+        foreach term $terms {
+            $term disconnect
+        }
+        odb::dbNet_destroy $old
+        foreach term $terms {
+            $term connect $new
+        }
+        $new rename $name
+    }
+    puts "[llength $drivers] nets made again for the incremental global route"
+}
+
+# Each given driver's net: its guides' box against its pins' box (um).
+proc report_net_guides {drivers} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    foreach driver $drivers {
+        set net [$driver getNet]
+        set pins [$net getTermBBox]
+        set guides [$net getGuides]
+        if {![llength $guides]} {
+            puts "[$net getName]: no guides, pins' box [format %.0f [expr {[$pins dx] / $dbu}]] x\
+                [format %.0f [expr {[$pins dy] / $dbu}]] um"
+            continue
+        }
+        set x1 [$pins xMin]
+        set y1 [$pins yMin]
+        set x2 [$pins xMax]
+        set y2 [$pins yMax]
+        foreach guide $guides {
+            set box [$guide getBox]
+            set x1 [expr {min($x1, [$box xMin])}]
+            set y1 [expr {min($y1, [$box yMin])}]
+            set x2 [expr {max($x2, [$box xMax])}]
+            set y2 [expr {max($y2, [$box yMax])}]
+        }
+        puts [format "%s: %d guides in %.0f x %.0f um, pins' box %.0f x %.0f um" [$net getName] [llength $guides] \
+            [expr {($x2 - $x1) / $dbu}] [expr {($y2 - $y1) / $dbu}] [expr {[$pins dx] / $dbu}] [expr {[$pins dy] / $dbu}]]
+    }
 }
 
 # A macro output whose net loads it with more than the given capacitance at the slow corner takes a buffer beside its

@@ -18,12 +18,13 @@ set antenna_pins [antenna_gate_pins $run/reports/eco_last_antenna.rpt]
 # Buffer chains between cells in the band that run through a die-edge or macro channel, far beyond their ends' box,
 # lose their buffers, ahead of the incremental global route (runs/routing.rst): the worst setup path of the third round
 # ran 3 mm through five such buffers between two cells 870 um apart.
-unwind_detoured_chains $eco_last_unwind_excess
+set unwound [unwind_detoured_chains $eco_last_unwind_excess]
 report_misses "after the detoured chains are taken out"
 
 # repair on the extraction
 clear_routed_clock_guides
 set masters [eco_begin]
+renew_nets $unwound
 buffer_macro_outputs $macro_output_cap
 add_antenna_diodes $antenna_pins
 # Nets that the global route led round the macro rows read slew misses on the extraction that the design repair, by
@@ -52,6 +53,7 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_cells
 eco_place_and_guide $masters
+report_net_guides $unwound
 report_misses "after the last round, before the route"
 
 # route preparation: antennas on the global router's routes, guides; the route is a stage of its own
