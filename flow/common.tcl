@@ -491,7 +491,9 @@ proc eco_route {{antenna_margin 10} {antenna_iterations 3} {route 1}} {
 # nets keep their wires and have no guides in the first route, so that it leaves them as they are; but two runs of the
 # fourth round stopped with a C++ exception (vector<bool>::_M_fill_insert) in the router's first pass of the kind that
 # it starts from the guides of the nets at its markers, and the second route gives the clock nets guides for it.
-proc eco_detailed_route {{split_passes 0}} {
+# With allow_markers, a route that ends with markers returns their count, and the caller saves the database for
+# mend_route.
+proc eco_detailed_route {{split_passes 0} {allow_markers 0}} {
     global run fill_cells eco_route_end_passes
     set block [ord::get_db_block]
     if {$split_passes > 0} {
@@ -532,9 +534,62 @@ proc eco_detailed_route {{split_passes 0}} {
         }
     }
     puts "after detailed route: $markers markers, $unrouted unrouted nets"
+    if {$allow_markers && !$unrouted} {
+        return $markers
+    }
     if {$markers || $unrouted} {
         write_db $run/unfinished_route.odb
         utl::error FLW 2 "The ECO's route left $markers markers and $unrouted unrouted nets (database in unfinished_route.odb)."
+    }
+    return 0
+}
+
+# The nets named at the markers of a route's report lose their wires, take their pins' box as guides where they have
+# none, and are routed again among the kept wires of the rest. A clock net whose pins span more than clock_span um
+# keeps its wire: the trunks' latency is the tree's. The fourth round's route stopped changing for its last 45 passes
+# at 59 markers on 41 nets (runs/routing.rst); routed again so, they came to 1 marker in ten passes.
+proc mend_route {report passes clock_span} {
+    global run
+    set block [ord::get_db_block]
+    set names [marker_nets $report]
+    if {[llength $names]} {
+        set span [expr {$clock_span * [$block getDbUnitsPerMicron]}]
+        set torn 0
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set box [$net getTermBBox]
+            if {[$net getSigType] eq "CLOCK" && [$box dx] + [$box dy] > $span} {
+                puts "clock net $name keeps its wire"
+                continue
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            if {![llength [$net getGuides]]} {
+                box_guides $net
+            }
+            incr torn
+        }
+        puts "markers on [llength $names] nets: $torn of them lose their wires and are routed again"
+        detailed_route -output_drc $run/reports/eco_mend_drc.rpt -droute_end_iter $passes -verbose 1
+        set report $run/reports/eco_mend_drc.rpt
+    }
+    set channel [open $report]
+    set markers [regexp -all {violation type} [read $channel]]
+    close $channel
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            incr unrouted
+        }
+    }
+    puts "after the mend: $markers markers, $unrouted unrouted nets"
+    if {$markers || $unrouted} {
+        write_db $run/unfinished_route.odb
+        utl::error FLW 6 "The mend left $markers markers and $unrouted unrouted nets (database in unfinished_route.odb)."
     }
 }
 

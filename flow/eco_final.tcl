@@ -1,4 +1,4 @@
-# Third ECO round: the last misses, read on the second round's own extraction, then the route and the final views
+# Third ECO round: the misses read on the second round's own extraction, then the whole block's route
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -40,8 +40,5 @@ if {$eco_final_route eq "changed"} {
     eco_route
 }
 
-# final views
 mend_names
-save_stage 6_final
-write_def $run/6_final.def
-write_verilog $run/6_final.v
+save_stage 6_3_eco

@@ -1,15 +1,16 @@
-# Fourth ECO round, a trial outside `make final`: the misses read on the final database's own extraction, the detoured
-# buffer chains of the global route stage taken out, the SRAM outputs buffered, diodes beside the gate pins over the
-# antenna ratio, the long nets split and the clock pins balanced, then the preparation of the whole block's route;
-# the route is a stage of its own, flow/eco_last_route.tcl (runs/routing.rst, last two sections).
+# Fourth ECO round: the misses read on the third round's own extraction, the detoured buffer chains of the global
+# route stage taken out, the SRAM outputs buffered, diodes beside the gate pins over the antenna ratio (if
+# eco_last_antenna_diodes is set), the long nets split and the clock pins balanced, then the preparation of the whole
+# block's route. The route (flow/eco_last_route.tcl) and the mend that routes the nets at its last markers again and
+# writes the final views (flow/eco_last_mend.tcl) are stages of their own (runs/routing.rst, last three sections).
 
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage 6_final.odb
+load_stage 6_3_eco.odb
 
 # parasitics
 foreach corner [dict keys $corner_liberty] {
-    read_spef -corner $corner $run/parasitics/6_final/$corner.spef
+    read_spef -corner $corner $run/parasitics/6_3_eco/$corner.spef
 }
 report_misses "before the last round"
 # the gate pins over the antenna ratio on the third round's wires, before any wire is taken off
@@ -26,7 +27,9 @@ clear_routed_clock_guides
 set masters [eco_begin]
 renew_nets $unwound
 buffer_macro_outputs $macro_output_cap
-add_antenna_diodes $antenna_pins
+if {$eco_last_antenna_diodes} {
+    add_antenna_diodes $antenna_pins
+}
 # Nets that the global route led round the macro rows read slew misses on the extraction that the design repair, by
 # their Steiner trees, does not see; each takes a repeater halfway along its guides.
 split_long_nets $long_net_slew $long_net_length

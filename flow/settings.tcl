@@ -145,7 +145,7 @@ set eco_route_last_passes 40
 # Nets whose guides reach within this many um of a marker left by an attempt are torn up for the next one.
 set eco_tear_margin 2.0
 
-# The fourth round (a trial outside make final) repairs slew and capacitance with these margins (per cent of the
+# The fourth round repairs slew and capacitance with these margins (per cent of the
 # limit), and antennas on the guides with this ratio margin and number of rounds. A run with margins of 20%, antennas
 # at 30% and five rounds and all 39 detoured chains taken out still had 363 markers after 26 passes of its route,
 # against none after 31 in the third round, and was stopped (runs/routing.rst); these settings keep the third round's.
@@ -160,8 +160,15 @@ set eco_last_unwind_excess 2000
 # clock nets given guides; two runs stopped with a C++ exception in the router's first guides-tiles pass, the
 # sixteenth and the twenty-first (runs/routing.rst).
 set eco_last_route_split 13
+# Diodes beside the gate pins over the antenna ratio on the third round's wires (1) or none (0). With the 85 diodes the
+# route's markers stood at 171 after its last 45 passes, against 59 without them (runs/routing.rst).
+set eco_last_antenna_diodes 0
 # the second route's last pass
 set eco_route_end_passes 64
+# The mend stage routes the nets at the route's last markers again for up to this many passes; a clock net whose pins
+# span more than this (um) keeps its wire.
+set eco_mend_passes 30
+set eco_mend_clock_span 100
 # A macro output net loaded with more than this (pF) at ss takes a buffer beside its pin; the SRAMs' limit is 0.02756.
 set macro_output_cap 0.025
 set macro_output_buffer ${cell_prefix}buf_4
