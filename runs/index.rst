@@ -408,3 +408,23 @@ clocks.
      - 284 markers after 13 passes; 295 after the second route's 65 passes, 54 of them on one chain's merged net with pin-box guides
      -
      - ``routing.rst``
+   * - fourth ECO round with the chains' merged nets made again inside the incremental global route, the 85 diodes, route stage at 7 threads, then the mend (stopped)
+     - 3
+     - ECO route and mend (stopped)
+     - +0.326 on the round's estimate
+     - 0.000
+     - +0.106 on the estimate
+     -
+     - 171 markers after 13 passes and after the second route; the mend 151 after 11 passes
+     -
+     - ``routing.rst``
+   * - the same without the diodes (committed in ``make final``), mend of the last 59 markers, sign-off run (recorded, eleventh)
+     - 3
+     - ECO, mend, GDS, sign-off
+     - -0.178
+     - -0.77
+     - met (+0.062)
+     -
+     - 59 markers after 13 passes and after the second route; 0 after the mend's 11 passes; 0 DRC, LVS clean
+     - 373,112 um2 of cells
+     - ``routing.rst``, ``signoff.rst``

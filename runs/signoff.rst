@@ -416,3 +416,70 @@ passed (4 runs), ``check-clock`` failed at ss (3.564 ns, 0.789 ns; 1.304 ns and 
 failed (place and the clock tree stage, less their margins, are 0.304 ns and 0.451 ns more optimistic than the
 signed-off -0.426 ns). ``check-rc`` reads the global route and detailed route stages' databases, which this round does not change, so
 it was not run again: its figures stand from the eighth run.
+
+Eleventh run, the committed flow with the fourth ECO round, the recorded one
+----------------------------------------------------------------------------
+
+The fourth round without diodes, its route stage and the mend (``routing.rst``, last section) ran at 7 threads in a
+scratch run directory from the tenth run's database and extraction, which are the third round's output and its
+extraction in the committed chain (``6_3_eco.odb`` and ``parasitics/6_3_eco``, renamed in ``build/flow`` from the
+tenth run's ``6_final`` files). The route stage's database, the mend's final views and the GDS (``make`` in a stage
+folder that named them ``6_final``) were copied into ``build/flow``. A first whole run in a scratch checkout of commit
+ef97f0f read the figures below with the lock not compared; with the pending rows brought to them, the run was made
+again in the project's own checkout and recorded in ``runs/signoff.csv``, with the same figures::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  lvs          11 of 11 items passed, 516 s
+    PASS  drc          3 of 3 items passed, 808 s
+    SIGNOFF OPEN assabet_voq (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tenth run (previous record)
+     - Eleventh run
+   * - setup at ss, ``func`` (ns)
+     - -0.426, 2 endpoints
+     - -0.178, 8 endpoints (-0.766 in all)
+   * - hold, worst (ns)
+     - met, +0.053 at ff
+     - met, +0.062 at ff
+   * - clock insertion and skew at ss, ``check-clock`` (ns)
+     - 3.564 and 0.789
+     - 3.540 and 0.522
+   * - slew misses
+     - 105 at ss, 1 at tt
+     - 56 at ss (15 nets), none at tt
+   * - capacitance misses at ss
+     - 2 (die-edge SRAM outputs)
+     - none
+   * - antenna nets
+     - 81
+     - 86 (54 of them the same nets)
+   * - power, IR drop
+     - 73.2 mW, 0.11% on VPWR and 0.12% on VGND
+     - 73.3 mW, 0.11% on VPWR (2.1 mV) and 0.12% on VGND (2.2 mV)
+   * - cell area (um2)
+     - 371,689
+     - 373,112
+   * - wire length (m)
+     - 2.507
+     - 2.501
+   * - DRC, LVS
+     - clean
+     - clean
+
+The worst setup path runs from ``u_scheduler.request[1]`` to ``request[25]``, the scheduler's deep path, which still
+crosses the band through the placement's and the global route stage's long-wire buffers and one of the round's
+long-net repeaters; the next two endpoints are SRAM paths (bank 2's output to bank 0, -0.165 ns; ``read_next[7]`` to
+bank 2, -0.120 ns), which rest on the derated typical view. The worst slew is at ``_49203_/A1`` (1.099 ns at ss) on
+``_09486_``, a merged net of a chain that the round took out, routed 1,291 um for a pins' box of 821 um.
+``runs/worst_paths.txt`` has the worst setup path and the worst hold paths at tt and ff.
+
+The project's own checks on this database: ``scan-shift`` passed (8 chains, 2,054 bits), ``xcheck`` passed (4 runs),
+``check-clock`` failed at ss on the insertion delay alone (3.540 ns, 0.522 ns; 1.280 ns and 0.228 ns at ff), and
+``check-margins`` failed (place and the clock tree stage, less their margins, are 0.056 ns and 0.203 ns more optimistic
+than the signed-off -0.178 ns). ``check-rc`` reads the global route and detailed route stages' databases, which the
+ECO rounds do not change, so it was not run again: its figures stand from the eighth run. The extraction of the final
+database by ``flow/extract.tcl`` equals the sign-off run's at ss and ff, line for line below the header.
