@@ -428,3 +428,33 @@ clocks.
      - 59 markers after 13 passes and after the second route; 0 after the mend's 11 passes; 0 DRC, LVS clean
      - 373,112 um2 of cells
      - ``routing.rst``, ``signoff.rst``
+   * - fifth ECO round trial on the eleventh run and its extraction: 18 long nets split, repair on the extraction, diodes beside 88 gate pins, route of the 219 changed nets (stopped)
+     - 3
+     - ECO route (stopped)
+     - +0.031 on the extraction before the route
+     - 0.000
+     - +0.062
+     -
+     - 31 markers after 11 passes; 5,574 after the tear-up of 349 nets
+     -
+     - ``routing.rst``
+   * - the same without the diodes (committed as ``make eco-changed``), route of the 130 changed nets, sign-off run (not recorded)
+     - 3
+     - ECO, GDS, sign-off
+     - -0.247
+     - -0.49
+     - met (+0.063)
+     -
+     - 0 after 9 passes; 0 DRC, LVS clean
+     -
+     - ``routing.rst``
+   * - a second such round on that run, setup repair without buffering and buffer removal, sign-off run (not recorded)
+     - 3
+     - ECO, GDS, sign-off
+     - -0.262
+     - -0.65
+     - met
+     -
+     - 0 after 8 passes
+     -
+     - ``routing.rst``

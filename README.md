@@ -57,6 +57,7 @@ SIGNOFF PASS signs the block off.
 | `make ci` | the test command: RTL checks, testbench, coverage and mutants through `signoff`, the flow through global placement with the floorplan and scan check and their failing self-tests, and `signoff --early` on the placed database |
 | `make final` | synthesis, floorplan, placement, clock tree, routing, extraction, the four ECO rounds (the fourth with its route and mend stages) and GDS into `build/flow` |
 | `make signoff` | `make final`, the whole `signoff` run, and the project's own checks below |
+| `make eco-changed` | a fifth ECO round on the final database's extraction that routes only the nets that it changes (a trial, not part of `make final`; `runs/routing.rst`, last section) |
 | `make check-selftests` | each own check on a bad input, where it must fail |
 | `make handoff` | timing models, abstract, netlist, constraints, SPEF and GDS into `build/views`, after a sign-off run |
 | `make model` | the two Murphi models (needs Debian's `rumur`; outside CI) |
@@ -131,6 +132,12 @@ antennas: the rounds' antenna repair runs on the global router's routes, which i
 the round changed. Diodes beside the 85 gate pins over the ratio on the third round's wires kept the fourth round's
 route from ending clean (171 markers; its mend stood at 151 after 11 passes and was stopped), so they are a setting of
 the round, off.
+
+A fifth round on the recorded run's extraction, which routes only the nets that it changes among the kept wires,
+was tried (`make eco-changed`, outside `make final`; `runs/routing.rst`, last section). Its route of 130 nets ended
+clean, and sign-off read 18 slew misses (from 56), but setup -0.247 ns: a repeater that it put on the bank 2 to bank 0
+chase path was timed as a bare pin until the route. A second such round on that result read -0.262 ns, after its setup
+repair had stopped twice inside the resizer. Neither was recorded.
 
 Weaknesses that no check shows:
 
