@@ -22,7 +22,7 @@ PICTURE_LEFS := $(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef $(KIT_CELLS)/lef/
 	$(KIT_CELLS)/lef/sky130_ef_sc_hd.lef $(abspath $(TECH))/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 	$(abspath $(TECH))/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-.PHONY: all tech synth floorplan global_place place cts global_route route final eco-changed handoff ci-flow check-stage check-floorplan \
+.PHONY: all tech synth floorplan global_place place cts global_route route final handoff ci-flow check-stage check-floorplan \
 	check-floorplan-selftest check-chains-selftest signoff-early model clean ci function
 .DELETE_ON_ERROR:
 
@@ -111,23 +111,21 @@ $(RUN)/6_4_eco.odb: $(RUN)/6_3_eco.odb $(RUN)/parasitics/6_3_eco/ss.spef flow/ec
 	$(OPENROAD) flow/eco_last.tcl > $(RUN)/logs/6_4_eco.log 2>&1 || (tail -20 $(RUN)/logs/6_4_eco.log; exit 1)
 
 # The fourth round's route is a stage of its own, so that it can start again from the round's database; the mend
-# routes the nets at its last markers again and writes the final views.
+# routes the nets at its last markers again.
 $(RUN)/6_4_route.odb: $(RUN)/6_4_eco.odb flow/eco_last_route.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/eco_last_route.tcl > $(RUN)/logs/6_4_route.log 2>&1 || (tail -20 $(RUN)/logs/6_4_route.log; exit 1)
 
-$(RUN)/6_final.odb: $(RUN)/6_4_route.odb flow/eco_last_mend.tcl $(FLOW_COMMON)
-	$(OPENROAD) flow/eco_last_mend.tcl > $(RUN)/logs/6_final.log 2>&1 || (tail -20 $(RUN)/logs/6_final.log; exit 1)
+$(RUN)/6_4_mend.odb: $(RUN)/6_4_route.odb flow/eco_last_mend.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/eco_last_mend.tcl > $(RUN)/logs/6_4_mend.log 2>&1 || (tail -20 $(RUN)/logs/6_4_mend.log; exit 1)
 
-# A fifth round on the final database's own extraction that routes only the nets that it changes, a trial outside
-# `make final` (runs/routing.rst, last section).
-eco-changed: $(RUN)/6_5_eco.odb
+# The fifth round reads the fourth round's own extraction, routes only the nets that it changes and writes the final
+# views.
+$(RUN)/parasitics/6_4_mend/ss.spef: $(RUN)/6_4_mend.odb flow/extract.tcl $(FLOW_COMMON)
+	EXTRACT_DB=6_4_mend.odb $(OPENROAD) flow/extract.tcl > $(RUN)/logs/6_4_extract.log 2>&1 \
+		|| (tail -20 $(RUN)/logs/6_4_extract.log; exit 1)
 
-$(RUN)/parasitics/6_final/ss.spef: $(RUN)/6_final.odb flow/extract.tcl $(FLOW_COMMON)
-	EXTRACT_DB=6_final.odb $(OPENROAD) flow/extract.tcl > $(RUN)/logs/6_final_extract.log 2>&1 \
-		|| (tail -20 $(RUN)/logs/6_final_extract.log; exit 1)
-
-$(RUN)/6_5_eco.odb: $(RUN)/6_final.odb $(RUN)/parasitics/6_final/ss.spef flow/eco_fifth.tcl $(FLOW_COMMON)
-	$(OPENROAD) flow/eco_fifth.tcl > $(RUN)/logs/6_5_eco.log 2>&1 || (tail -20 $(RUN)/logs/6_5_eco.log; exit 1)
+$(RUN)/6_final.odb: $(RUN)/6_4_mend.odb $(RUN)/parasitics/6_4_mend/ss.spef flow/eco_fifth.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/eco_fifth.tcl > $(RUN)/logs/6_final.log 2>&1 || (tail -20 $(RUN)/logs/6_final.log; exit 1)
 
 $(RUN)/6_final.gds: $(RUN)/6_final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd design=$(RUN)/6_final.def -rd lefs="$(PICTURE_LEFS)" \

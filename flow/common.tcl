@@ -1410,7 +1410,10 @@ proc guided_midpoint {net from to} {
 # which then drives those loads. The design repair buffers a net by its Steiner tree, which for these nets is much
 # shorter than the way that the global route led them (the recorded run's slew misses were on nets routed 1.5 to 2.8
 # times their pins' box, round the macro rows).
-proc split_long_nets {slew length} {
+# With min_slack, a net is left alone where a late load's setup slack on the extraction is below it: a repeater is
+# timed as a bare pin until the next extraction, and one on the chase path from bank 2 to bank 0 read 0.55 ns after
+# its route (runs/routing.rst, last section).
+proc split_long_nets {slew length {min_slack ""}} {
     global long_net_repeater
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -1441,6 +1444,19 @@ proc split_long_nets {slew length} {
             }
             set term
         }]
+        if {[llength $late] && $min_slack ne ""} {
+            set critical 0
+            foreach term $late {
+                set slack [get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] slack_max]
+                if {$slack ne "" && $slack < $min_slack} {
+                    set critical 1
+                }
+            }
+            if {$critical} {
+                puts "long net [$net getName]: a load's setup slack is below $min_slack ns, left alone"
+                continue
+            }
+        }
         if {[llength $late]} {
             lappend candidates [list $net $driver $late]
         }

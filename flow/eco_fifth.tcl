@@ -1,17 +1,15 @@
-# Fifth ECO round, a trial outside `make final` (make eco-changed): the misses read on the final database's own
-# extraction. The long nets whose loads miss the slew limit take a repeater halfway along their guides, the design
+# Fifth ECO round: the misses read on the fourth round's own extraction. The long nets whose loads miss the slew limit take a repeater halfway along their guides, the design
 # repair and the setup and hold repair run on the extraction, and only the nets that the round changes are routed,
 # among the kept wires of the rest: the whole-block route after each earlier round laid wires that its repair had not
-# read. On the eleventh sign-off run it took the slew misses from 56 to 18 but setup from -0.178 ns to -0.247 ns
-# (runs/routing.rst, last section).
+# read (runs/routing.rst, last section).
 
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage 6_final.odb
+load_stage 6_4_mend.odb
 
 # parasitics
 foreach corner [dict keys $corner_liberty] {
-    read_spef -corner $corner $run/parasitics/6_final/$corner.spef
+    read_spef -corner $corner $run/parasitics/6_4_mend/$corner.spef
 }
 report_misses "before the fifth round"
 # each net's pins, for the route of the changed nets alone
@@ -20,7 +18,7 @@ set before [net_connections]
 # repair on the extraction
 clear_routed_clock_guides
 set masters [eco_begin]
-split_long_nets $long_net_slew $long_net_length
+split_long_nets $long_net_slew $long_net_length $eco_fifth_split_min_slack
 repair_design
 repair_timing -setup -setup_margin $eco_fifth_setup_margin {*}$eco_fifth_setup_options
 unset_dont_use $hold_cells
@@ -38,8 +36,8 @@ report_misses "after the round, before the route (new nets on the placement esti
 set eco_antenna_rounds 0
 eco_route_changed $before
 
-# the round's views
+# final views
 mend_names
-save_stage 6_5_eco
-write_def $run/6_5_eco.def
-write_verilog $run/6_5_eco.v
+save_stage 6_final
+write_def $run/6_final.def
+write_verilog $run/6_final.v

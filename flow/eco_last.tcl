@@ -1,8 +1,8 @@
 # Fourth ECO round: the misses read on the third round's own extraction, the detoured buffer chains of the global
 # route stage taken out, the SRAM outputs buffered, diodes beside the gate pins over the antenna ratio (if
 # eco_last_antenna_diodes is set), the long nets split and the clock pins balanced, then the preparation of the whole
-# block's route. The route (flow/eco_last_route.tcl) and the mend that routes the nets at its last markers again and
-# writes the final views (flow/eco_last_mend.tcl) are stages of their own (runs/routing.rst, last three sections).
+# block's route. The route (flow/eco_last_route.tcl) and the mend that routes the nets at its last markers again
+# (flow/eco_last_mend.tcl) are stages of their own (runs/routing.rst, section on the fourth round in make final).
 
 source flow/common.tcl
 set ::clock_tree_built 1

@@ -1,5 +1,4 @@
-# The fourth ECO round's mend: the nets at the route's last markers routed again among the kept wires, then the final
-# views
+# The fourth ECO round's mend: the nets at the route's last markers routed again among the kept wires
 
 source flow/common.tcl
 set ::clock_tree_built 1
@@ -8,6 +7,4 @@ load_stage 6_4_route.odb
 mend_route $run/reports/eco_route_drc.rpt $eco_mend_passes $eco_mend_clock_span
 
 mend_names
-save_stage 6_final
-write_def $run/6_final.def
-write_verilog $run/6_final.v
+save_stage 6_4_mend

@@ -169,12 +169,14 @@ set eco_route_end_passes 64
 # span more than this (um) keeps its wire.
 set eco_mend_passes 30
 set eco_mend_clock_span 100
-# The fifth round (a trial outside make final) repairs setup on the final database's extraction to this margin, with
+# The fifth round repairs setup on the fourth round's extraction to this margin, with
 # these options, and routes only the nets that it changes. On the fifth round's own result, a second such round's setup
 # repair stopped with RSZ-0074 while rebuffering and with a segmentation fault while removing buffers; the first round
 # had inserted and removed no buffer (runs/routing.rst, last section).
 set eco_fifth_setup_margin 0.1
 set eco_fifth_setup_options {}
+# The fifth round splits no long net where a load's setup slack on the extraction is below this (ns).
+set eco_fifth_split_min_slack 0.2
 # A macro output net loaded with more than this (pF) at ss takes a buffer beside its pin; the SRAMs' limit is 0.02756.
 set macro_output_cap 0.025
 set macro_output_buffer ${cell_prefix}buf_4
