@@ -438,7 +438,7 @@ clocks.
      - 31 markers after 11 passes; 5,574 after the tear-up of 349 nets
      -
      - ``routing.rst``
-   * - the same without the diodes (committed as ``make eco-changed``), route of the 130 changed nets, sign-off run (not recorded)
+   * - the same without the diodes (the trial target of commit 327668a), route of the 130 changed nets, sign-off run (not recorded)
      - 3
      - ECO, GDS, sign-off
      - -0.247
@@ -458,3 +458,13 @@ clocks.
      - 0 after 8 passes
      -
      - ``routing.rst``
+   * - fifth ECO round with no repeater where a load's setup slack is under 0.2 ns (committed in ``make final``), route of the 128 changed nets, sign-off run (recorded, twelfth)
+     - 3
+     - ECO, GDS, sign-off
+     - -0.104
+     - -0.29
+     - met (+0.063 at ff)
+     -
+     - 0 after 7 passes; 0 DRC, LVS clean
+     - 373,587 um2 of cells
+     - ``routing.rst``, ``signoff.rst``

@@ -417,8 +417,8 @@ failed (place and the clock tree stage, less their margins, are 0.304 ns and 0.4
 signed-off -0.426 ns). ``check-rc`` reads the global route and detailed route stages' databases, which this round does not change, so
 it was not run again: its figures stand from the eighth run.
 
-Eleventh run, the committed flow with the fourth ECO round, the recorded one
-----------------------------------------------------------------------------
+Eleventh run, the committed flow with the fourth ECO round (recorded at f388421)
+--------------------------------------------------------------------------------
 
 The fourth round without diodes, its route stage and the mend (``routing.rst``, last section) ran at 7 threads in a
 scratch run directory from the tenth run's database and extraction, which are the third round's output and its
@@ -483,3 +483,68 @@ The project's own checks on this database: ``scan-shift`` passed (8 chains, 2,05
 than the signed-off -0.178 ns). ``check-rc`` reads the global route and detailed route stages' databases, which the
 ECO rounds do not change, so it was not run again: its figures stand from the eighth run. The extraction of the final
 database by ``flow/extract.tcl`` equals the sign-off run's at ss and ff, line for line below the header.
+
+Twelfth run, the committed flow with the fifth ECO round, the recorded one
+--------------------------------------------------------------------------
+
+The fifth round (``routing.rst``, last section) ran at 8 threads in a scratch run directory on the eleventh run's
+database and its extraction by ``flow/extract.tcl``, which equals the sign-off run's; in the committed chain these are
+the fourth round's mend (``6_4_mend.odb``, renamed in ``build/flow`` from the eleventh run's ``6_final.odb``) and its
+extraction. The scratch run used the committed script of commit 6c49ec1 under other names for its input and output.
+Its final views and the GDS (``make`` in a stage folder that named them ``6_final``) were copied into ``build/flow``.
+The whole run was made in a scratch checkout of commit 327668a with 14 jobs (the configuration, constraints and lock
+are those of the recording commit), and recorded there in ``runs/signoff.csv``, which was copied into the project::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  lvs          11 of 11 items passed, 517 s
+    PASS  drc          3 of 3 items passed, 775 s
+    SIGNOFF OPEN assabet_voq (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Eleventh run (previous record)
+     - Twelfth run
+   * - setup at ss, ``func`` (ns)
+     - -0.178, 8 endpoints (-0.766 in all)
+     - -0.104, 4 endpoints (-0.288 in all)
+   * - hold, worst (ns)
+     - met, +0.062 at ff
+     - met, +0.063 at ff
+   * - clock insertion and skew at ss, ``check-clock`` (ns)
+     - 3.540 and 0.522
+     - 3.538 and 0.532
+   * - slew misses
+     - 56 at ss (15 nets)
+     - 12 at ss (5 nets)
+   * - capacitance misses
+     - none
+     - none
+   * - antenna nets
+     - 86
+     - 89 (85 of them the same nets)
+   * - power, IR drop
+     - 73.3 mW, 0.11% on VPWR and 0.12% on VGND
+     - 73.3 mW, 0.11% on VPWR (2.1 mV) and 0.12% on VGND (2.2 mV)
+   * - cell area (um2)
+     - 373,112
+     - 373,587
+   * - wire length (m)
+     - 2.501
+     - 2.503
+   * - DRC, LVS
+     - clean
+     - clean
+
+The worst setup path runs from bank 2's ``dout0[20]`` to bank 0's ``addr0[4]``, the descriptor chase path across the
+band, which rests on the SRAMs' derated typical view; the scheduler's deep path (``u_scheduler.request[1]`` to
+``request[89]``) reads -0.090 ns. The worst slew is at ``_39254_/C1`` (1.068 ns at ss) on ``_08094_``, an ``o211ai_4``'s
+net routed 395 um for a pins' box of 164 um. ``runs/worst_paths.txt`` has the worst setup path and the worst hold
+paths at tt and ff.
+
+The project's own checks on this database: ``scan-shift`` passed (8 chains, 2,054 bits), ``xcheck`` passed (4 runs),
+``check-clock`` failed at ss on the insertion delay alone (3.538 ns, 0.532 ns; 1.279 ns and 0.230 ns at ff), and
+``check-margins`` failed on the clock tree stage alone (less its margin, 0.129 ns more optimistic than the signed-off
+-0.104 ns; place, less its margin, is now 0.018 ns below it). ``check-rc`` was not run again: the ECO rounds do not
+change the databases that it reads, and its figures stand from the eighth run.
