@@ -9,13 +9,13 @@ is one flat sky130hd block at 75 MHz with six OpenRAM macros, built with our own
 
 The block is **not signed off**. It is routed to GDS with clean DRC and LVS by the committed flow, ECO stages
 included, and the whole sign-off run in both modes and at every corner has been made on it. Its misses stand in
-`signoff/pending` and below. The figures in the table come from that run, recorded at commit f388421 and
-described in `runs/signoff.rst` (eleventh run), and the sign-off run's figures are in `runs/signoff.csv`. The previous
-record, at commit ae892c1 (tenth run), was made before the fourth ECO round; the one before it, at commit 6c414f1
-(eighth run), before the third; the earlier ones, at commits ad21bc3 and 7b5c8b8, on routed blocks without the ECO's
+`signoff/pending` and below. The figures in the table come from that run, recorded at commit 03ea1de and
+described in `runs/signoff.rst` (twelfth run), and the sign-off run's figures are in `runs/signoff.csv`. The previous
+record, at commit f388421 (eleventh run), was made before the fifth ECO round; the ones before it, at commits ae892c1
+(tenth run) and 6c414f1 (eighth run), before the fourth and the third; the earlier ones, at commits ad21bc3 and 7b5c8b8, on routed blocks without the ECO's
 repair.
 
-The recorded database is the one that `make final` writes at commit 1a77799. The stages up to the global route are
+The recorded database is the one that `make final` writes at commit 6c49ec1. The stages up to the global route are
 those of the placement-change run (`runs/placement_density.rst`); their scripts have since gained only procedures and
 settings that those stages do not use. The detailed route with its straight guides, its extraction and the first two
 ECO rounds were made by `make` at commit 23aeba0; since then their scripts have changed only in the name of the second
@@ -23,24 +23,27 @@ round's output (now `6_2_eco.odb`). The second round's extraction was made by `m
 third round at 8 threads in a scratch run directory from those same files (`runs/signoff.rst`, tenth run); its output,
 then the final views, is now `6_3_eco.odb`, and its extraction was made with the committed rule. The fourth round,
 its route stage and the mend ran at 7 threads in a scratch run directory from those files with the scripts of commit
-1a77799, the mend in two sessions where `make` runs one (`runs/routing.rst`, last section; `runs/signoff.rst`,
-eleventh run), and their databases and views were copied into `build/flow`. The router repeats its passes exactly only
-at the same thread count: `make final NUM_THREADS=7` is the run's.
+1a77799, the mend in two sessions where `make` runs one (`runs/routing.rst`, section on the fourth round in `make
+final`; `runs/signoff.rst`, eleventh run); the mend's output, then the final views, is now `6_4_mend.odb`, and its
+extraction equals the sign-off run's. The fifth round ran at 8 threads in a scratch run directory from those files
+with the script of commit 6c49ec1 under other names for its input and output (`runs/signoff.rst`, twelfth run). Their
+databases and views were copied into `build/flow`. The router repeats its passes exactly only at the same thread
+count: the fourth round's route and mend ran at 7, the fifth round at 8.
 
 ## Targets and results
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 75 MHz at ss, 1.60 V, 100 C, setup and hold at every corner | setup -0.178 ns at ss in `func` (8 endpoints); hold met at every corner in both modes (worst +0.062 ns at ff); `shift` setup met | recorded run, f388421 |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C, setup and hold at every corner | setup -0.104 ns at ss in `func` (4 endpoints); hold met at every corner in both modes (worst +0.063 ns at ff); `shift` setup met | recorded run, 03ea1de |
 | Cycles per enqueue, sustained | at most 2.0 | 2.000 | testbench `workload`, sign-off record |
 | Cycles per release, sustained | at most 2.0 | 1.997 | testbench `workload`, sign-off record |
 | Release latency from eligibility | at most 7 cycles | 6 | every testbench run, sign-off record |
-| Instances | about 35,000 | 35,558 synthesized cells (3 classes); 45,545 placed cells with the tree, diodes and repair buffers, besides 11,773 taps and the 6 SRAMs | synthesis; recorded run, f388421 |
+| Instances | about 35,000 | 35,558 synthesized cells (3 classes); 45,563 placed cells with the tree, diodes and repair buffers, besides 11,773 taps and the 6 SRAMs | synthesis; recorded run, 03ea1de |
 | Starting utilization, outline | 45%, about 1.6:1 | 45.4%, die 2037.3 x 1262.1 um (1.61:1), core 2027.2 x 1251.2 um | floorplan of the recorded run |
-| Clock insertion delay, skew | at most 3.5 ns, 0.6 ns at ss | 3.540 ns (missed), 0.522 ns; the tree reads 3.712 ns, 0.582 ns on the placement estimate | `check-clock` on the final database of the recorded run; `runs/routing.rst` |
-| Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.11% on VPWR (2.1 mV), 0.12% on VGND (2.2 mV) at 73.3 mW | recorded run, f388421 |
+| Clock insertion delay, skew | at most 3.5 ns, 0.6 ns at ss | 3.538 ns (missed), 0.532 ns; the tree reads 3.712 ns, 0.582 ns on the placement estimate | `check-clock` on the final database of the recorded run; `runs/routing.rst` |
+| Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.11% on VPWR (2.1 mV), 0.12% on VGND (2.2 mV) at 73.3 mW | recorded run, 03ea1de |
 | Net capacitance, global route against extraction | within 5% per layer, 15% for 90% of nets over 100 um | every layer within 2.9% at ss and ff; 71.8% of long nets within 15% at ss and 74.8% at ff (missed) | `check-rc` on the recorded run's global and detailed route databases (made for the eighth run's record; the ECO rounds do not change them), `runs/rc_correlation.txt` |
-| DRC, LVS, routing | clean | 0 DRC, LVS clean, 0 router markers; 86 antenna nets | recorded run, f388421 |
+| DRC, LVS, routing | clean | 0 DRC, LVS clean, 0 router markers; 89 antenna nets | recorded run, 03ea1de |
 | Scan | 8 chains, balanced within one flop | 8 chains of 520 to 521 flops, shift simulation passes | `scan-shift` on the final netlist of the recorded run |
 | Control outputs after reset | none unknown | none unknown in 4 runs | `xcheck` on the synthesized and final netlists of the recorded run |
 
@@ -55,9 +58,8 @@ SIGNOFF PASS signs the block off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: RTL checks, testbench, coverage and mutants through `signoff`, the flow through global placement with the floorplan and scan check and their failing self-tests, and `signoff --early` on the placed database |
-| `make final` | synthesis, floorplan, placement, clock tree, routing, extraction, the four ECO rounds (the fourth with its route and mend stages) and GDS into `build/flow` |
+| `make final` | synthesis, floorplan, placement, clock tree, routing, extraction, the five ECO rounds (the fourth with its route and mend stages) and GDS into `build/flow` |
 | `make signoff` | `make final`, the whole `signoff` run, and the project's own checks below |
-| `make eco-changed` | a fifth ECO round on the final database's extraction that routes only the nets that it changes (a trial, not part of `make final`; `runs/routing.rst`, last section) |
 | `make check-selftests` | each own check on a bad input, where it must fail |
 | `make handoff` | timing models, abstract, netlist, constraints, SPEF and GDS into `build/views`, after a sign-off run |
 | `make model` | the two Murphi models (needs Debian's `rumur`; outside CI) |
@@ -102,42 +104,47 @@ CI.
 The recorded sign-off run ends SIGNOFF OPEN with 26 checks passed. Its failing checks, each with a row in
 `signoff/pending`:
 
-- timing: setup -0.178 ns at ss on 8 endpoints (-0.766 ns in all), from `u_scheduler.request[1]` to `request[25]`, the
-  round-robin scheduler's deep path, which crosses the band through long-wire buffers; the next two endpoints are SRAM
-  paths, which rest on the derated typical view; hold is met at every corner
-- electrical: 56 slew misses at ss on 15 nets and none at tt or ff, the worst at `_49203_/A1` (1.099 ns) on a merged
-  net of a chain that the fourth round took out; no capacitance miss
-- antenna: 86 nets
-- own checks: `check-clock` (insertion 3.540 ns against 3.5 ns; the skew, 0.522 ns, is within 0.6 ns), `check-rc`
-  (every layer within 2.9%, but 71.8% of long nets within 15% against 90%), and `check-margins` (place and the clock
-  tree stage, less their margins, are 0.056 ns and 0.203 ns more optimistic than the signed-off slack)
+- timing: setup -0.104 ns at ss on 4 endpoints (-0.288 ns in all), from bank 2's `dout0[20]` to bank 0's `addr0[4]`,
+  the descriptor chase path across the band, which rests on the SRAMs' derated typical view; the scheduler's deep path
+  reads -0.090 ns; hold is met at every corner
+- electrical: 12 slew misses at ss on 5 nets and none at tt or ff, the worst at `_39254_/C1` (1.068 ns); no
+  capacitance miss
+- antenna: 89 nets
+- own checks: `check-clock` (insertion 3.538 ns against 3.5 ns; the skew, 0.532 ns, is within 0.6 ns), `check-rc`
+  (every layer within 2.9%, but 71.8% of long nets within 15% against 90%), and `check-margins` (the clock tree
+  stage, less its margin, is 0.129 ns more optimistic than the signed-off slack)
 
 The band between the macro rows is full, and where the global router meets its overflow it leads nets round a macro
 row by the die edge's channels. The detailed route stage gives the nets that it led out of the band, and clock nets led
 far from their pins, their pins' box as guides, and each ECO round keeps every net's guides and the clock nets' wires,
-repairs on the last route's extraction, and routes the whole block again (`runs/routing.rst`). The fourth round, new in
-this record, reads the third round's extraction. It takes out the 9 buffer chains that the global route stage's repair
-had laid round a macro row (the setup path of the previous record ran 3 mm through one), making each merged net again
+repairs on the last route's extraction, and routes the whole block again (`runs/routing.rst`). The fourth round reads the
+third round's extraction. It takes out the 9 buffer chains that the global route stage's repair
+had laid round a macro row (the tenth run's setup path ran 3 mm through one), making each merged net again
 inside the incremental global route so that it gets guides; it buffers the SRAM outputs over 25 fF, puts a repeater
 halfway along the guides of the 62 long nets whose loads missed the slew limit, and balances the clock pins. Its route
 stops after 13 passes and goes on with the routed clock nets guided, and a mend stage routes the nets at the last
-markers again (59 markers on 41 nets, clean after 11 passes). Against the previous record it took setup from -0.426 ns
-to -0.178 ns, the slew misses from 105 to 56, the capacitance misses from 2 to 0 and the clock skew from 0.789 ns to
-0.522 ns.
+markers again (59 markers on 41 nets, clean after 11 passes). Against the tenth run it took setup from -0.426 ns to
+-0.178 ns, the slew misses from 105 to 56, the capacitance misses from 2 to 0 and the clock skew from 0.789 ns to
+0.522 ns (eleventh run).
 
-What is left comes, as in every round, from the whole-block route that follows the repair: the round read +0.326 ns
-and no slew miss on its estimate before its route, and four of the 15 slew nets are the chains' merged nets, which the
-repair buffered by their Steiner trees and the route laid longer. No repair has read the whole-block route's wires for
-antennas: the rounds' antenna repair runs on the global router's routes, which in an ECO round hold only the nets that
+What the fourth round left came, as in every earlier round, from the whole-block route that follows the repair: it
+read +0.326 ns and no slew miss on its estimate before its route, and four of its 15 slew nets were the chains' merged
+nets, which the repair buffered by their Steiner trees and the route laid longer. No repair has read the whole-block
+route's wires for antennas: the rounds' antenna repair runs on the global router's routes, which in an ECO round hold only the nets that
 the round changed. Diodes beside the 85 gate pins over the ratio on the third round's wires kept the fourth round's
 route from ending clean (171 markers; its mend stood at 151 after 11 passes and was stopped), so they are a setting of
 the round, off.
 
-A fifth round on the recorded run's extraction, which routes only the nets that it changes among the kept wires,
-was tried (`make eco-changed`, outside `make final`; `runs/routing.rst`, last section). Its route of 130 nets ended
-clean, and sign-off read 18 slew misses (from 56), but setup -0.247 ns: a repeater that it put on the bank 2 to bank 0
-chase path was timed as a bare pin until the route. A second such round on that result read -0.262 ns, after its setup
-repair had stopped twice inside the resizer. Neither was recorded.
+The fifth round, new in this record, reads the fourth round's extraction and routes only the nets that it changes,
+among the kept wires of the rest: it splits the long nets whose loads still miss the slew limit, except where a load's
+setup slack is under 0.2 ns (a repeater is timed as a bare pin until the next extraction, and a first version of the
+round, which split the chase path's net, read -0.247 ns), and repairs on the extraction by resizing (its rebuffering
+failed, `RSZ-0075`). Its 128 changed nets routed clean in 7 passes; setup went from -0.178 ns to -0.104 ns and the
+slew misses from 56 to 12. A second such round on the first version's result read -0.262 ns, after its setup repair
+had stopped twice inside the resizer (`RSZ-0074`, then a segmentation fault while removing buffers); it was not kept.
+What is left: the chase path, which the resizing alone did not bring within the period and whose SRAM timing is an
+estimate; 5 nets behind small gates or the test-mode port buffer; the antenna nets; and the clock tree's latest pin,
+38 ps over the insertion limit.
 
 Weaknesses that no check shows:
 
