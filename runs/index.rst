@@ -468,3 +468,13 @@ clocks.
      - 0 after 7 passes; 0 DRC, LVS clean
      - 373,587 um2 of cells
      - ``routing.rst``, ``signoff.rst``
+   * - antenna round trial on the twelfth run: diodes beside 92 gate pins, route of the 85 diode nets on the incremental global route's guides, sign-off run (not recorded)
+     - 3
+     - ECO, GDS, sign-off
+     - -1.859
+     - -2.18
+     - met
+     -
+     - 0 after 8 passes; 4 antenna nets (clock nets), 71 slew pins at ss
+     -
+     - ``routing.rst``

@@ -142,7 +142,9 @@ round, which split the chase path's net, read -0.247 ns), and repairs on the ext
 failed, `RSZ-0075`). Its 128 changed nets routed clean in 7 passes; setup went from -0.178 ns to -0.104 ns and the
 slew misses from 56 to 12. A second such round on the first version's result read -0.262 ns, after its setup repair
 had stopped twice inside the resizer (`RSZ-0074`, then a segmentation fault while removing buffers); it was not kept.
-What is left: the chase path, which the resizing alone did not bring within the period and whose SRAM timing is an
+A trial that put diodes beside the 92 gate pins over the antenna ratio on the recorded database and routed only those
+nets took the antenna nets from 89 to 4 clock nets, but the diode nets' new guides led one of them 485 fF long and
+setup to -1.859 ns; it was not kept (`runs/routing.rst`, last section). What is left: the chase path, which the resizing alone did not bring within the period and whose SRAM timing is an
 estimate; 5 nets behind small gates or the test-mode port buffer; the antenna nets; and the clock tree's latest pin,
 38 ps over the insertion limit.
 
