@@ -22,8 +22,9 @@ ECO rounds were made by `make` at commit 23aeba0; since then their scripts have 
 round's output (now `6_2_eco.odb`). The second round's extraction was made by `make` with the committed rule, and the
 third round at 8 threads in a scratch run directory from those same files (`runs/signoff.rst`, tenth run); its output,
 then the final views, is now `6_3_eco.odb`, and its extraction was made with the committed rule. The fourth round,
-its route stage and the mend ran at 7 threads in a scratch run directory from those files with the scripts of commit
-1a77799, the mend in two sessions where `make` runs one (`runs/routing.rst`, section on the fourth round in `make
+its route stage and the mend ran at 7 threads in a scratch run directory from those files, with the scripts of commit
+ef97f0f and scratch copies of the steps that commit 1a77799 made of them (the diodes left out, the route's database
+kept with its markers, the mend), the mend in two sessions where `make` runs one (`runs/routing.rst`, section on the fourth round in `make
 final`; `runs/signoff.rst`, eleventh run); the mend's output, then the final views, is now `6_4_mend.odb`, and its
 extraction equals the sign-off run's. The fifth round ran at 8 threads in a scratch run directory from those files
 with the script of commit 6c49ec1 under other names for its input and output (`runs/signoff.rst`, twelfth run). Their
