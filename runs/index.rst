@@ -478,3 +478,13 @@ clocks.
      - 0 after 8 passes; 4 antenna nets (clock nets), 71 slew pins at ss
      -
      - ``routing.rst``
+   * - the same with each diode net's former guides, widened to its diode (stopped)
+     - 3
+     - ECO route (stopped)
+     - -0.104 before the route
+     - -0.29
+     - +0.063
+     -
+     - 672 markers after 14 passes
+     -
+     - ``routing.rst``
