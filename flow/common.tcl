@@ -552,6 +552,7 @@ proc mend_route {report passes clock_span} {
     global run
     set block [ord::get_db_block]
     set names [marker_nets $report]
+    set kept 0
     if {[llength $names]} {
         set span [expr {$clock_span * [$block getDbUnitsPerMicron]}]
         set torn 0
@@ -563,6 +564,7 @@ proc mend_route {report passes clock_span} {
             set box [$net getTermBBox]
             if {[$net getSigType] eq "CLOCK" && [$box dx] + [$box dy] > $span} {
                 puts "clock net $name keeps its wire"
+                incr kept
                 continue
             }
             if {[$net getWire] ne "NULL"} {
@@ -580,6 +582,12 @@ proc mend_route {report passes clock_span} {
     set channel [open $report]
     set markers [regexp -all {violation type} [read $channel]]
     close $channel
+    # A marker that stays beside a kept clock wire, such as a resized cell's pin legalized under it, takes that clock
+    # net's wire off too in one more mend.
+    if {$markers && $kept && $clock_span < 1e9} {
+        puts "$markers markers left beside kept clock wires: one more mend, in which the clock nets lose their wires too"
+        return [mend_route $report $passes 1e9]
+    }
     set unrouted 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
@@ -598,17 +606,21 @@ proc mend_route {report passes clock_span} {
 proc net_connections {} {
     set connections [dict create]
     foreach net [[ord::get_db_block] getNets] {
-        set pins {}
-        foreach term [$net getITerms] {
-            set inst [$term getInst]
-            lappend pins "[$inst getName]/[[$term getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
-        }
-        foreach term [$net getBTerms] {
-            lappend pins [$term getName]
-        }
-        dict set connections [$net getName] [lsort $pins]
+        dict set connections [$net getName] [net_pins $net]
     }
     return $connections
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        lappend pins "[$inst getName]/[[$term getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+    }
+    foreach term [$net getBTerms] {
+        lappend pins [$term getName]
+    }
+    return [lsort $pins]
 }
 
 # A clock net whose far loads see a slew over the SDC's limit at the slow corner gets a repeater of its driver's master,
@@ -747,6 +759,21 @@ proc eco_route_changed {before} {
     if {$markers || $unrouted} {
         utl::error FLW 3 "The last round's route left markers on $markers nets and $unrouted unrouted nets."
     }
+}
+
+# The changed nets routed among the kept wires for a number of passes, then the nets at any markers left routed again
+# (mend_route), then fill and supplies. In the sixth round's first trial, the tear-up of every net near the first
+# attempt's 36 markers (route_until_clean) took 374 nets off and started again from 5,881 markers.
+proc eco_route_and_mend {before passes} {
+    global run fill_cells eco_mend_passes eco_mend_clock_span
+    set changed [route_changed_nets $before]
+    puts "detailed route of the $changed nets that the round changed"
+    detailed_route -output_drc $run/reports/eco_route_drc.rpt -droute_end_iter $passes -verbose 1
+    mend_route $run/reports/eco_route_drc.rpt $eco_mend_passes $eco_mend_clock_span
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    puts "after the route: [check_antennas] antenna misses"
 }
 
 # Every net's guides, by name, as layer names and boxes.
@@ -1496,8 +1523,8 @@ proc split_long_nets {slew length {min_slack ""}} {
 }
 
 # The gate pins that break the antenna rule on the routed block's wires, read before the round takes any wire off;
-# clock nets are left out, since they keep their wires and are not routed again.
-proc antenna_gate_pins {report} {
+# clock nets are left out, since they keep their wires, unless their pins span at most the given length (um).
+proc antenna_gate_pins {report {clock_span 0}} {
     check_antennas -report_file $report
     set channel [open $report]
     set text [read $channel]
@@ -1517,7 +1544,9 @@ proc antenna_gate_pins {report} {
             if {$db_net eq "NULL"} {
                 utl::error FLW 6 "antenna report names net $net, which the block does not have"
             }
-            if {[$db_net getSigType] ne "CLOCK"} {
+            set box [$db_net getTermBBox]
+            if {[$db_net getSigType] ne "CLOCK"
+                    || [$box dx] + [$box dy] <= $clock_span * [[ord::get_db_block] getDbUnitsPerMicron]} {
                 dict set pins $pin 1
             }
         }
@@ -1525,15 +1554,15 @@ proc antenna_gate_pins {report} {
     return [dict keys $pins]
 }
 
-# A diode beside each given gate pin, on the pin's net as it now stands; the round's legalization places it and the
-# incremental global route gives the net new guides, so that the route that follows reaches it. The repair on the
-# global router's routes judges only the nets that the round changed, and the whole-block routes left about 80 nets
-# over the antenna ratio in every round.
+# A diode beside each given gate pin, on the pin's net as it now stands, set down at the pin itself (for an SRAM, just
+# beyond its edge) for place_diodes to legalize; the incremental global route gives the net new guides, so that the route
+# that follows reaches it. Returns the diodes. The repair on the global router's routes judges only the nets that the
+# round changed, and the whole-block routes left about 80 nets over the antenna ratio in every round.
 proc add_antenna_diodes {pins} {
     global cell_prefix
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster ${cell_prefix}diode_2]
-    set count 0
+    set diodes {}
     foreach name $pins {
         set slash [string last / $name]
         set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
@@ -1543,17 +1572,336 @@ proc add_antenna_diodes {pins} {
         if {$inst eq "NULL"} {
             utl::error FLW 7 "no instance for antenna pin $name"
         }
-        set term [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        set term [$inst findITerm [string map {\\ {}} [string range $name [expr {$slash + 1}] end]]]
+        if {$term eq "NULL"} {
+            utl::error FLW 7 "no pin for antenna pin $name"
+        }
         set net [$term getNet]
         if {$net eq "NULL"} {
             continue
         }
-        set diode [odb::dbInst_create $block $master antenna_diode_$count]
-        lassign [$inst getLocation] x y
+        set index 0
+        while {[$block findInst antenna_diode_$index] ne "NULL"} {
+            incr index
+        }
+        set diode [odb::dbInst_create $block $master antenna_diode_$index]
+        lassign [$term getAvgXY] found x y
+        if {!$found} {
+            lassign [$inst getLocation] x y
+        }
+        if {[[$inst getMaster] isBlock]} {
+            # just beyond the macro's edge nearest the pin
+            set box [$inst getBBox]
+            set gap [expr {round(1 * [$block getDbUnitsPerMicron])}]
+            set sides [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - [$master getWidth]}] $y] \
+                [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+                [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - [$master getHeight]}]] \
+                [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+            set core [$block getCoreArea]
+            set sides [lmap side $sides {
+                lassign $side distance sx sy
+                if {$sx < [$core xMin] || $sy < [$core yMin] || $sx > [$core xMax] - [$master getWidth]
+                        || $sy > [$core yMax] - [$master getHeight]} {
+                    continue
+                }
+                set side
+            }]
+            if {![llength $sides]} {
+                utl::error FLW 7 "no room beside [$inst getName] for the diode of $name"
+            }
+            lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
+        }
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
         [$diode findITerm DIODE] connect $net
+        lappend diodes [list $diode $term]
+        puts [format "%s for %s set down at (%.1f, %.1f)" [$diode getName] $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+    puts "[llength $diodes] antenna diodes beside gate pins over the ratio on the routed wires"
+    return $diodes
+}
+
+# The diodes legalized alone, with every other cell held and without the round's channel blockages, so that a diode
+# lands beside its pin, also at an SRAM's edge; they are then held while the round legalizes its other cells. Behind
+# the channel blockages the sixth round's first trial set down 12 of its 92 diodes 52 to 308 um from their pins.
+proc place_diodes {diodes} {
+    set block [ord::get_db_block]
+    set held {}
+    set mine [dict create]
+    foreach pair $diodes {
+        dict set mine [[lindex $pair 0] getName] 1
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $mine [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    foreach pair $diodes {
+        [lindex $pair 0] setPlacementStatus FIRM
+    }
+}
+
+# The diodes free again, once the round's legalization is done.
+proc release_diodes {diodes} {
+    foreach pair $diodes {
+        [lindex $pair 0] setPlacementStatus PLACED
+    }
+}
+
+# Signal nets whose loads see a slew over the limit less a margin (percent), on the parasitics loaded: the driver takes
+# the next larger size of its kind where the library has one, and otherwise, where its farthest load is 100 um away or
+# more, a buffer halfway along the net's guides drives the loads. The design repair left such nets alone on the fifth round's extraction (4 found, none changed), and the sixth
+# round's first trial ended with 24 slew pins on 8 nets (runs/routing.rst, sixth round).
+proc repair_slew_nets {limit margin buffer} {
+    global cell_prefix dont_use_cells
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set threshold [expr {$limit * (1 - $margin / 100.0)}]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver NULL
+        set worst 0
+        set loads {}
+        foreach term [$net getITerms] {
+            if {[[[$term getInst] getMaster] isBlock]} {
+                continue
+            }
+            if {[$term isOutputSignal]} {
+                set driver $term
+                continue
+            }
+            lappend loads $term
+            set slew [get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+            }
+        }
+        if {$driver ne "NULL" && $worst > $threshold} {
+            lappend found [list $net $driver $loads $worst]
+        }
+    }
+    set sized 0
+    set buffered 0
+    foreach item $found {
+        lassign $item net driver loads worst
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set larger ""
+        if {[regexp {^(.*_)(\d+)$} $master all stem size]} {
+            set best 0
+            foreach lib [[ord::get_db] getLibs] {
+                foreach m [$lib getMasters] {
+                    set other [string range [$m getName] [string length $stem] end]
+                    if {[string first $stem [$m getName]] == 0 && [string is digit -strict $other]
+                            && $other > $size && ($best == 0 || $other < $best)
+                            && [lsearch -exact $dont_use_cells [$m getName]] < 0} {
+                        set best $other
+                    }
+                }
+            }
+            if {$best} {
+                set larger $stem$best
+            }
+        }
+        if {$larger ne ""} {
+            replace_cell [$inst getName] $larger
+            puts [format "slew net %s (%.3f ns): %s %s -> %s" [$net getName] $worst [$inst getName] $master $larger]
+            incr sized
+        } else {
+            lassign [$driver getAvgXY] ok x0 y0
+            set farthest {}
+            set distance -1
+            foreach term $loads {
+                lassign [$term getAvgXY] ok x y
+                set d [expr {abs($x - $x0) + abs($y - $y0)}]
+                if {$d > $distance} {
+                    set distance $d
+                    set farthest [list $x $y]
+                }
+            }
+            if {$distance < 100 * $dbu} {
+                puts [format "slew net %s (%.3f ns): %s is the largest %s and its farthest load %.0f um away, left alone" \
+                    [$net getName] $worst [$inst getName] $master [expr {$distance / double($dbu)}]]
+                continue
+            }
+            set middle [guided_midpoint $net [list $x0 $y0] $farthest]
+            if {[llength $middle]} {
+                lassign $middle mx my
+            } else {
+                lassign $farthest x y
+                set mx [expr {($x0 + $x) / 2}]
+                set my [expr {($y0 + $y) / 2}]
+            }
+            set location [list [expr {$mx / double($dbu)}] [expr {$my / double($dbu)}]]
+            set pins [lmap term $loads {get_pins [[$term getInst] getName]/[[$term getMTerm] getName]}]
+            insert_buffer -buffer_cell $cell_prefix$buffer -net [get_nets [$net getName]] -load_pins $pins \
+                -location $location -buffer_name slew_buffer -net_name slew_buffer_net
+            puts [format "slew net %s (%.3f ns): %s is the largest %s, a %s at (%.1f, %.1f), halfway to its farthest load, drives its %d loads" \
+                [$net getName] $worst [$inst getName] $master $buffer {*}$location [llength $loads]]
+            incr buffered
+        }
+    }
+    puts "[llength $found] nets over [format %.3f $threshold] ns: $sized drivers resized, $buffered buffered"
+}
+
+# Useful skew at the capture: a register whose setup slack stays under a threshold after the repair, while every path
+# that it launches has more than a given slack, takes a delay buffer of its own ahead of its clock pin. On the sixth
+# round's first trial the scheduler's request[89] read -0.045 ns at sign-off with 1.355 ns to spare on what it launches,
+# and request[25] -0.015 ns with 2.404 ns.
+proc delay_capture_clocks {threshold min_out cell limit} {
+    set block [ord::get_db_block]
+    set chosen {}
+    foreach path [find_timing_paths -path_delay max -group_path_count $limit -endpoint_count 1 -slack_max $threshold] {
+        lappend chosen [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    set count 0
+    foreach item $chosen {
+        lassign $item name slack
+        set slash [string last / $name]
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+            puts [format "capture %s (%.3f ns): not a register's input, left alone" $name $slack]
+            continue
+        }
+        set out 1e9
+        foreach path [find_timing_paths -from [get_pins $inst_name/CLK] -path_delay max -group_path_count 1] {
+            set out [expr {min($out, [get_property $path slack])}]
+        }
+        if {$out < $min_out} {
+            puts [format "capture %s (%.3f ns): what it launches has %.3f ns, left alone" $name $slack $out]
+            continue
+        }
+        set clock [[$inst findITerm CLK] getNet]
+        lassign [$inst getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $cell -net [get_nets [$clock getName]] -load_pins [get_pins $inst_name/CLK] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_skew \
+            -net_name clock_skew_net
+        [[$inst findITerm CLK] getNet] setSigType CLOCK
+        puts [format "capture %s (%.3f ns): a %s ahead of its clock pin (what it launches has %.3f ns)" $name $slack \
+            $cell $out]
         incr count
     }
-    puts "$count antenna diodes beside gate pins over the ratio on the routed wires"
+    puts "$count registers take a delay buffer ahead of their clock pin"
+}
+
+# The length of a net's guides: each box counts its longer side.
+proc guides_length {guides} {
+    set length 0
+    foreach guide $guides {
+        lassign $guide layer via x1 y1 x2 y2
+        incr length [expr {max($x2 - $x1, $y2 - $y1)}]
+    }
+    return $length
+}
+
+# A diode that its legalization set down farther than a reach from its gate pin, or whose net the incremental global
+# route led a longer way than its former guides, by a ratio and 20 um, is taken out again; a net that then has its
+# former pins takes back its former guides and keeps its wire. A diode round on the twelfth run's wires had one SRAM pin's
+# diode legalized at the macro's corner, and the net, rerouted by way of it, then drove 485 fF (runs/routing.rst).
+proc drop_far_diodes {diodes before old_guides reach ratio} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set kept 0
+    set dropped 0
+    foreach pair $diodes {
+        lassign $pair diode term
+        set net [[$diode findITerm DIODE] getNet]
+        set name [$net getName]
+        lassign [$term getAvgXY] found x y
+        set box [$diode getBBox]
+        set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+        set old [expr {[dict exists $old_guides $name] ? [guides_length [dict get $old_guides $name]] : 0}]
+        set new 0
+        foreach guide [$net getGuides] {
+            set gbox [$guide getBox]
+            incr new [expr {max([$gbox dx], [$gbox dy])}]
+        }
+        set reason ""
+        if {$distance > $reach} {
+            set reason [format "set down %.0f um from its pin" $distance]
+        } elseif {!$old} {
+            set reason "its net had no former guides"
+        } elseif {$new > $ratio * $old + 20 * $dbu} {
+            set reason [format "its net's guides %.0f um against %.0f um before" [expr {$new / double($dbu)}] \
+                [expr {$old / double($dbu)}]]
+        }
+        if {$reason eq ""} {
+            incr kept
+            continue
+        }
+        puts "diode [$diode getName] on $name taken out: $reason"
+        odb::dbInst_destroy $diode
+        if {$old && [dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+            $net clearGuides
+            foreach guide [dict get $old_guides $name] {
+                lassign $guide layer via x1 y1 x2 y2
+                set gbox [odb::Rect]
+                $gbox init $x1 $y1 $x2 $y2
+                odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $gbox 0
+            }
+        }
+        incr dropped
+    }
+    puts "antenna diodes: $kept kept, $dropped taken out"
+}
+
+# A clock buffer taken out of the tree: its loads move to its input's net.
+proc bypass_buffer {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 8 "no clock buffer $name to take out"
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {[llength [$output getBTerms]]} {
+        utl::error FLW 8 "$name drives a port"
+    }
+    set loads {}
+    foreach term [$output getITerms] {
+        if {[$term getInst] ne $inst} {
+            lappend loads $term
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach term $loads {
+        $term disconnect
+        $term connect $input
+    }
+    odb::dbNet_destroy $output
+    puts "clock buffer $name taken out: its [llength $loads] loads now on [$input getName]"
+}
+
+# Clock buffers of a new master; a smaller one keeps its place, and the round's legalization then holds it.
+proc resize_clock_cells {cells masters_var} {
+    upvar $masters_var masters
+    global cell_prefix
+    set block [ord::get_db_block]
+    foreach {name master} $cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 9 "no clock buffer $name to resize"
+        }
+        set old [$inst getMaster]
+        set new [[ord::get_db] findMaster $cell_prefix$master]
+        replace_cell $name $cell_prefix$master
+        if {[$new getWidth] <= [$old getWidth] && [dict exists $masters $name]} {
+            dict set masters $name $cell_prefix$master
+        }
+        puts "clock buffer $name: [$old getName] -> $cell_prefix$master"
+    }
 }

@@ -36,8 +36,5 @@ report_misses "after the round, before the route (new nets on the placement esti
 set eco_antenna_rounds 0
 eco_route_changed $before
 
-# final views
 mend_names
-save_stage 6_final
-write_def $run/6_final.def
-write_verilog $run/6_final.v
+save_stage 6_5_eco

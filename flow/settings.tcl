@@ -177,6 +177,51 @@ set eco_fifth_setup_margin 0.1
 set eco_fifth_setup_options {}
 # The fifth round splits no long net where a load's setup slack on the extraction is below this (ns).
 set eco_fifth_split_min_slack 0.2
+# The sixth round: on the fifth round's extraction (the twelfth run's), bank 2's dout0 reached bank 0's addr0 0.104 ns late and bank 2's
+# own addr0 0.007 ns late, while paths out of bank 0 had 0.343 ns to spare and into bank 3 0.304 ns; the descriptor
+# chase is a half-cycle path from one bank's falling clock edge to another's rising one. Each bank's clk0 comes from a
+# mouth buffer, a delay buffer and a driver; these changes, timed on that extraction (without the derates, as the clock
+# tree check does), leave every path between the banks at +0.039 ns or more, bank 0's clk0 at 3.487 ns (limit 3.5)
+# and bank 3's at 3.046 ns (the earliest clock pin was at 3.006 ns): bank 0's delay buffer a clkbuf_1 (later), bank
+# 2's delay buffer a clkbuf_1 (its slower rising edge is the capture edge of bank 2's own path) with its mouth buffer
+# taken out (earlier), and bank 3's mouth buffer taken out (earlier).
+# The latest clock pins (3.538 ns at ss, limit 3.5) are the stamp registers of queues 69, 74 and 78 behind the gate
+# leaf buffer clock_tap_10_gates_leaf_1 (clkbuf_8, 12 clock gates); as a clkbuf_16 it left the latest pin at 3.476 ns.
+set eco_sixth_clock_bypass {clock_u_core_u_desc_store_u_bank2_u_sram_clk0_mouth
+    clock_u_core_u_desc_store_u_bank3_u_sram_clk0_mouth}
+set eco_sixth_clock_cells {clock_u_core_u_desc_store_u_bank0_u_sram_clk0_delay_0 clkbuf_1
+    clock_u_core_u_desc_store_u_bank2_u_sram_clk0_delay_0 clkbuf_1 clock_tap_10_gates_leaf_1 clkbuf_16}
+# Design repair margins (percent), and the setup repair's margin (ns) and options. With margins of 10% the design
+# repair changed 139 cells and the round 583 nets, whose route left 19 markers after its mend. The fifth round's setup
+# repair on its own result stopped with RSZ-0074 while rebuffering and with a segmentation fault while removing
+# buffers, so this round resizes only.
+set eco_sixth_slew_margin 0
+set eco_sixth_cap_margin 0
+set eco_sixth_setup_margin 0.3
+set eco_sixth_setup_options {-skip_buffering -skip_buffer_removal}
+# The SDC's slew limit (ns), the margin (percent) under it at which repair_slew_nets resizes a net's driver or buffers
+# its loads, and the buffer's master.
+set eco_sixth_slew_limit 0.75
+set eco_sixth_slew_nets_margin 5
+set eco_sixth_slew_buffer buf_8
+# A register whose setup slack after the sixth round's repair is under this (ns), while what it launches has more than
+# this (ns), takes a buffer of this master ahead of its clock pin; at most this many endpoints are read. In a trial of
+# the round without it, the setup repair read +0.110 ns where sign-off then read -0.045 ns, since the repair times the
+# nets that it changes as bare pins.
+set eco_sixth_skew_slack 0.35
+set eco_sixth_skew_out 0.6
+set eco_sixth_skew_limit 10
+set eco_sixth_skew_buffer ${cell_prefix}clkbuf_1
+# Diodes beside the gate pins over the antenna ratio (1) or none (0); a diode set down farther than this from its pin
+# (um), or whose net's new guides are longer than its former ones by this ratio and 20 um, is taken out again.
+set eco_sixth_diodes 1
+set eco_sixth_diode_reach 50
+set eco_sixth_diode_detour 1.2
+# Diode passes in the sixth round: the first with its repair, each further one for the gate pins that the last route
+# left over the ratio. Clock nets whose pins span at most eco_mend_clock_span take diodes too.
+set eco_sixth_antenna_passes 2
+# The sixth round's route of its changed nets runs this many passes before the mend.
+set eco_sixth_route_passes 20
 # A macro output net loaded with more than this (pF) at ss takes a buffer beside its pin; the SRAMs' limit is 0.02756.
 set macro_output_cap 0.025
 set macro_output_buffer ${cell_prefix}buf_4

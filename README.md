@@ -59,7 +59,7 @@ SIGNOFF PASS signs the block off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: RTL checks, testbench, coverage and mutants through `signoff`, the flow through global placement with the floorplan and scan check and their failing self-tests, and `signoff --early` on the placed database |
-| `make final` | synthesis, floorplan, placement, clock tree, routing, extraction, the five ECO rounds (the fourth with its route and mend stages) and GDS into `build/flow` |
+| `make final` | synthesis, floorplan, placement, clock tree, routing, extraction, the six ECO rounds (the fourth and the sixth with their route and mend stages) and GDS into `build/flow` |
 | `make signoff` | `make final`, the whole `signoff` run, and the project's own checks below |
 | `make check-selftests` | each own check on a bad input, where it must fail |
 | `make handoff` | timing models, abstract, netlist, constraints, SPEF and GDS into `build/views`, after a sign-off run |
