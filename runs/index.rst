@@ -488,3 +488,33 @@ clocks.
      - 672 markers after 14 passes
      -
      - ``routing.rst``
+   * - sixth ECO round trials on the twelfth run and its extraction, design repair margins of 10% (139 cells changed), route of 510 to 583 changed nets with and without diodes (stopped)
+     - 3
+     - ECO route (stopped)
+     - +0.111 on the extraction before the route
+     - 0.000
+     - +0.063
+     -
+     - 206, 36 and 21 markers after the first attempt or route; 19 after the mend; 82 after a second mend
+     -
+     - ``routing.rst``
+   * - sixth ECO round trial with margins of 0: the banks' clocks, the stamp clocks' gate leaf, 75 diodes, route of the 96 changed nets and a mend in a second session, sign-off run (not recorded)
+     - 3
+     - ECO, GDS, sign-off
+     - -0.045
+     - -0.06
+     - met
+     -
+     - 2 markers after 20 passes, 0 after the second session's mend (8 passes); 0 DRC, LVS clean; 19 antenna nets, 24 slew pins
+     -
+     - ``routing.rst``
+   * - sixth ECO round trial with the slew step, useful skew and the diodes legalized beside their pins, second diode pass, mend in a second session, sign-off run (not recorded)
+     - 3
+     - ECO, GDS, sign-off
+     - -0.160
+     - -0.16
+     - met
+     -
+     - 0 after the second session's mend (4 passes) and the diode pass (8 passes); 2 nwell.2a DRC errors, LVS clean; 8 antenna nets, no slew miss
+     -
+     - ``routing.rst``
