@@ -1655,9 +1655,9 @@ proc release_diodes {diodes} {
 
 # Signal nets whose loads see a slew over the limit less a margin (percent), on the parasitics loaded: the driver takes
 # the next larger size of its kind where the library has one, and otherwise, where its farthest load is 100 um away or
-# more, a buffer halfway along the net's guides drives the loads. The design repair left such nets alone on the fifth round's extraction (4 found, none changed), and the sixth
+# more and no load's setup slack is under min_slack (ns), a buffer halfway along the net's guides drives the loads. The design repair left such nets alone on the fifth round's extraction (4 found, none changed), and the sixth
 # round's first trial ended with 24 slew pins on 8 nets (runs/routing.rst, sixth round).
-proc repair_slew_nets {limit margin buffer} {
+proc repair_slew_nets {limit margin buffer min_slack} {
     global cell_prefix dont_use_cells
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -1727,6 +1727,18 @@ proc repair_slew_nets {limit margin buffer} {
                     set farthest [list $x $y]
                 }
             }
+            set critical 0
+            foreach term $loads {
+                set slack [get_property [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] slack_max]
+                if {$slack ne "" && $slack < $min_slack} {
+                    set critical 1
+                }
+            }
+            if {$critical} {
+                puts [format "slew net %s (%.3f ns): a load's setup slack is under %.2f ns, left alone" [$net getName] \
+                    $worst $min_slack]
+                continue
+            }
             if {$distance < 100 * $dbu} {
                 puts [format "slew net %s (%.3f ns): %s is the largest %s and its farthest load %.0f um away, left alone" \
                     [$net getName] $worst [$inst getName] $master [expr {$distance / double($dbu)}]]
@@ -1756,7 +1768,7 @@ proc repair_slew_nets {limit margin buffer} {
 # that it launches has more than a given slack, takes a delay buffer of its own ahead of its clock pin. On the sixth
 # round's first trial the scheduler's request[89] read -0.045 ns at sign-off with 1.355 ns to spare on what it launches,
 # and request[25] -0.015 ns with 2.404 ns.
-proc delay_capture_clocks {threshold min_out cell limit} {
+proc delay_capture_clocks {threshold min_out cell limit max_arrival} {
     set block [ord::get_db_block]
     set chosen {}
     foreach path [find_timing_paths -path_delay max -group_path_count $limit -endpoint_count 1 -slack_max $threshold] {
@@ -1781,6 +1793,13 @@ proc delay_capture_clocks {threshold min_out cell limit} {
         }
         if {$out < $min_out} {
             puts [format "capture %s (%.3f ns): what it launches has %.3f ns, left alone" $name $slack $out]
+            continue
+        }
+        set pin [get_pins $inst_name/CLK]
+        set clocks [get_property $pin clocks]
+        set arrival [expr {[get_property $pin arrival_max_rise] - [sta::time_sta_ui [[lindex $clocks 0] time rise]]}]
+        if {$arrival > $max_arrival} {
+            puts [format "capture %s (%.3f ns): its clock arrives at %.3f ns, left alone" $name $slack $arrival]
             continue
         }
         set clock [[$inst findITerm CLK] getNet]
@@ -1857,6 +1876,22 @@ proc drop_far_diodes {diodes before old_guides reach ratio} {
         incr dropped
     }
     puts "antenna diodes: $kept kept, $dropped taken out"
+    if {$dropped} {
+        # The filler placement reads the legalizer's last picture of the rows, in which a diode taken out still stands:
+        # a second diode pass left the sites of its 2 taken-out diodes empty, and the deck read nwell.2a there. A
+        # legalization with every cell held renews the picture.
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+        detailed_placement
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+    }
 }
 
 # A clock buffer taken out of the tree: its loads move to its input's net.

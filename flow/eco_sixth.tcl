@@ -30,9 +30,11 @@ report_misses "after the clock changes"
 
 # repair on the extraction
 repair_design -slew_margin $eco_sixth_slew_margin -cap_margin $eco_sixth_cap_margin
-repair_slew_nets $eco_sixth_slew_limit $eco_sixth_slew_nets_margin $eco_sixth_slew_buffer
+repair_slew_nets $eco_sixth_slew_limit $eco_sixth_slew_nets_margin $eco_sixth_slew_buffer \
+    $eco_fifth_split_min_slack
 repair_timing -setup -setup_margin $eco_sixth_setup_margin {*}$eco_sixth_setup_options
-delay_capture_clocks $eco_sixth_skew_slack $eco_sixth_skew_out $eco_sixth_skew_buffer $eco_sixth_skew_limit
+delay_capture_clocks $eco_sixth_skew_slack $eco_sixth_skew_out $eco_sixth_skew_buffer $eco_sixth_skew_limit \
+    $eco_sixth_skew_arrival
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_cells

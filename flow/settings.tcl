@@ -194,11 +194,12 @@ set eco_sixth_clock_cells {clock_u_core_u_desc_store_u_bank0_u_sram_clk0_delay_0
 # Design repair margins (percent), and the setup repair's margin (ns) and options. With margins of 10% the design
 # repair changed 139 cells and the round 583 nets, whose route left 19 markers after its mend. The fifth round's setup
 # repair on its own result stopped with RSZ-0074 while rebuffering and with a segmentation fault while removing
-# buffers, so this round resizes only.
+# buffers, so this round resizes only. In a trial, a clone of place12934 on bank 2's own chase path read better on the
+# extraction, where the clone's nets are bare pins, and the path then read -0.160 ns at sign-off (from +0.027 ns).
 set eco_sixth_slew_margin 0
 set eco_sixth_cap_margin 0
 set eco_sixth_setup_margin 0.3
-set eco_sixth_setup_options {-skip_buffering -skip_buffer_removal}
+set eco_sixth_setup_options {-skip_buffering -skip_buffer_removal -skip_gate_cloning}
 # The SDC's slew limit (ns), the margin (percent) under it at which repair_slew_nets resizes a net's driver or buffers
 # its loads, and the buffer's master.
 set eco_sixth_slew_limit 0.75
@@ -212,6 +213,10 @@ set eco_sixth_skew_slack 0.35
 set eco_sixth_skew_out 0.6
 set eco_sixth_skew_limit 10
 set eco_sixth_skew_buffer ${cell_prefix}clkbuf_1
+# A register whose clock arrives later than this (ns at ss, with the SDC's derates, which put the scheduler's registers
+# about 0.2 ns later than the clock tree check reads them) takes no such buffer: in a trial,
+# u_core.u_release.out_data[0][19] took one and its clock pin read 3.602 ns against the tree's 3.5 ns limit.
+set eco_sixth_skew_arrival 3.42
 # Diodes beside the gate pins over the antenna ratio (1) or none (0); a diode set down farther than this from its pin
 # (um), or whose net's new guides are longer than its former ones by this ratio and 20 um, is taken out again.
 set eco_sixth_diodes 1
