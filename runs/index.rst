@@ -518,3 +518,13 @@ clocks.
      - 0 after the second session's mend (4 passes) and the diode pass (8 passes); 2 nwell.2a DRC errors, LVS clean; 8 antenna nets, no slew miss
      -
      - ``routing.rst``
+   * - sixth ECO round as committed (bank clocks, slew step, useful skew on 3 registers, 88 + 9 diodes), route of the 344 changed nets, mend stage, sign-off run (recorded, thirteenth)
+     - 3
+     - ECO, GDS, sign-off
+     - +0.052
+     - 0.00
+     - met (+0.051 at ff)
+     -
+     - 2 markers after 20 passes, 0 after the mend (6 passes) and the second diode pass (7 passes); 0 DRC, LVS clean; 11 antenna nets, 11 slew pins
+     - 374,170 um2 of cells
+     - ``routing.rst``, ``signoff.rst``

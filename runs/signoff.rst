@@ -484,8 +484,8 @@ than the signed-off -0.178 ns). ``check-rc`` reads the global route and detailed
 ECO rounds do not change, so it was not run again: its figures stand from the eighth run. The extraction of the final
 database by ``flow/extract.tcl`` equals the sign-off run's at ss and ff, line for line below the header.
 
-Twelfth run, the committed flow with the fifth ECO round, the recorded one
---------------------------------------------------------------------------
+Twelfth run, the committed flow with the fifth ECO round, recorded before the thirteenth
+----------------------------------------------------------------------------------------
 
 The fifth round (``routing.rst``, last section) ran at 8 threads in a scratch run directory on the eleventh run's
 database and its extraction by ``flow/extract.tcl``, which equals the sign-off run's; in the committed chain these are
@@ -548,3 +548,76 @@ The project's own checks on this database: ``scan-shift`` passed (8 chains, 2,05
 ``check-margins`` failed on the clock tree stage alone (less its margin, 0.129 ns more optimistic than the signed-off
 -0.104 ns; place, less its margin, is now 0.018 ns below it). ``check-rc`` was not run again: the ECO rounds do not
 change the databases that it reads, and its figures stand from the eighth run.
+
+Thirteenth run, the committed flow with the sixth ECO round, the recorded one
+----------------------------------------------------------------------------
+
+The sixth round (``routing.rst``, last section) and its mend stage ran as ``make`` runs them, at 14 threads in a
+scratch run directory, on the twelfth run's database and its extraction by ``flow/extract.tcl``, which equals the
+sign-off run's; in the committed chain these are the fifth round's output (``6_5_eco.odb``, renamed in ``build/flow``
+from the twelfth run's ``6_final.odb``) and its extraction (``parasitics/6_5_eco``, copied from the twelfth run's
+sign-off SPEF at ss and ff). The scripts were those of commit b889c2d. The final views and the GDS (``make`` in a stage
+folder that named them ``6_final``) were copied into ``build/flow``. The whole run was made in a scratch checkout of
+commit 198ca64 with 14 jobs (whose pending file no longer had the setup row, since the flow's own extraction read
++0.053 ns), and recorded there in ``runs/signoff.csv``, which was copied into the project::
+
+    PASS  slack        36 of 36 items passed, 69 s
+    OPEN  antenna      0 of 1 items passed, 60 s
+    OPEN  electrical   17 of 19 items passed, 68 s
+    PASS  lvs          11 of 11 items passed, 408 s
+    PASS  drc          3 of 3 items passed, 644 s
+    SIGNOFF OPEN assabet_voq (not signed off): 27 passed; open: antenna, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Twelfth run (previous record)
+     - Thirteenth run
+   * - setup at ss, ``func`` (ns)
+     - -0.104, 4 endpoints (-0.288 in all)
+     - met, +0.052 (``u_scheduler.request[1]`` to ``request[89]``)
+   * - hold, worst (ns)
+     - met, +0.063 at ff
+     - met, +0.051 at ff
+   * - clock insertion and skew at ss, ``check-clock`` (ns)
+     - 3.538 and 0.532
+     - 3.520 and 0.635
+   * - slew misses
+     - 12 at ss (5 nets)
+     - 11 at ss (2 nets), none at tt or ff
+   * - capacitance misses
+     - none
+     - none
+   * - antenna nets
+     - 89
+     - 11 (5 of them clock nets)
+   * - power, IR drop
+     - 73.3 mW, 0.11% on VPWR (2.1 mV) and 0.12% on VGND (2.2 mV)
+     - 73.3 mW, 0.12% on VPWR (2.1 mV) and 0.12% on VGND (2.2 mV)
+   * - cell area (um2)
+     - 373,587
+     - 374,170
+   * - wire length (m)
+     - 2.503
+     - 2.503
+   * - DRC, LVS
+     - clean
+     - clean
+
+Setup and hold are met in both modes at every corner for the first time. The worst setup path is the scheduler's
+deep path (``u_scheduler.request[1]`` to ``request[89]``, +0.052 ns); every path between the SRAM banks meets, the
+worst bank 2's own (``addr0[2]``, +0.06 ns on the flow's extraction). The slew misses are on the nets driven by
+``_36064_`` (0.786 ns at ``_38721_/B`` and its four other loads, ``max_cap19705`` among them) and ``_36098_`` (0.750
+ns, at the limit). The 11 antenna nets are 5 clock nets (the stamp clocks of age queues 81 and 90, the credit clock of
+destination 1, and the control trunk's corner net and its repeater's net), the two SRAM data inputs whose diodes the
+round took out (set down 52 and 59 um from their pins), two nets whose diodes it took out for longer guides
+(``net16649``, ``net13931``), and ``net18881`` and ``net16986`` on met1. ``runs/worst_paths.txt`` has the worst setup
+path and the worst hold paths at tt and ff.
+
+The project's own checks on this database: ``scan-shift`` passed (8 chains), ``xcheck`` passed (4 runs), and
+``check-clock`` failed at ss (3.520 ns, latest at ``u_age_monitor.g_queue[83].stamp[8]``, and 0.635 ns of skew,
+earliest at ``u_axi_ctrl.g_dest[5].credit_limit[1]`` on 2.885 ns, after the mend's new route of the control clock's
+trunk; 1.280 ns and 0.274 ns at ff). ``check-margins`` passed for the first time: every stage, less its margin, lies at or below the signed-off +0.053 ns,
+the closest the clock tree stage by 0.028 ns. ``check-rc`` was not run again: the ECO rounds do not change the databases
+that it reads, and its figures stand from the eighth run.
