@@ -127,8 +127,7 @@ $(RUN)/6_5_eco.odb: $(RUN)/6_4_mend.odb $(RUN)/parasitics/6_4_mend/ss.spef flow/
 	$(OPENROAD) flow/eco_fifth.tcl > $(RUN)/logs/6_5_eco.log 2>&1 || (tail -20 $(RUN)/logs/6_5_eco.log; exit 1)
 
 # The sixth round reads the fifth round's own extraction and routes only the nets that it changes; its mend, in a
-# session of its own, routes the nets at the route's last markers again, adds further diodes and writes the final
-# views.
+# session of its own, routes the nets at the route's last markers again and adds further diodes.
 $(RUN)/parasitics/6_5_eco/ss.spef: $(RUN)/6_5_eco.odb flow/extract.tcl $(FLOW_COMMON)
 	EXTRACT_DB=6_5_eco.odb $(OPENROAD) flow/extract.tcl > $(RUN)/logs/6_5_extract.log 2>&1 \
 		|| (tail -20 $(RUN)/logs/6_5_extract.log; exit 1)
@@ -136,8 +135,20 @@ $(RUN)/parasitics/6_5_eco/ss.spef: $(RUN)/6_5_eco.odb flow/extract.tcl $(FLOW_CO
 $(RUN)/6_6_route.odb: $(RUN)/6_5_eco.odb $(RUN)/parasitics/6_5_eco/ss.spef flow/eco_sixth.tcl $(FLOW_COMMON)
 	$(OPENROAD) flow/eco_sixth.tcl > $(RUN)/logs/6_6_route.log 2>&1 || (tail -20 $(RUN)/logs/6_6_route.log; exit 1)
 
-$(RUN)/6_final.odb: $(RUN)/6_6_route.odb flow/eco_sixth_mend.tcl $(FLOW_COMMON)
-	$(OPENROAD) flow/eco_sixth_mend.tcl > $(RUN)/logs/6_final.log 2>&1 || (tail -20 $(RUN)/logs/6_final.log; exit 1)
+$(RUN)/6_6_mend.odb: $(RUN)/6_6_route.odb flow/eco_sixth_mend.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/eco_sixth_mend.tcl > $(RUN)/logs/6_6_mend.log 2>&1 || (tail -20 $(RUN)/logs/6_6_mend.log; exit 1)
+
+# The seventh round reads the sixth round's own extraction and routes only the nets that it changes, its diode nets
+# along their former wires; its mend, in a session of its own, writes the final views.
+$(RUN)/parasitics/6_6_mend/ss.spef: $(RUN)/6_6_mend.odb flow/extract.tcl $(FLOW_COMMON)
+	EXTRACT_DB=6_6_mend.odb $(OPENROAD) flow/extract.tcl > $(RUN)/logs/6_6_extract.log 2>&1 \
+		|| (tail -20 $(RUN)/logs/6_6_extract.log; exit 1)
+
+$(RUN)/6_7_route.odb: $(RUN)/6_6_mend.odb $(RUN)/parasitics/6_6_mend/ss.spef flow/eco_seventh.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/eco_seventh.tcl > $(RUN)/logs/6_7_route.log 2>&1 || (tail -20 $(RUN)/logs/6_7_route.log; exit 1)
+
+$(RUN)/6_final.odb: $(RUN)/6_7_route.odb flow/eco_seventh_mend.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/eco_seventh_mend.tcl > $(RUN)/logs/6_final.log 2>&1 || (tail -20 $(RUN)/logs/6_final.log; exit 1)
 
 $(RUN)/6_final.gds: $(RUN)/6_final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd design=$(RUN)/6_final.def -rd lefs="$(PICTURE_LEFS)" \

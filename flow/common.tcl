@@ -1940,3 +1940,211 @@ proc resize_clock_cells {cells masters_var} {
         puts "clock buffer $name: [$old getName] -> $cell_prefix$master"
     }
 }
+
+# A net's routed shapes as {layer xMin yMin xMax yMax}: each wire segment on its layer, and each via on the routing
+# layers below and above it.
+proc wire_shapes {net} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $shapes
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [odb::dbWirePathShape_shape_get $item]
+            set box [$shape getBox]
+            set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+                    lappend shapes [list [$layer getName] {*}$corners]
+                }
+            } else {
+                lappend shapes [list [[$shape getTechLayer] getName] {*}$corners]
+            }
+        }
+    }
+    return $shapes
+}
+
+# Diodes for gate pins over the antenna ratio whose nets keep the way of their present route: each diode is set down
+# beside its pin unconnected, so that the incremental global route leaves its net alone, and the net's wire shapes are
+# kept for its guides (connect_wire_diodes). Returns {diode pin net shapes} for each.
+proc diodes_on_wires {pins} {
+    set items {}
+    foreach pair [add_antenna_diodes $pins] {
+        lassign $pair diode term
+        set net [$term getNet]
+        lappend items [list $diode $term [$net getName] [wire_shapes $net]]
+        [$diode findITerm DIODE] disconnect
+    }
+    return $items
+}
+
+# After the round's legalization: a diode farther than a reach (um) from its pin is taken out; the others join their
+# nets, whose guides become their former wire shapes, a margin (um) wider, and a box over the pin and the diode on the
+# lowest layers; the net's wire is then taken off for the route. Where the round's global route has already given the
+# net new guides, it keeps them and takes the box. In a trial on the thirteenth run's database, the control clock
+# trunk's corner net routed so again took 445.6 um of met1 and 444.9 um of met3 against 442.2 um and 445.8 um before,
+# while with the incremental global route's guides an earlier mend took that trunk's earliest clock pin from 3.006 ns
+# to 2.885 ns (runs/routing.rst, seventh round).
+proc connect_wire_diodes {items reach margin} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {round($margin * $dbu)}]
+    set kept 0
+    set dropped 0
+    foreach item $items {
+        lassign $item diode term name shapes
+        set net [$block findNet $name]
+        lassign [$term getAvgXY] found x y
+        set box [$diode getBBox]
+        set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+        if {$distance > $reach} {
+            puts [format "diode %s on %s taken out: set down %.0f um from its pin" [$diode getName] $name $distance]
+            odb::dbInst_destroy $diode
+            incr dropped
+            continue
+        }
+        [$diode findITerm DIODE] connect $net
+        if {[$net getWire] ne "NULL"} {
+            $net clearGuides
+            foreach shape $shapes {
+                lassign $shape layer x1 y1 x2 y2
+                set guide [odb::Rect]
+                $guide init [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]
+                set layer [$tech findLayer $layer]
+                odb::dbGuide_create $net $layer $layer $guide 0
+            }
+            odb::dbWire_destroy [$net getWire]
+            set how "its former wire as guides"
+        } else {
+            set how "the round's new guides"
+        }
+        set stub [odb::Rect]
+        set pad [expr {3 * $dbu}]
+        $stub init [expr {min([$box xMin], $x) - $pad}] [expr {min([$box yMin], $y) - $pad}] \
+            [expr {max([$box xMax], $x) + $pad}] [expr {max([$box yMax], $y) + $pad}]
+        foreach layer {li1 met1 met2} {
+            set layer [$tech findLayer $layer]
+            odb::dbGuide_create $net $layer $layer $stub 0
+        }
+        puts [format "diode %s on %s, %.0f um from its pin, with %s" [$diode getName] $name $distance $how]
+        incr kept
+    }
+    puts "diodes on kept routes: $kept joined, $dropped taken out"
+    if {$dropped} {
+        # as in drop_far_diodes: the legalizer's picture of the rows is renewed once a diode is gone
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+        detailed_placement
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+# An SRAM input pin over the antenna ratio whose net is one buffer's output alone: the buffer moves to just beyond the
+# macro's edge nearest the pin, so that the long wire runs on its input's net, and the pin's net is short. Run inside
+# the incremental global route, so that both nets take new guides. One diode_2 raises the ratio allowed on met4 by
+# about 170 (3,135 on these nets), while the thirteenth run's two such pins read 4,305 and 4,061 over about 155 um of
+# met4. Returns {buffer pin} for each, for place_diodes.
+proc move_macro_input_drivers {pins} {
+    set block [ord::get_db_block]
+    set gap [expr {round(1 * [$block getDbUnitsPerMicron])}]
+    set core [$block getCoreArea]
+    set moved {}
+    foreach name $pins {
+        set slash [string last / $name]
+        set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]]
+        set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string map {\\ {}} [string range $name [expr {$slash + 1}] end]]]}]
+        if {$term eq "NULL" || ![[$inst getMaster] isBlock]} {
+            utl::error FLW 10 "antenna pin $name is not a macro pin"
+        }
+        set net [$term getNet]
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]
+                || ![regexp {__(buf|clkbuf)_\d+$} [[[$driver getInst] getMaster] getName]]} {
+            puts "antenna pin $name: its net is not one buffer's output alone, left alone"
+            continue
+        }
+        set buffer [$driver getInst]
+        lassign [$term getAvgXY] found x y
+        set box [$inst getBBox]
+        set width [[$buffer getMaster] getWidth]
+        set height [[$buffer getMaster] getHeight]
+        set sides [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - $width}] $y] \
+            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - $height}]] \
+            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+        set sides [lmap side $sides {
+            lassign $side distance sx sy
+            if {$sx < [$core xMin] || $sy < [$core yMin] || $sx > [$core xMax] - $width || $sy > [$core yMax] - $height} {
+                continue
+            }
+            set side
+        }]
+        lassign [lindex [lsort -integer -index 0 $sides] 0] distance bx by
+        lassign [$buffer getLocation] ox oy
+        $buffer setLocation $bx $by
+        $buffer setPlacementStatus PLACED
+        lappend moved [list $buffer $term]
+        puts [format "%s, the only driver of %s, moved from (%.1f, %.1f) to (%.1f, %.1f)" [$buffer getName] $name \
+            [expr {$ox / 1000.0}] [expr {$oy / 1000.0}] [expr {$bx / 1000.0}] [expr {$by / 1000.0}]]
+    }
+    return $moved
+}
+
+# Clock pins that move to another clock buffer's net: {instance pin buffer} each.
+proc move_clock_pins {moves} {
+    set block [ord::get_db_block]
+    foreach {name pin buffer} $moves {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
+        set driver [$block findInst $buffer]
+        if {$inst eq "NULL" || $driver eq "NULL"} {
+            utl::error FLW 11 "no cell $name or $buffer for a clock pin's move"
+        }
+        set term [$inst findITerm $pin]
+        set old [$term getNet]
+        set new [[$driver findITerm X] getNet]
+        $term disconnect
+        $term connect $new
+        puts "clock pin $name/$pin moves from [$old getName] to [$new getName]"
+    }
+}
+
+# Cells of another master: {instance master} each.
+proc resize_cells {cells} {
+    global cell_prefix
+    set block [ord::get_db_block]
+    foreach {name master} $cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 12 "no cell $name to resize"
+        }
+        set old [[$inst getMaster] getName]
+        replace_cell $name $cell_prefix$master
+        puts "cell $name: $old -> $cell_prefix$master"
+    }
+}

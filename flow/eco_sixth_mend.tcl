@@ -1,6 +1,6 @@
 # The sixth ECO round's mend, in a session of its own: the nets at the route's last markers, clock nets among them,
 # routed again among the kept wires; then further diode passes for the gate pins that the route left over the antenna
-# ratio, each routing only its diode nets, and the final views. In one session with the route, a resized buffer's pin
+# ratio, each routing only its diode nets. In one session with the route, a resized buffer's pin
 # legalized under the control clock trunk's kept wire left a short that the mend, and a second mend with the trunk's
 # wire taken off too, did not clear in 30 passes each; from the saved database a fresh session cleared it
 # (runs/routing.rst, sixth round).
@@ -16,7 +16,7 @@ check_placement -verbose
 puts "after the mend: [check_antennas] antenna misses"
 
 for {set pass 2} {$eco_sixth_diodes && $pass <= $eco_sixth_antenna_passes} {incr pass} {
-    set antenna_pins [antenna_gate_pins $run/reports/6_final_antenna_$pass.rpt $eco_mend_clock_span]
+    set antenna_pins [antenna_gate_pins $run/reports/6_6_mend_antenna_$pass.rpt $eco_mend_clock_span]
     if {![llength $antenna_pins]} {
         break
     }
@@ -33,8 +33,6 @@ for {set pass 2} {$eco_sixth_diodes && $pass <= $eco_sixth_antenna_passes} {incr
     eco_route_and_mend $before $eco_sixth_route_passes
 }
 
-# final views
+# the names that the final views take, as the sixth round's final database had them
 mend_names
-save_stage 6_final
-write_def $run/6_final.def
-write_verilog $run/6_final.v
+save_stage 6_6_mend

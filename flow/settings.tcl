@@ -227,6 +227,30 @@ set eco_sixth_diode_detour 1.2
 set eco_sixth_antenna_passes 2
 # The sixth round's route of its changed nets runs this many passes before the mend.
 set eco_sixth_route_passes 20
+# The seventh round, on the sixth round's extraction (the thirteenth run's), for the clock tree check (3.520 ns
+# latest, 0.635 ns skew at ss) and the last slew and antenna misses. Timed on that extraction without the derates, as
+# the check reads it, these changes leave the latest clock pin at 3.480 ns and the earliest at 2.938 ns (skew 0.542
+# ns): the stamp gates of queues 69, 74 and 78 move from clock_tap_10_gates_leaf_1 (clkbuf_16, 12 gates, 55 um away)
+# to clock_tap_10_gates_leaf_2 (clkbuf_8 beside them, which drove one delay buffer), queue 83's gate leaf
+# clock_tap_10_gates_leaf_3 becomes a clkbuf_16, and the credit clocks of destinations 5, 13 and 29, the earliest
+# (2.885 to 2.898 ns), take a clkdlybuf4s15_1 for their delay buffer (3.003 to 3.060 ns).
+set eco_seventh_clock_moves {
+    u_age_monitor.g_queue\[74\].u_stamp_gate.u_icg CLK clock_tap_10_gates_leaf_2
+    u_age_monitor.g_queue\[69\].u_stamp_gate.u_icg CLK clock_tap_10_gates_leaf_2
+    u_age_monitor.g_queue\[78\].u_stamp_gate.u_icg CLK clock_tap_10_gates_leaf_2
+}
+set eco_seventh_clock_cells {clock_tap_10_gates_leaf_3 clkbuf_16 clock_delay21056 clkdlybuf4s15_1
+    clock_u_axi_ctrl_g_dest_13_u_credit_gate_u_icg_delay_3_0 clkdlybuf4s15_1 clock_delay21069 clkdlybuf4s15_1}
+# The two slew misses on that extraction: u_core.u_desc_store.read_word[24], driven by _36064_ (o22ai_4, the largest
+# of its kind) at 0.786 ns, whose largest load _37043_ (nor2_8) as a nor2_4 leaves 0.698 ns, and _05072_, driven by
+# _36098_ (inv_1) at 0.750 ns, 0.439 ns as an inv_2. And net16649's met1 piece at _60963_/B1 (a22oi_1), over the
+# antenna ratio at 429 against 400: in the first trial of the round two diodes beside the pin joined the net above met1
+# and left it so; as an a22oi_2 the pin's gate area doubles (0.2475 to 0.495 um2).
+set eco_seventh_cells {_37043_ nor2_4 _36098_ inv_2 _60963_ a22oi_2}
+# Diodes of the seventh round keep their nets' routes as guides, this much wider (um), and are taken out beyond
+# this reach (um).
+set eco_seventh_guide_margin 1.5
+set eco_seventh_diode_reach 50
 # A macro output net loaded with more than this (pF) at ss takes a buffer beside its pin; the SRAMs' limit is 0.02756.
 set macro_output_cap 0.025
 set macro_output_buffer ${cell_prefix}buf_4
