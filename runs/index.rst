@@ -528,3 +528,33 @@ clocks.
      - 2 markers after 20 passes, 0 after the mend (6 passes) and the second diode pass (7 passes); 0 DRC, LVS clean; 11 antenna nets, 11 slew pins
      - 374,170 um2 of cells
      - ``routing.rst``, ``signoff.rst``
+   * - probes on the thirteenth run: a diode joined to a net whose wire is kept (left unconnected by the router), and a diode net routed again with its former wire as guides (control trunk's corner net and a stamp clock)
+     - 3
+     - ECO route (probe)
+     -
+     -
+     -
+     -
+     - 0 after 2 passes; 9 antenna nets; trunk met1 and met3 within 3.4 um of their former lengths
+     -
+     - ``routing.rst``
+   * - seventh ECO round trial without ``_60963_``'s resize: three clock gates moved and four clock buffers resized for the clock tree check, two cells resized for slew, 9 diodes on kept routes, 2 SRAM input buffers moved, route of 28 changed nets, mend stage, sign-off run (not recorded)
+     - 3
+     - ECO, GDS, sign-off
+     - +0.053
+     - 0.00
+     - met (+0.050 at ff)
+     -
+     - 0 after 7 passes; 0 DRC, LVS clean; 1 antenna net (met1 at ``_60963_/B1``), no slew miss; ``check-clock`` 3.481 and 0.540 ns
+     -
+     - ``routing.rst``
+   * - seventh ECO round as committed, route of the 32 changed nets, mend stage with one more diode, sign-off run (recorded, fourteenth)
+     - 3
+     - ECO, GDS, sign-off
+     - +0.053
+     - 0.00
+     - met (+0.050 at ff)
+     -
+     - 0 after 4 passes, 0 after the diode pass (2 passes); 0 DRC, LVS clean; no antenna or slew miss; SIGNOFF PASS
+     - 374,216 um2 of cells
+     - ``routing.rst``, ``signoff.rst``

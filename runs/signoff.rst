@@ -549,8 +549,8 @@ The project's own checks on this database: ``scan-shift`` passed (8 chains, 2,05
 -0.104 ns; place, less its margin, is now 0.018 ns below it). ``check-rc`` was not run again: the ECO rounds do not
 change the databases that it reads, and its figures stand from the eighth run.
 
-Thirteenth run, the committed flow with the sixth ECO round, the recorded one
-----------------------------------------------------------------------------
+Thirteenth run, the committed flow with the sixth ECO round, recorded before the fourteenth
+------------------------------------------------------------------------------------------
 
 The sixth round (``routing.rst``, last section) and its mend stage ran as ``make`` runs them, at 14 threads in a
 scratch run directory, on the twelfth run's database and its extraction by ``flow/extract.tcl``, which equals the
@@ -621,3 +621,70 @@ earliest at ``u_axi_ctrl.g_dest[5].credit_limit[1]`` on 2.885 ns, after the mend
 trunk; 1.280 ns and 0.274 ns at ff). ``check-margins`` passed for the first time: every stage, less its margin, lies at or below the signed-off +0.053 ns,
 the closest the clock tree stage by 0.028 ns. ``check-rc`` was not run again: the ECO rounds do not change the databases
 that it reads, and its figures stand from the eighth run.
+
+Fourteenth run, the committed flow with the seventh ECO round, the recorded one
+-------------------------------------------------------------------------------
+
+The seventh round and its mend stage (``routing.rst``, last section) ran as ``make`` runs them, at 4 threads in a
+scratch run directory, on the thirteenth run's database (``6_6_mend.odb`` in ``build/flow``, a copy of that run's
+``6_final.odb``, which the sixth round's mend now writes under that name) and its extraction by ``flow/extract.tcl``
+(``parasitics/6_6_mend``, made in ``build/flow`` by hand with the command of ``make``'s rule; it equals the
+extraction that ``check-clock`` made of that run). The scripts were those of commit cc9ee6b. The GDS and pictures were made by ``make`` in a stage folder
+that named the round's output ``6_final``, and the final views were copied into ``build/flow``. The whole run was made
+in a scratch checkout of commit d28453b, whose pending file keeps only the project's own ``check_rc`` row, with 11
+jobs, and recorded there in ``runs/signoff.csv``, which was copied into the project::
+
+    PASS  antenna      1 of 1 items passed, 66 s
+    PASS  electrical   19 of 19 items passed, 80 s
+    PASS  slack        36 of 36 items passed, 84 s
+    PASS  lvs          11 of 11 items passed, 420 s
+    PASS  drc          3 of 3 items passed, 675 s
+    SIGNOFF PASS assabet_voq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Thirteenth run (previous record)
+     - Fourteenth run
+   * - setup at ss, ``func`` (ns)
+     - met, +0.052
+     - met, +0.053 (``u_scheduler.request[1]`` to ``request[89]``)
+   * - hold, worst (ns)
+     - met, +0.051 at ff
+     - met, +0.050 at ff (``u_axi_ctrl.dest_reserve[3]`` to ``u_core.u_enqueue.reserve_target[3]``)
+   * - clock insertion and skew at ss, ``check-clock`` (ns)
+     - 3.520 and 0.635
+     - 3.481 and 0.540
+   * - slew misses
+     - 11 at ss (2 nets)
+     - none; worst 0.7316 ns at ss (``u_bank0``'s ``addr0[5]``)
+   * - capacitance misses
+     - none
+     - none; worst 26.82 fF against 27.56 fF (``u_bank0``'s ``dout0[31]``)
+   * - antenna nets
+     - 11 (5 of them clock nets)
+     - none
+   * - power, IR drop
+     - 73.3 mW, 0.12% on VPWR (2.1 mV) and 0.12% on VGND (2.2 mV)
+     - 73.3 mW, 0.12% on VPWR (2.1 mV) and 0.12% on VGND (2.2 mV)
+   * - cell area (um2), placed cells
+     - 374,170, 45,670
+     - 374,216, 45,680
+   * - wire length (m)
+     - 2.503
+     - 2.503
+   * - DRC, LVS
+     - clean
+     - clean
+
+The verdict is SIGNOFF PASS: every check of the command passed in both modes at every corner, or had nothing to judge.
+``runs/worst_paths.txt`` has the worst setup path and the worst hold paths at tt and ff.
+
+The project's own checks on this database: ``scan-shift`` passed (8 chains), ``xcheck`` passed (4 runs),
+``check-clock`` passed (3.481 ns at ss, latest at ``u_core.u_release.u_stats.u_sram/clk0``, and 0.540 ns of skew,
+earliest at ``u_axi_ctrl.g_dest[9].credit_limit[0]`` on 2.940 ns; 1.280 ns and 0.260 ns at ff), and
+``check-margins`` passed (every stage, less its margin, at or below the signed-off +0.053 ns, the closest the clock
+tree stage by 0.028 ns). ``check-rc`` was run again, with the script's new breakdown, on the same global and detailed
+route databases as before (the ECO rounds do not change them) and failed as before: every layer within 2.9%, and
+71.8% (ss) and 74.8% (ff) of nets over 100 um within 15% against 90% (``runs/rc_correlation.txt``).

@@ -188,6 +188,13 @@ foreach corner $corners {
     }
     set matrix [lrepeat $layer_count [lrepeat $layer_count 0.0]]
     set vector [lrepeat $layer_count 0.0]
+    set bins {0 10 20 40 70 100 150 250 500}
+    foreach low $bins {
+        set bin_count($low) 0
+        set bin_estimated($low) 0.0
+        set bin_extracted($low) 0.0
+    }
+    set long_ratios {}
     foreach entry $nets {
         set name [lindex $entry 0]
         if {![dict exists $extraction $name]} {
@@ -211,6 +218,21 @@ foreach corner $corners {
                 lset matrix $row $i [expr {[lindex $matrix $row $i] + [lindex $shares $i]}]
             }
             lset vector $row [expr {[lindex $vector $row] + $extracted_wire}]
+        }
+        if {[dict exists $lengths $name]} {
+            set length [dict get $lengths $name]
+            set bin 0
+            foreach low $bins {
+                if {$length >= $low} {
+                    set bin $low
+                }
+            }
+            incr bin_count($bin)
+            set bin_estimated($bin) [expr {$bin_estimated($bin) + $estimated_wire}]
+            set bin_extracted($bin) [expr {$bin_extracted($bin) + $extracted_wire}]
+        }
+        if {[dict exists $lengths $name] && [dict get $lengths $name] > $long_length && $extracted_wire > 0} {
+            lappend long_ratios [expr {$estimated_wire / $extracted_wire}]
         }
         if {[dict exists $lengths $name] && [dict get $lengths $name] > $long_length} {
             incr long_count
@@ -266,6 +288,40 @@ foreach corner $corners {
     } elseif {$share < $long_share} {
         lappend failures [format "%s: %.1f%% of nets over %.0f um within %.0f%%" $corner [expr {100 * $share}] \
             $long_length [expr {100 * $long_limit}]]
+    }
+    # Where the misses come from: the estimate against extraction by the detailed route's length, and the share of
+    # long nets within the limit if every layer's capacitance took one more factor.
+    puts $report "By the detailed route's length (um): nets, and their estimate over their extraction (sums)"
+    foreach low $bins high [concat [lrange $bins 1 end] inf] {
+        if {!$bin_count($low)} {
+            continue
+        }
+        puts $report [format "  %5s to %-5s %6d %8.3f" $low $high $bin_count($low) \
+            [expr {$bin_extracted($low) > 0 ? $bin_estimated($low) / $bin_extracted($low) : 0.0}]]
+    }
+    if {[llength $long_ratios]} {
+        set sorted [lsort -real $long_ratios]
+        set size [llength $sorted]
+        puts $report [format "Nets over %.0f um, estimate over extraction: tenth %.3f, median %.3f, ninth tenth %.3f" \
+            $long_length [lindex $sorted [expr {$size / 10}]] [lindex $sorted [expr {$size / 2}]] \
+            [lindex $sorted [expr {9 * $size / 10}]]]
+        set best_factor 1.0
+        set best_share 0.0
+        for {set step 80} {$step <= 125} {incr step} {
+            set factor [expr {$step / 100.0}]
+            set within 0
+            foreach ratio $long_ratios {
+                if {abs($factor * $ratio - 1) <= $long_limit} {
+                    incr within
+                }
+            }
+            if {double($within) / $size > $best_share} {
+                set best_share [expr {double($within) / $size}]
+                set best_factor $factor
+            }
+        }
+        puts $report [format "One factor on every layer's capacitance brings at most %.1f%% of them within %.0f%% (at %.2f)" \
+            [expr {100 * $best_share}] [expr {100 * $long_limit}] $best_factor]
     }
     puts $report "Fitted set-up lines:"
     foreach layer $signal_layers factor $factors {
