@@ -33,7 +33,7 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
        core edges opposite to the master's clock. The AXI outputs then miss their budget by more than 1 ns.
      - high
      - ``ctrl_phase`` from the chip's clock generator sets the phase, and the SDC times the AXI ports against ``clk_ctrl``.
-     - the edge check of every run, whose AXI master runs on its own 37.5 MHz clock; ``signoff`` timing in ``func`` on the routed layout (sign-off record; setup is missed at ss, see open items)
+     - the edge check of every run, whose AXI master runs on its own 37.5 MHz clock; ``signoff`` timing in ``func`` and ``shift`` on the routed layout (fourteenth sign-off run: met at every corner, setup +0.053 ns at ss)
    * - DR-4
      - A control reset alone clears the frame size between edges. One path writes no end-of-frame bit while another raises
        the closed count, and the chase then runs through the tail slot. A core reset can also drop an AXI ready between
@@ -82,14 +82,14 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
      - high
      - Used read ports face the band (``u_qstate`` MX, ``u_stats`` R0), and bank port 1 outputs are buffered in the
        edge channel.
-     - ``signoff`` electrical check on the routed block (sign-off record; bank 2's ``dout0`` pins are over the limit, listed as open)
+     - ``signoff`` electrical check on the routed block (fourteenth sign-off run: no capacitance miss, the worst SRAM output 26.82 fF at ss, bank 0's ``dout0[31]``)
    * - DR-12
      - The SRAMs' slow-corner read time is unknown. The typical view gives 0.45 ns after the falling edge, the kit's older
        100 C view 5.9 ns, and cells slow by 1.6 to 2.2 times at ss. The worst chase hop needs 2.3 to 3.9 ns, not 2.5 ns.
      - medium
      - The banks are grouped at the west and centre, the half-cycle paths are designed with the SRAM output at 1.8 times
        typical, and SRAM figures are marked as estimates.
-     - placement record (+0.73 ns on the chase hop with the typical SRAM view); routed timing in the sign-off record, where the chase path misses setup at ss (listed as open)
+     - placement record (+0.73 ns on the chase hop with the typical SRAM view); routed timing in the fourteenth sign-off run, where every path between the banks meets setup at ss (the worst setup path, +0.053 ns, is the scheduler's)
    * - R2-1
      - The control clock runs one core cycle late. If ``ctrl_phase`` is high in the cycle before each 37.5 MHz edge, the
        block's register delays it by one cycle and the gate passes the opposite edge, so the control registers are clocked
