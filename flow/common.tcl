@@ -322,19 +322,42 @@ proc reroute_net {net} {
     box_guides $net
 }
 
-# A net's pins' box, 10 um wider, as its guides on every signal layer.
+# A net's pins' box, 10 um wider, as its guides on met2 and above (a clock net: on the clock layers), and a box round
+# each pin on met1 and met2 for the pin's access. With the box on met1 too, the detailed route took met1 for the trunk
+# net from the west channel to the band's centre (1,015 um of met1, about 0.5 ns at ss).
 proc box_guides {net} {
-    global signal_layers
+    global signal_layers clock_layers
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set box [$net getTermBBox]
     set die [$block getDieArea]
-    set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+    set layers [lrange $signal_layers 1 end]
+    if {[$net getSigType] eq "CLOCK"} {
+        set layers $clock_layers
+    }
+    set margin [expr {10 * $dbu}]
     set guide [odb::Rect]
     $guide init [expr {max([$die xMin], [$box xMin] - $margin)}] [expr {max([$die yMin], [$box yMin] - $margin)}] \
         [expr {min([$die xMax], [$box xMax] + $margin)}] [expr {min([$die yMax], [$box yMax] + $margin)}]
-    foreach name $signal_layers {
+    foreach name $layers {
         set layer [[ord::get_db_tech] findLayer $name]
         odb::dbGuide_create $net $layer $layer $guide 0
+    }
+
+    # pin access
+    set reach [expr {5 * $dbu}]
+    set pins [lmap term [$net getITerms] {$term getBBox}]
+    foreach term [$net getBTerms] {
+        lappend pins [$term getBBox]
+    }
+    foreach pin $pins {
+        set access [odb::Rect]
+        $access init [expr {max([$die xMin], [$pin xMin] - $reach)}] [expr {max([$die yMin], [$pin yMin] - $reach)}] \
+            [expr {min([$die xMax], [$pin xMax] + $reach)}] [expr {min([$die yMax], [$pin yMax] + $reach)}]
+        foreach name [lrange $signal_layers 0 1] {
+            set layer [[ord::get_db_tech] findLayer $name]
+            odb::dbGuide_create $net $layer $layer $access 0
+        }
     }
 }
 
