@@ -68,20 +68,19 @@ module voq_core #(
     wire [31:0] qs_wr_word;
 
     // allocation and descriptor writes
+    wire        alloc_next;
     wire        alloc_valid;
-    wire [1:0]  alloc_avoid_bank;
     wire [10:0] alloc_ptr;
     wire        desc_wr_valid;
-    wire        desc_wr_commit;
     wire [10:0] desc_wr_addr;
     wire [31:0] desc_wr_word;
     wire        splice_wr_valid;
-    wire        splice_wr_commit;
     wire [10:0] splice_wr_addr;
-    wire [31:0] splice_wr_word;
-    wire        prefetch_valid;
-    wire [10:0] prefetch_addr;
-    wire [10:0] prefetch_next;
+    wire [10:0] splice_wr_next;
+    wire        list_read_valid;
+    wire [10:0] list_read_addr;
+    wire        list_read_done;
+    wire [10:0] list_read_next;
 
     // pick decisions and release contexts
     wire        pm_valid;
@@ -94,14 +93,14 @@ module voq_core #(
     wire [10:0] pm_start;
     wire        pm_more;
     wire        pm_open;
-    wire [3:0]  ctx_valid;
-    wire [31:0] ctx_queues;
-    wire [19:0] ctx_closed;
-    wire [43:0] ctx_positions;
+    wire [2:0]  ctx_valid;
+    wire [23:0] ctx_queues;
+    wire [14:0] ctx_closed;
+    wire [32:0] ctx_positions;
     wire        pos_valid;
     wire [1:0]  pos_ctx;
     wire [10:0] pos_value;
-    wire [3:0]  ctx_busy;
+    wire [2:0]  ctx_busy;
 
     // chase
     wire        read_now;
@@ -110,7 +109,6 @@ module voq_core #(
     wire [19:0] read_handle;
     wire        read_continue;
     wire [10:0] read_next;
-    wire [3:0]  buffer_count;
     wire        cont_any;
     wire        cont_noeof;
     wire        start_valid;
@@ -121,7 +119,6 @@ module voq_core #(
     wire [10:0] splice_first;
     wire [10:0] splice_last;
     wire [1:0]  splice_count;
-    wire        splice_linked;
     wire        sent_valid;
     wire [4:0]  sent_dest;
     wire [1:0]  sent_count;
@@ -145,12 +142,11 @@ module voq_core #(
         .qs_wr_valid      (qs_wr_valid),
         .qs_wr_queue      (qs_wr_queue),
         .qs_wr_word       (qs_wr_word),
+        .alloc_next       (alloc_next),
         .alloc_valid      (alloc_valid),
-        .alloc_avoid_bank (alloc_avoid_bank),
         .alloc_ptr        (alloc_ptr),
         .free_count       (sts_free_count),
         .desc_wr_valid    (desc_wr_valid),
-        .desc_wr_commit   (desc_wr_commit),
         .desc_wr_addr     (desc_wr_addr),
         .desc_wr_word     (desc_wr_word),
         .sent_valid       (sent_valid),
@@ -205,13 +201,11 @@ module voq_core #(
         .init_valid       (init_valid),
         .init_row         (init_row),
         .enq_wr_valid     (desc_wr_valid),
-        .enq_wr_commit    (desc_wr_commit),
         .enq_wr_addr      (desc_wr_addr),
         .enq_wr_word      (desc_wr_word),
         .splice_wr_valid  (splice_wr_valid),
-        .splice_wr_commit (splice_wr_commit),
         .splice_wr_addr   (splice_wr_addr),
-        .splice_wr_word   (splice_wr_word),
+        .splice_wr_next   (splice_wr_next),
         .cont_any         (cont_any),
         .cont_noeof       (cont_noeof),
         .start_valid      (start_valid),
@@ -222,10 +216,10 @@ module voq_core #(
         .read_handle      (read_handle),
         .read_continue    (read_continue),
         .read_next        (read_next),
-        .buffer_count     (buffer_count),
-        .prefetch_valid   (prefetch_valid),
-        .prefetch_addr    (prefetch_addr),
-        .prefetch_next    (prefetch_next)
+        .list_read_valid  (list_read_valid),
+        .list_read_addr   (list_read_addr),
+        .list_read_done   (list_read_done),
+        .list_read_next   (list_read_next)
     );
 
     voq_free_list #(
@@ -238,22 +232,21 @@ module voq_core #(
         .core_ready       (core_ready),
         .init_valid       (init_valid),
         .init_row         (init_row),
+        .alloc_next       (alloc_next),
         .alloc_valid      (alloc_valid),
-        .alloc_avoid_bank (alloc_avoid_bank),
         .alloc_ptr        (alloc_ptr),
         .free_count       (sts_free_count),
         .splice_valid     (splice_valid),
         .splice_first     (splice_first),
         .splice_last      (splice_last),
         .splice_count     (splice_count),
-        .splice_linked    (splice_linked),
         .splice_wr_valid  (splice_wr_valid),
-        .splice_wr_commit (splice_wr_commit),
         .splice_wr_addr   (splice_wr_addr),
-        .splice_wr_word   (splice_wr_word),
-        .prefetch_valid   (prefetch_valid),
-        .prefetch_addr    (prefetch_addr),
-        .prefetch_next    (prefetch_next)
+        .splice_wr_next   (splice_wr_next),
+        .list_read_valid  (list_read_valid),
+        .list_read_addr   (list_read_addr),
+        .list_read_done   (list_read_done),
+        .list_read_next   (list_read_next)
     );
 
     voq_release u_release (
@@ -303,7 +296,6 @@ module voq_core #(
         .read_handle       (read_handle),
         .read_continue     (read_continue),
         .read_next         (read_next),
-        .buffer_count      (buffer_count),
         .cont_any          (cont_any),
         .cont_noeof        (cont_noeof),
         .start_valid       (start_valid),
@@ -312,7 +304,6 @@ module voq_core #(
         .splice_first      (splice_first),
         .splice_last       (splice_last),
         .splice_count      (splice_count),
-        .splice_linked     (splice_linked),
         .sent_valid        (sent_valid),
         .sent_dest         (sent_dest),
         .sent_count        (sent_count),

@@ -32,12 +32,11 @@ module voq_enqueue #(
     output wire [31:0]              qs_wr_word,
 
     // allocation and descriptor write
+    output wire                     alloc_next,
     output wire                     alloc_valid,
-    output wire [1:0]               alloc_avoid_bank,
     input  wire [10:0]              alloc_ptr,
     input  wire [11:0]              free_count,
     output wire                     desc_wr_valid,
-    output wire                     desc_wr_commit,
     output wire [10:0]              desc_wr_addr,
     output wire [31:0]              desc_wr_word,
 
@@ -155,10 +154,9 @@ module voq_enqueue #(
     assign qs_wr_queue = mod_desc[27:20];
     assign qs_wr_word = {new_closed, new_fill, alloc_ptr, head};
 
+    assign alloc_next = read_valid;
     assign alloc_valid = accept;
-    assign alloc_avoid_bank = tail[1:0];
-    assign desc_wr_valid = mod_valid;
-    assign desc_wr_commit = accept;
+    assign desc_wr_valid = accept;
     assign desc_wr_addr = tail;
     assign desc_wr_word = {closing, alloc_ptr, mod_desc[19:0]};
 

@@ -1,8 +1,9 @@
 // The free list is a linked list threaded through the descriptors' own next fields, with head, tail
-// and length in registers and the head's next pointer prefetched on bank port 1 after every
-// allocation. Sent descriptors come back in chunks of one or two per cell time that are already linked
-// to each other, so a chunk is spliced with at most one write of the old tail's next field. After
-// reset the sequencer walks the 512 bank rows once while the other units write their initial words.
+// and length in registers, and an allocation register in front of it that every allocation takes.
+// At the end of each R cycle with room, the register takes the first descriptor that the chase read
+// in the cell time, else the list's head, read on bank port 1 in that R cycle. The other descriptor
+// of the cell time is spliced onto the tail with one write from the splice register. After reset the
+// sequencer walks the 512 bank rows once while the other units write their initial words.
 module voq_free_list #(
     parameter NUM_CLASSES = 4
 ) (
@@ -17,9 +18,9 @@ module voq_free_list #(
     output reg  [8:0]  init_row,
 
     // allocation by the enqueue, R cycles only
+    input  wire        alloc_next,
     input  wire        alloc_valid,
-    input  wire [1:0]  alloc_avoid_bank,
-    output wire [10:0] alloc_ptr,
+    output reg  [10:0] alloc_ptr,
     output wire [11:0] free_count,
 
     // sent descriptors from the release, R cycles only
@@ -27,30 +28,29 @@ module voq_free_list #(
     input  wire [10:0] splice_first,
     input  wire [10:0] splice_last,
     input  wire [1:0]  splice_count,
-    input  wire        splice_linked,
 
-    // write of the old tail's next field, loaded when it may be needed and kept when committed
+    // write of the old tail's next field, on the pins in the E cycle after the splice
     output wire        splice_wr_valid,
-    output wire        splice_wr_commit,
-    output wire [10:0] splice_wr_addr,
-    output wire [31:0] splice_wr_word,
+    output reg  [10:0] splice_wr_addr,
+    output reg  [10:0] splice_wr_next,
 
-    // prefetch read on bank port 1
-    output wire        prefetch_valid,
-    output wire [10:0] prefetch_addr,
-    input  wire [10:0] prefetch_next
+    // list read on bank port 1, pins in E cycles, performed in R cycles
+    output wire        list_read_valid,
+    output wire [10:0] list_read_addr,
+    input  wire        list_read_done,
+    input  wire [10:0] list_read_next
 );
 
     localparam NUM_QUEUES = 32 * NUM_CLASSES;
     localparam [10:0] FIRST_FREE = NUM_QUEUES;
     localparam [10:0] SECOND_FREE = NUM_QUEUES + 1;
-    localparam [11:0] FREE_AT_START = 2048 - NUM_QUEUES;
+    localparam [11:0] LIST_AT_START = 2048 - NUM_QUEUES - 1;
 
+    reg        alloc_full;
     reg [10:0] head;
-    reg [10:0] head_next;
-    reg        head_next_read;
     reg [10:0] tail;
     reg [11:0] length;
+    reg        splice_pending;
 
     // phase and initialization
     always @(posedge clk) begin
@@ -78,67 +78,81 @@ module voq_free_list #(
         end
     end
 
-    // head's next pointer, either held here or waiting in the prefetch register
-    wire [10:0] next_of_head = head_next_read ? prefetch_next : head_next;
+    assign free_count = length + {11'd0, alloc_full};
 
-    // Allocation takes the head, or the descriptor after it when only that one avoids the bank of
-    // the queue's tail slot. Consecutive descriptors of a queue then rarely share a bank, so the
-    // chase seldom keeps one bank busy and the write buffer drains. Skipping the head needs no
-    // write: the head's link lives in head_next from now on. The tail is never skipped to, so the
-    // list needs at least three entries.
-    wire        take_second = (length >= 12'd3) & (head[1:0] == alloc_avoid_bank) & (next_of_head[1:0] != alloc_avoid_bank);
-    wire        take_head = alloc_valid & ~take_second;
-    wire [11:0] length_after_alloc = length - {11'd0, alloc_valid};
-    wire [10:0] head_after_alloc = take_head ? next_of_head : head;
-    wire        empty_after_alloc = (length_after_alloc == 12'd0);
-    wire        single_after_alloc = (length_after_alloc == 12'd1);
+    // List read. It is placed on the pins in an E cycle when the register may have room at the end
+    // of the next R cycle. A head that waits for the splice write of its next field takes the next
+    // pointer from the splice register, and the macro is not read.
+    wire list_long = length >= 12'd2;
+    wire list_wanted = ~slot & list_long & (~alloc_full | alloc_next);
+    wire from_splice_now = splice_pending & (splice_wr_addr == head);
+    reg  list_from_splice;
 
-    assign alloc_ptr = take_second ? next_of_head : head;
-    assign free_count = length;
+    assign list_read_valid = list_wanted & ~from_splice_now;
+    assign list_read_addr = head;
 
-    // splice
-    assign splice_wr_valid = splice_valid & ~splice_linked;
-    assign splice_wr_commit = splice_wr_valid & ~empty_after_alloc;
-    assign splice_wr_addr = tail;
-    assign splice_wr_word = {1'b0, splice_first, 20'd0};
-
-    // The prefetch reads the next field of the new head, or of the taken second descriptor, in the
-    // next cycle, which is an E cycle, so it is captured before the next allocation.
-    assign prefetch_valid = alloc_valid & (length_after_alloc >= 12'd2);
-    assign prefetch_addr = next_of_head;
-
-    // The prefetch read is in the E cycle after an allocation, and its register is valid only in the
-    // R cycle after that, so the value is taken over into head_next there unless a new prefetch starts.
     always @(posedge clk) begin
         if (core_rst) begin
-            head <= FIRST_FREE;
-            head_next <= SECOND_FREE;
-            head_next_read <= 1'b0;
-            tail <= 11'd2047;
-            length <= FREE_AT_START;
-        end else if (splice_valid & empty_after_alloc) begin
-            head <= splice_first;
-            head_next <= splice_last;
-            head_next_read <= 1'b0;
-            tail <= splice_last;
-            length <= {10'd0, splice_count};
+            list_from_splice <= 1'b0;
         end else begin
-            head <= head_after_alloc;
-            if (splice_valid) begin
+            list_from_splice <= list_wanted & from_splice_now;
+        end
+    end
+
+    wire        list_read_ok = list_from_splice | list_read_done;
+    wire [10:0] next_of_head = list_from_splice ? splice_wr_next : list_read_next;
+
+    // Refill at the end of an R cycle. The chase's first descriptor of the cell time comes first,
+    // then the list read, then the last list entry, which needs no read. A list read or a move of the
+    // last entry therefore never meets a splice on the same edge.
+    wire room = ~alloc_full | alloc_valid;
+    wire take_sent = room & splice_valid;
+    wire take_read = room & ~splice_valid & list_read_ok;
+    wire take_last = room & ~splice_valid & (length == 12'd1);
+
+    // chunk that goes onto the list
+    wire        chunk_valid = splice_valid & ~(take_sent & (splice_count == 2'd1));
+    wire [10:0] chunk_first = take_sent ? splice_last : splice_first;
+    wire [1:0]  chunk_count = take_sent ? 2'd1 : splice_count;
+    wire        chunk_spliced = chunk_valid & (length != 12'd0);
+
+    assign splice_wr_valid = ~slot & splice_pending;
+
+    always @(posedge clk) begin
+        if (core_rst) begin
+            alloc_full <= 1'b1;
+            alloc_ptr <= FIRST_FREE;
+            head <= SECOND_FREE;
+            tail <= 11'd2047;
+            length <= LIST_AT_START;
+            splice_pending <= 1'b0;
+        end else if (slot) begin
+            alloc_full <= (alloc_full & ~alloc_valid) | take_sent | take_read | take_last;
+            if (take_sent)
+                alloc_ptr <= splice_first;
+            else if (take_read | take_last)
+                alloc_ptr <= head;
+
+            if (take_read) begin
+                head <= next_of_head;
+                length <= length - 12'd1;
+            end else if (take_last) begin
+                length <= 12'd0;
+            end else if (chunk_valid) begin
+                if (length == 12'd0)
+                    head <= chunk_first;
                 tail <= splice_last;
-                length <= length_after_alloc + {10'd0, splice_count};
-            end else begin
-                length <= length_after_alloc;
+                length <= length + {10'd0, chunk_count};
             end
-            if (splice_valid & single_after_alloc) begin
-                head_next <= splice_first;
-                head_next_read <= 1'b0;
-            end else if (prefetch_valid) begin
-                head_next_read <= 1'b1;
-            end else if (slot) begin
-                head_next <= next_of_head;
-                head_next_read <= 1'b0;
-            end
+
+            splice_pending <= chunk_spliced;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (slot) begin
+            splice_wr_addr <= tail;
+            splice_wr_next <= chunk_first;
         end
     end
 

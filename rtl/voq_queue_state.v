@@ -37,25 +37,25 @@ module voq_queue_state (
     output wire         pm_open,
 
     // release contexts
-    output reg  [3:0]   ctx_valid,
-    output wire [31:0]  ctx_queues,
-    output wire [19:0]  ctx_closed,
-    output wire [43:0]  ctx_positions,
+    output reg  [2:0]   ctx_valid,
+    output wire [23:0]  ctx_queues,
+    output wire [14:0]  ctx_closed,
+    output wire [32:0]  ctx_positions,
     input  wire         pos_valid,
     input  wire [1:0]   pos_ctx,
     input  wire [10:0]  pos_value,
-    input  wire [3:0]   ctx_busy
+    input  wire [2:0]   ctx_busy
 );
 
     genvar c;
 
     // contexts
-    reg [7:0]  ctx_queue [0:3];
-    reg [31:0] ctx_word [0:3];
-    reg [10:0] ctx_pos [0:3];
+    reg [7:0]  ctx_queue [0:2];
+    reg [31:0] ctx_word [0:2];
+    reg [10:0] ctx_pos [0:2];
 
     generate
-        for (c = 0; c < 4; c = c + 1) begin : g_ctx_out
+        for (c = 0; c < 3; c = c + 1) begin : g_ctx_out
             assign ctx_queues[8*c +: 8] = ctx_queue[c];
             assign ctx_closed[5*c +: 5] = ctx_word[c][31:27];
             assign ctx_positions[11*c +: 11] = ctx_pos[c];
@@ -84,16 +84,16 @@ module voq_queue_state (
     end
 
     // pick decision on the word read in the previous cycle
-    reg [3:0] pick_hit;
+    reg [2:0] pick_hit;
     reg [1:0] pick_hit_ctx;
     reg [1:0] free_ctx;
 
     always @(*) begin : find_pick_ctx
         integer index;
-        pick_hit = 4'd0;
+        pick_hit = 3'd0;
         pick_hit_ctx = 2'd0;
         free_ctx = 2'd0;
-        for (index = 3; index >= 0; index = index - 1) begin
+        for (index = 2; index >= 0; index = index - 1) begin
             pick_hit[index] = ctx_valid[index] & (ctx_queue[index] == pick_q);
             if (pick_hit[index])
                 pick_hit_ctx = index[1:0];
@@ -134,7 +134,7 @@ module voq_queue_state (
         integer index;
         writeback_valid = 1'b0;
         writeback_ctx = 2'd0;
-        for (index = 3; index >= 0; index = index - 1) begin
+        for (index = 2; index >= 0; index = index - 1) begin
             if (ctx_valid[index] & ~ctx_busy[index]) begin
                 writeback_valid = ~slot;
                 writeback_ctx = index[1:0];
@@ -175,7 +175,7 @@ module voq_queue_state (
         ctx_hit = 1'b0;
         ctx_hit_word = 32'd0;
         ctx_hit_pos = 11'd0;
-        for (index = 0; index < 4; index = index + 1) begin
+        for (index = 0; index < 3; index = index + 1) begin
             if (ctx_valid[index] & (ctx_queue[index] == read_queue)) begin
                 ctx_hit = 1'b1;
                 ctx_hit_word = ctx_word[index];
@@ -200,7 +200,7 @@ module voq_queue_state (
     // context update
     always @(posedge clk) begin
         if (core_rst) begin
-            ctx_valid <= 4'd0;
+            ctx_valid <= 3'd0;
         end else begin
             if (writeback_valid & ~(pick_takes & pick_hit[writeback_ctx]))
                 ctx_valid[writeback_ctx] <= 1'b0;
@@ -210,7 +210,7 @@ module voq_queue_state (
     end
 
     generate
-        for (c = 0; c < 4; c = c + 1) begin : g_ctx_update
+        for (c = 0; c < 3; c = c + 1) begin : g_ctx_update
             always @(posedge clk) begin
                 if (pick_takes & (pm_ctx == c)) begin
                     ctx_word[c] <= pick_word;

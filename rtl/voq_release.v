@@ -45,14 +45,14 @@ module voq_release (
     input  wire [10:0]  pm_start,
     input  wire         pm_more,
     input  wire         pm_open,
-    input  wire [3:0]   ctx_valid,
-    input  wire [31:0]  ctx_queues,
-    input  wire [19:0]  ctx_closed,
-    input  wire [43:0]  ctx_positions,
+    input  wire [2:0]   ctx_valid,
+    input  wire [23:0]  ctx_queues,
+    input  wire [14:0]  ctx_closed,
+    input  wire [32:0]  ctx_positions,
     output wire         pos_valid,
     output wire [1:0]   pos_ctx,
     output wire [10:0]  pos_value,
-    output reg  [3:0]   ctx_busy,
+    output reg  [2:0]   ctx_busy,
 
     // chase read in the descriptor store
     input  wire         read_now,
@@ -61,7 +61,6 @@ module voq_release (
     input  wire [19:0]  read_handle,
     input  wire         read_continue,
     input  wire [10:0]  read_next,
-    input  wire [3:0]   buffer_count,
     output wire         cont_any,
     output wire         cont_noeof,
     output wire         start_valid,
@@ -72,7 +71,6 @@ module voq_release (
     output wire [10:0]  splice_first,
     output wire [10:0]  splice_last,
     output wire [1:0]   splice_count,
-    output wire         splice_linked,
     output wire         sent_valid,
     output wire [4:0]   sent_dest,
     output wire [1:0]   sent_count,
@@ -121,13 +119,13 @@ module voq_release (
     end
 
     // contexts
-    wire [7:0]  ctx_queue [0:3];
-    wire [4:0]  ctx_closed_count [0:3];
-    wire [10:0] ctx_pos [0:3];
+    wire [7:0]  ctx_queue [0:2];
+    wire [4:0]  ctx_closed_count [0:2];
+    wire [10:0] ctx_pos [0:2];
 
     genvar c;
     generate
-        for (c = 0; c < 4; c = c + 1) begin : g_ctx
+        for (c = 0; c < 3; c = c + 1) begin : g_ctx
             assign ctx_queue[c] = ctx_queues[8*c +: 8];
             assign ctx_closed_count[c] = ctx_closed[5*c +: 5];
             assign ctx_pos[c] = ctx_positions[11*c +: 11];
@@ -165,7 +163,7 @@ module voq_release (
         hold1_flight = picks_in_flight(hold1_pick, pick_valid, pick_queue, rd_pick_valid, rd_pick_queue, mod_pick_valid, mod_pick_queue);
         hold0_free = 1'b0;
         hold1_free = 1'b0;
-        for (index = 0; index < 4; index = index + 1) begin
+        for (index = 0; index < 3; index = index + 1) begin
             if (ctx_valid[index] & (ctx_queue[index] == hold0_pick) & (ctx_closed_count[index] > {3'd0, hold0_flight}))
                 hold0_free = 1'b1;
             if (ctx_valid[index] & (ctx_queue[index] == hold1_pick) & (ctx_closed_count[index] > {3'd0, hold1_flight}))
@@ -202,11 +200,9 @@ module voq_release (
 
     // read in the previous cycle
     reg        last_read;
-    reg        last_continue;
     reg [1:0]  last_ctx;
     reg [4:0]  cell_dest;
     reg [10:0] last_addr;
-    reg        this_continue;
 
     // output stage
     reg [2:0]  out_valid;
@@ -214,8 +210,8 @@ module voq_release (
     reg [2:0]  out_last;
     wire [1:0] out_count = {1'b0, out_valid[0]} + {1'b0, out_valid[1]} + {1'b0, out_valid[2]};
 
-    // chase control
-    wire go = core_ready & (({1'b0, out_count} + {2'd0, read_now}) <= 3'd2) & (buffer_count <= 4'd8);
+    // chase control, which stops only for the output stage
+    wire go = core_ready & (({1'b0, out_count} + {2'd0, read_now}) <= 3'd2);
 
     assign cont_any = read_now & go & (next_same | (current_aged & ~current_last_aged));
     assign cont_noeof = read_now & go & ~current_aged;
@@ -229,13 +225,7 @@ module voq_release (
     wire [1:0] start_ctx = start_current ? current_ctx : pm_ctx;
     wire       start_after_read = last_read & (last_ctx == start_ctx) & (start_current | pm_merge);
 
-    // A new frame starts only while the write buffer has room for the writes that can arrive during
-    // its burst. A frame stopped by the output stage resumes at once.
-    reg  head_started;
-    wire current_started = ended ? read_now : head_started;
-    wire start_room = (start_current & current_started) | (buffer_count <= 4'd6);
-
-    assign start_valid = ~read_now & go & start_room & (start_current | start_pick);
+    assign start_valid = ~read_now & go & (start_current | start_pick);
     assign start_ptr = start_after_read ? read_next : (start_current ? ctx_pos[current_ctx] : pm_start);
 
     // context position after each read
@@ -246,7 +236,7 @@ module voq_release (
     always @(*) begin : find_busy
         integer index;
         integer frame;
-        for (index = 0; index < 4; index = index + 1) begin
+        for (index = 0; index < 3; index = index + 1) begin
             ctx_busy[index] = (last_read & (last_ctx == index[1:0])) | (pick_takes & (pm_ctx == index[1:0]));
             for (frame = 0; frame < 3; frame = frame + 1) begin
                 if (frame_valid[frame] & (frame_ctx[2*frame +: 2] == index[1:0]))
@@ -259,17 +249,13 @@ module voq_release (
         if (core_rst) begin
             ended <= 1'b0;
             last_read <= 1'b0;
-            head_started <= 1'b0;
         end else begin
             ended <= frame_end;
             last_read <= read_now;
-            head_started <= current_started | start_valid | read_now;
         end
     end
 
     always @(posedge clk) begin
-        this_continue <= read_continue;
-        last_continue <= this_continue;
         last_ctx <= current_ctx;
         last_addr <= read_addr;
     end
@@ -310,10 +296,9 @@ module voq_release (
         end
     endgenerate
 
-    // one pick per cell time while at most three frames are in flight and a context is free
-    wire [2:0] ctx_free = {2'd0, ~ctx_valid[0]} + {2'd0, ~ctx_valid[1]} + {2'd0, ~ctx_valid[2]} + {2'd0, ~ctx_valid[3]};
-
-    assign pick_enable = slot & core_ready & (({1'b0, frames_left} + {2'd0, rd_pick_valid}) <= 3'd2) & (ctx_free > {2'd0, rd_pick_valid});
+    // One pick per cell time while at most three frames are in flight. A pick decision then always
+    // finds one of the three contexts free, which the release context proof shows.
+    assign pick_enable = slot & core_ready & (({1'b0, frames_left} + {2'd0, rd_pick_valid}) <= 3'd2);
 
     // The descriptors sent in a cell time (the E-cycle read and the R-cycle read) belong to one queue,
     // and whether they are read is known at the end of the E cycle.
@@ -339,7 +324,6 @@ module voq_release (
     assign splice_first = last_read ? last_addr : read_addr;
     assign splice_last = read_now ? read_addr : last_addr;
     assign splice_count = cell_count;
-    assign splice_linked = last_read ? last_continue : this_continue;
     assign sent_valid = cell_sent;
     assign sent_dest = cell_dest;
     assign sent_count = cell_count;

@@ -81,7 +81,8 @@ endmodule
 module context_limit (
     input wire       clk,
     input wire       core_rst,
-    input wire [3:0] ctx_valid
+    input wire [2:0] ctx_valid,
+    input wire       allocate
 );
 
     reg reset_seen = 1'b0;
@@ -91,21 +92,57 @@ module context_limit (
             reset_seen <= 1'b1;
     end
 
-    // The self-test claims one context fewer, which the proof must refute.
+    // A pick decision that needs a new context always finds one of the three free. The self-test
+    // claims one context fewer, which the proof must refute.
     always @(*) begin
         if (reset_seen) begin
 `ifdef TWO_CONTEXTS
             assert (!(ctx_valid[0] & ctx_valid[1] & ctx_valid[2]));
 `else
-            assert (!ctx_valid[3]);
+            assert (!(allocate & ctx_valid[0] & ctx_valid[1] & ctx_valid[2]));
 `endif
         end
     end
 
 endmodule
 
+// pick_enable has no free-context term. The term it had, a free context for each pick in flight,
+// always held where the other terms did, so it changed no pick.
+module context_free_at_pick (
+    input wire       clk,
+    input wire       core_rst,
+    input wire       pick_enable,
+    input wire       rd_pick_valid,
+    input wire [2:0] ctx_valid
+);
+
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (core_rst)
+            reset_seen <= 1'b1;
+    end
+
+`ifndef TWO_CONTEXTS
+    always @(*) begin
+        if (reset_seen)
+            assert (!(pick_enable & rd_pick_valid & ctx_valid[0] & ctx_valid[1] & ctx_valid[2]));
+    end
+`endif
+
+endmodule
+
 bind voq_queue_state context_limit u_context_limit (
     .clk       (clk),
     .core_rst  (core_rst),
-    .ctx_valid (ctx_valid)
+    .ctx_valid (ctx_valid),
+    .allocate  (pick_takes & ~pm_merge)
+);
+
+bind voq_release context_free_at_pick u_context_free_at_pick (
+    .clk           (clk),
+    .core_rst      (core_rst),
+    .pick_enable   (pick_enable),
+    .rd_pick_valid (rd_pick_valid),
+    .ctx_valid     (ctx_valid)
 );
