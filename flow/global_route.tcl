@@ -36,8 +36,11 @@ if {[regexp {\[(WARNING|ERROR) GRT-\d+\][^\n]*congestion[^\n]*} [utl::teeStringE
     puts "global route after the repair overflows: $found"
 }
 
-# Antenna repair again here, on the nets that the repair split or moved, kept rerouting the band's overflow for over
-# a quarter of an hour. The ECO stage repairs what is left on the detailed wires.
+# antennas
+# Jumpers and diodes go in on the global route's wires with a margin, so that the detailed route lays them with the
+# rest. Repaired only on the detailed wires, 491 nets took 1,688 diodes there, and the route that followed started
+# again from 44,019 markers.
+repair_antennas ${cell_prefix}diode_2 -iterations 3 -ratio_margin $global_route_antenna_margin
 check_placement -verbose
 global_connect
 

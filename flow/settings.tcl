@@ -43,16 +43,16 @@ set horizontal_pin_layer met3
 set vertical_pin_layer met2
 
 # macro rows, west to east
-# The banks are R0 in the north row and MX in the south row, and the queue-state and statistics macros MX and R0,
-# so that the read port that each one uses faces the band.
+# Every macro is MX in the north row and R0 in the south row, so that port 1, the read port whose data each one uses,
+# faces the band.
 set north_row {
-    u_core.u_desc_store.u_bank0.u_sram R0
-    u_core.u_desc_store.u_bank1.u_sram R0
+    u_core.u_desc_store.u_bank0.u_sram MX
+    u_core.u_desc_store.u_bank1.u_sram MX
     u_core.u_queue_state.u_qstate.u_sram MX
 }
 set south_row {
-    u_core.u_desc_store.u_bank2.u_sram MX
-    u_core.u_desc_store.u_bank3.u_sram MX
+    u_core.u_desc_store.u_bank2.u_sram R0
+    u_core.u_desc_store.u_bank3.u_sram R0
     u_core.u_release.u_stats.u_sram R0
 }
 
@@ -129,7 +129,9 @@ set global_route_setup_margin 0.15
 # A net that the global route led more than this far beyond its pins' box takes that box as its guides, where its pins
 # stand in the band and its guides leave it, or where it is a clock net.
 set straighten_distance 100.0
-# Antennas are repaired on the detailed wires, in up to this many rounds, each with this ratio margin (per cent).
+# Antennas are repaired on the global route's wires with this ratio margin (per cent), and what the detailed wires
+# still break in up to this many rounds, each with the second margin.
+set global_route_antenna_margin 20
 set antenna_rounds 3
 set antenna_margin 10
 set fill_cells [list ${cell_prefix}fill_8 ${cell_prefix}fill_4 ${cell_prefix}fill_2 ${cell_prefix}fill_1]

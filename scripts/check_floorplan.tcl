@@ -29,8 +29,8 @@ set aspect_tolerance 0.1
 set least_channel 30.0
 set planned_signal_layers {met1 met2 met3 met4}
 set planned_rows {
-    north {u_core.u_desc_store.u_bank0.u_sram R0 u_core.u_desc_store.u_bank1.u_sram R0 u_core.u_queue_state.u_qstate.u_sram MX}
-    south {u_core.u_desc_store.u_bank2.u_sram MX u_core.u_desc_store.u_bank3.u_sram MX u_core.u_release.u_stats.u_sram R0}
+    north {u_core.u_desc_store.u_bank0.u_sram MX u_core.u_desc_store.u_bank1.u_sram MX u_core.u_queue_state.u_qstate.u_sram MX}
+    south {u_core.u_desc_store.u_bank2.u_sram R0 u_core.u_desc_store.u_bank3.u_sram R0 u_core.u_release.u_stats.u_sram R0}
 }
 set planned_sides {
     west {enq_* s_axi_*}
