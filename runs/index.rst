@@ -605,6 +605,6 @@ clocks.
      - -2.65
      - 
      - 12 gcells at the first global route
-     - 0 markers after 22 passes, then 31,468 after the antenna repair's 1,688 diodes (stopped); -1.528 ns on the route's own extraction; tree 2.218 ns, skew 0.723 ns
+     - 0 markers after 22 passes, then 31,468 after the antenna repair's 1,688 diodes (stopped); -1.427 ns on the route's own extraction; tree 3.726 ns, skew 0.573 ns (first read as -1.528 ns and 2.218/0.723 ns with the clock nets' parasitics missing)
      - 56.9% utilization after placement, 60.9% after the global route stage
      - ``routing.rst``

@@ -24,7 +24,7 @@ Since then the RTL and the flow have changed, and no sign-off run has been recor
   until that change goes in with the burst fix.
 - The flow now has one detailed route and one ECO stage, antennas are repaired on the detailed wires, long clock nets
   take a wider wire, and every stage runs at 8 threads. Its first run from synthesis routed clean (0 markers after 22
-  passes) at -1.528 ns before the ECO, with the tree at 2.218 ns insertion and 0.723 ns skew; the antenna repair on the
+  passes) at -1.427 ns before the ECO, with the tree at 3.726 ns insertion and 0.573 ns skew; the antenna repair on the
   routed wires then reopened the route, and the run stopped there (`runs/routing.rst`, new flow).
 
 ## Targets and results
