@@ -2,16 +2,17 @@ Burst study: one bank under a whole burst
 =========================================
 
 A frame must leave as one burst, the block must take one descriptor and send one in every cell time, and a frame must
-start within 7 cycles of becoming eligible. Today the chase and every descriptor write share port 0 of a bank, so when a
-queue's frames and the packets behind them all lie in one bank, the writes wait in the bank write buffer and the chase
-stops for them (DR-15). A larger buffer (the candidate fix) cannot help, because one bank's port 0 is asked for more
-accesses than it has cycles. We propose to move the chase to port 1, keep port 0 for writes alone, and take each
-allocation from a descriptor that the chase has just read. This removes the write buffer and the wait it causes, and it
-makes the descriptor store about 52,000 um2 smaller, not 27,000 um2 larger. The cost is a swap of the banks' orientation
-so that port 1 faces the band, and a longer wire to some of the port-1 address pins on the chase path.
+start within 7 cycles of becoming eligible. The chase and every descriptor write used to share port 0 of a bank, so when
+a queue's frames and the packets behind them all lay in one bank, the writes waited in the bank write buffer and the
+chase stopped for them (DR-15). A larger buffer (the candidate fix) cannot help, because one bank's port 0 is asked for
+more accesses than it has cycles. The RTL therefore reads the chase on port 1, keeps port 0 for writes alone, and takes
+each allocation from a descriptor that the chase has just read. This removes the write buffer and the wait it caused,
+and the descriptor store and free list shrink instead of growing. The cost is a swap of the banks' orientation so that
+port 1 faces the band, which the floorplan has not yet taken, and a longer wire to some of the port-1 address pins on
+the chase path.
 
-Bank ports today
-----------------
+Bank ports before the change
+----------------------------
 
 Each bank is a ``sky130_sram_2kbyte_1rw1r_32x512_8`` with a read-write port 0 and a read-only port 1. The typical
 Liberty view gives both ports the same delay and setup tables (clock to data from 0.383 ns, address setup 0.103 ns).
@@ -20,7 +21,7 @@ Liberty view gives both ports the same delay and setup tables (clock to data fro
    :header-rows: 1
 
    * - Port
-     - Use today
+     - Former use
      - Load at sustained traffic
    * - bank port 0
      - every chase read, the read past each closed frame's end, every enqueue write, every splice write, initialization
@@ -30,7 +31,7 @@ Liberty view gives both ports the same delay and setup tables (clock to data fro
        allocation and performed in the E cycle after it
      - at most one read per cell time, in one bank, so 1 of the 8 bank-port-1 slots of a cell time
 
-So port 1 of the four banks is idle at least seven eighths of the time. The queue-state and statistics macros are not
+So port 1 of the four banks was idle at least seven eighths of the time. The queue-state and statistics macros are not
 part of the problem and keep their port use.
 
 Why no buffer size is enough
@@ -56,7 +57,7 @@ sustained rate, port 0 of that bank must serve:
    * - total against 2n cycles
      - 2n + 2
 
-The bank is short by two accesses per frame. At n = 31 a frame then takes 64 cycles instead of 62 (2.06 cycles per
+On the former port use the bank is short by two accesses per frame. At n = 31 a frame then takes 64 cycles instead of 62 (2.06 cycles per
 release against 2.0). At n = 1 the four accesses take two cell times, so one-descriptor frames leave at half the rate
 while packets keep arriving. A buffer only moves the shortfall in time, and the start check that keeps the buffer
 bounded turns it into the gaps of DR-15 and DR-17. This is the review's remark that no buffer size lets one bank send
@@ -67,14 +68,14 @@ DR-15 case.
 Can a one-bank free list arise
 ------------------------------
 
-Yes, from legal traffic, and ``test=same_bank`` already builds it. After reset the tail slot of queue q is descriptor q,
+Yes, from legal traffic, and ``test=same_bank`` builds it. After reset the tail slot of queue q is descriptor q,
 so the first packet of every queue whose destination is a multiple of four lands in bank 0. With ``DEST_RESERVE`` at 0
 and every ``CREDIT_LIMIT`` at 0 (both legal values), the run fills the pool from the other destinations and then raises
 the limits of destinations 0, 4, ..., 28. Only those one-descriptor frames leave, so the free list holds 8 x
 ``NUM_CLASSES`` descriptors, all in bank 0 (the run checks ``FREE_COUNT`` for this).
 
-The bank avoidance cannot undo this. An allocation takes the head, or the second entry when only the second avoids the
-bank of the queue's tail slot. It therefore only swaps the first two entries of the list and never changes which banks
+The former bank avoidance could not undo this. An allocation took the head, or the second entry when only the second avoids the
+bank of the queue's tail slot. It therefore only swapped the first two entries of the list and never changed which banks
 the list holds. With every entry in bank 0 both candidates are in bank 0, the head is taken, and every queue's
 descriptors from then on are chained through bank 0. The state also keeps itself going. While the other destinations
 stay without credit, every descriptor that comes back was allocated from the one-bank list, so the list stays in bank 0
@@ -103,7 +104,7 @@ Options
 -------
 
 Areas are from quick syntheses of the descriptor store alone with the flow's mapping script at the slow corner, without
-scan (see "What was run"). The chosen option's figure comes from a sketch of the store that has not been simulated.
+scan (see "What was run"). The chosen option's figure is that of the RTL's store.
 
 .. list-table::
    :header-rows: 1
@@ -118,11 +119,11 @@ scan (see "What was run"). The chosen option's figure comes from a sketch of the
      - port 0 needs 2n + 2 per 2n cycles; a write is lost (DR-16); 36-cycle gap (DR-17)
      - 87,535 um2, 1,199 flops (+27,273 um2, +601 flops, +880 cells)
    * - B. Allocation that keeps a reserve in every bank
-     - as today
+     - as before
      - fails the back-to-back case above; changes the waiting capacity in the interface
-     - today's plus about 100 flops for four lists (estimate, not synthesized)
+     - the former store plus about 100 flops for four lists (estimate, not synthesized)
    * - C. Wider eligibility
-     - as today
+     - as before
      - rate unchanged, so the throughput target still fails
      - no change
    * - D. Chase on port 1, prefetch stays on port 1 after the chase
@@ -136,8 +137,8 @@ scan (see "What was run"). The chosen option's figure comes from a sketch of the
    * - F. Chosen: chase and list reads on port 1, writes alone on port 0, allocation from the chase
      - see below
      - port 1 needs n + 1 plus list reads only where the chase leaves room; port 0 needs at most two writes per cell time
-     - sketch 8,372 um2, 119 flops, of which about 1,100 um2 and 44 flops are a write register that the chosen slot
-       plan leaves out (today 60,262 um2, 598 flops)
+     - RTL 3,607 um2, 29 flops, and the free list 4,000 um2, 82 flops (before: 60,262 um2, 598 flops, and 3,289 um2,
+       58 flops)
 
 Options D and E show that moving the chase alone is not enough. The free list's read of the head's next field needs a
 third access per cell time in the worst bank, on whichever port it is put. Option F removes that read in steady traffic,
@@ -156,53 +157,67 @@ Port use
      - E cycles
      - R cycles
    * - bank port 1
-     - chase read, else a free-list read
-     - chase read, else a free-list read
+     - chase read
+     - chase read, else the free-list read of the head
    * - bank port 0 (pins)
-     - splice write, from a register
+     - splice write, from the splice register
      - enqueue write, straight from the enqueue's modify stage
    * - bank port 0 (performed)
      - enqueue write of the previous R cycle
      - splice write of the previous cell time
 
-Port 1 works as port 0 does today. The chase's next pointer goes from the bank output through the bank select to the
-address pins within the half cycle and takes the bank whenever it needs it. A free-list read is placed on the pins of
-the head's bank in every cycle in which it may be useful, and it counts as performed only if the chase did not take that
-bank (the registered ``chase_used`` decides, as it decides today whether a buffered write was performed).
+Port 1 works as port 0 did before. The chase's next pointer goes from the bank output through the bank select to the
+address pins within the half cycle and takes the bank whenever it needs it. The free list's read of its head is placed
+on the pins of the head's bank in an E cycle and performed in the R cycle after it. It counts as performed only if the
+chase did not take that bank (the registered ``chase_used`` decides).
 
 Port 0 only writes. The enqueue's packet write is decided in the R cycle of its modify stage from registers (the tail
-slot, the allocated pointer, the frame fill and the reservation flags) and drives the bank's pins in that cycle, so it
-is performed in the E cycle after it. The splice write of the cell time's returned chunk is held in one register (valid,
-address, next pointer) and performed in the R cycle after. Each bank can thus take one enqueue write and one splice
-write in every cell time, whatever their banks, and no write ever waits. Initialization writes port 0 as today.
+slot, the allocation register, the frame fill and the reservation flags) and drives the bank's pins in that cycle, so it
+is performed in the E cycle after it. The splice write of a cell time's returned descriptor is held in one register
+(valid, address, next pointer), drives the pins in the next E cycle and is performed in the R cycle after that. Each
+bank can thus take one enqueue write and one splice write in every cell time, whatever their banks, and no write ever
+waits. Initialization writes port 0 as before. ``dout0`` is left open.
 
 Allocation
 ~~~~~~~~~~
 
-The free list keeps an allocation register (one pointer and a valid bit, in place of today's ``head``), the list head
-(in place of ``head_next``), the tail and the length. An allocation in an R cycle always takes the allocation register.
-The register is refilled in two ways:
+The free list keeps an allocation register (``alloc_ptr`` and ``alloc_full``, in place of the former ``head``), the list
+head (in place of ``head_next``), the tail and the length. An allocation in an R cycle always takes the allocation
+register. Everything in the free list changes only at the end of R cycles. If the register has room there (it was empty
+or has just been allocated), it takes, in this order:
 
-* At the end of each R cycle, the first descriptor that the chase read in that cell time is put into it, if it has room.
-  The other descriptor of the cell time goes back to the list as today's chunk, with one splice write unless it is
-  linked to the list's tail.
-* In any cycle in which it has room and the chase leaves the head's bank free, a free-list read moves the head into it
-  and loads the head's next field as the new head. A list of one entry needs no read. A read whose address matches the
-  pending splice write takes the splice's word and leaves the macro alone (R2-2).
+#. the first descriptor that the chase read in the cell time. The cell time's other descriptor, if any, goes onto the
+   list's tail.
+#. the list head, if the head was read in this R cycle. Its next field becomes the new head.
+#. the list head without a read, if the list holds one descriptor.
 
-The free count is the list length plus the register's valid bit. A list read moves a descriptor between the two, so the
-sum changes only at the end of R cycles, on the same edge as the waiting counts, as the reservation needs. At the end of
-initialization the register holds the first free descriptor and the list starts at the second. The bank avoidance
-(``take_second``, ``alloc_avoid_bank``) serves no purpose any more and goes.
+Without room, both descriptors of the cell time go onto the list. A chunk that joins a non-empty list is spliced with
+one write of the old tail's next field. The RTL makes that write even when the chunk already follows the tail in chase
+order, because the E-cycle slot of port 0 is free for it in every cell time, so the release no longer tracks whether a
+chunk is linked. A chunk that joins an empty list becomes the list, with no write.
 
-The register never runs empty while the list holds descriptors. A chase access that is not a read of a frame's
-descriptor is a read past a frame's end, and it only happens in the cycle right after a read of a descriptor. So in
-every cell time there is either a read that refills the register at the end of the R cycle, or a cycle in which the
-head's bank is free for a list read. A list read can be performed at most every other cycle, because the new head must
-be registered before it goes on the pins, and that is still one per cell time. An exhaustive check of this abstraction
-(below) finds no cycle in which an allocation finds the register empty, with one entry or with two. It also shows that a
-list read limited to one in three cycles would fail, so the new head's half-cycle path from ``dout1`` into its register
-must stay (today's ``prefetch_next`` path is the same).
+The list read is placed on the pins in an E cycle when the list holds two or more descriptors and the register may have
+room at the end of the next R cycle, which is when it is empty or the enqueue's modify stage is loaded for that R cycle
+(``alloc_next``). The free count is the list length plus the register's valid bit. Both change only at the end of R
+cycles, on the same edge as the waiting counts, as the reservation needs. At the end of initialization the register
+holds the first free descriptor and the list starts at the second. The bank avoidance (``take_second``,
+``alloc_avoid_bank``) is gone.
+
+The register never runs empty while the free count is above zero. A chase access in an R cycle is either a read of a
+descriptor or a read past a frame's end, and the latter always follows a read in the E cycle. So at the end of every R
+cycle with room, either the chase read something in that cell time, or the head's bank was free for the list read. A
+PDR proof on the queue core (``tests/formal/free_list_allocation.sby``) shows that every allocation finds the register
+valid, with the enqueue's outputs, the picks, ``fab_ready`` and the SRAM data free in every cycle, given only what the
+enqueue guarantees: an allocation comes in an R cycle of the initialized core, after ``alloc_next`` and while the free
+count is above zero.
+
+The first drawing of this design let a list read happen in any cycle in which the head's bank was free, at most every
+other cycle, and filled the register from the chase only at the end of R cycles. That fails (DR-20). With an allocation
+in every cell time and the chase stopped for the output stage, the list reads settle into completing at the end of E
+cycles. When the stopped frame resumes with its start on the head's bank in the R cycle right after such an
+allocation, the chase takes the bank from the next list read, and its own read refills the register only at the end of
+the following R cycle, after the next allocation has found it empty. Keeping list reads to R cycles ties every refill to
+the same edge as the allocations.
 
 Hazards
 ~~~~~~~
@@ -211,25 +226,43 @@ The chase never needs forwarding. A packet write is performed in the E cycle aft
 chase read of that descriptor is the cycle after that. The case is an aged one-descriptor frame whose pick read, in the
 same R cycle, takes the word being modified, is decided in the next E cycle and is read in the R cycle after it. A
 splice write only changes the free list's tail, which the chase never reads. Once that descriptor is allocated, the
-first packet written into it comes at least three cycles after the splice write. So the chase's forwarding mux goes, and
-one mux level leaves the half-cycle path.
+first packet written into it comes at least three cycles after the splice write. So the chase's forwarding mux is gone,
+and one mux level has left the half-cycle path.
 
-A free-list read compares its address with the one splice register, which holds the write from the end of its R cycle
-until the end of the cycle in which it is performed. When the two match in the cycle the write is performed, the port-1
-read is not made.
+A free-list read compares the head with the splice register when it goes on the pins in the E cycle. The register holds
+its write from the end of its R cycle until the end of the R cycle in which it is performed, so a match means that the
+head's next field is still being written. The read then takes the next pointer from the register, and the macro is not
+read (R2-2).
 
 One same-word read and write remains: a read past a frame's end can read the queue's tail slot in the cycle in which
-that queue's next packet is written there. The read is discarded. Today's design already relies on a port-0 write
-completing while port 1 reads the same word (the prefetch, R2-2). The kit's behavioral model performs the write and
-prints a warning.
+that queue's next packet is written there. The read is discarded. The former design relied on a port-0 write completing
+while port 1 read the same word (the prefetch, R2-2). The kit's behavioral model performs the write and prints a
+warning, and the testbench's model performs it and returns the inverted word.
 
 Floorplan
 ~~~~~~~~~
 
-The read port whose data is used must face the band, so the banks take the orientations that ``u_qstate`` and
-``u_stats`` have today: MX in the north row and R0 in the south row. ``dout1`` (32 pins on the macro's top edge) then
-faces the band, and port 0, which now only writes, faces the die edge. ``dout0`` is left open, so the output buffers of
-DR-11 in the die-edge channel go.
+The read port whose data is used must face the band, so the banks must take the orientations that ``u_qstate`` and
+``u_stats`` have: MX in the north row and R0 in the south row. ``dout1`` (32 pins on the macro's top edge) then faces
+the band, and port 0, which now only writes, faces the die edge. ``dout0`` is left open, so the output buffers of DR-11
+in the die-edge channel go. The floorplan still places the banks as before (R0 north, MX south), so this swap is still to
+be made in the flow and in the floorplan check.
+
+.. list-table:: Bank pins in use
+   :header-rows: 1
+
+   * - Pins
+     - Use
+   * - ``clk0``, ``clk1``
+     - core clock
+   * - ``csb0``, ``addr0[8:0]``, ``din0[31:0]``
+     - packet, splice and initialization writes
+   * - ``web0``, ``wmask0[3:0]``
+     - tied low and high, every access on port 0 writes a whole word
+   * - ``dout0[31:0]``
+     - open
+   * - ``csb1``, ``addr1[8:0]``, ``dout1[31:0]``
+     - chase reads and free-list reads
 
 The address pins of port 1 are not where those of port 0 are. From the macro LEF, with the band-side edge as zero:
 
@@ -237,8 +270,8 @@ The address pins of port 1 are not where those of port 0 are. From the macro LEF
    :header-rows: 1
 
    * - Pins
-     - Today (port 0)
-     - Chosen (port 1)
+     - Port 0 (before)
+     - Port 1 (now)
    * - data out
      - band edge
      - band edge
@@ -263,7 +296,7 @@ chase logic.
 Cases worked
 ------------
 
-The tables follow the chosen schedule by hand. They have not been run on RTL.
+The first two cases are what ``test=same_bank`` runs on the RTL. The others were followed by hand.
 
 Two same-bank frames back to back (``test=same_bank``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,8 +329,9 @@ middle of the burst, with d1, d2, ... the descriptors in chase order:
      - d5 allocated; d7 put in; d8 is the chunk
 
 Each port does one access per cycle. The 22 reads take 22 consecutive cycles, because the second frame is of the same
-queue and follows straight on. ``fab_valid`` stays high through both frames. Today the buffer reaches nine entries at
-the second frame's ninth descriptor and the burst stops for three cycles.
+queue and follows straight on. ``fab_valid`` stays high through both frames, and the run sends all three frames in one
+burst each. With the write buffer the buffer reached nine entries at the second frame's ninth descriptor and the burst
+stopped for three cycles.
 
 One-descriptor frames from one bank, sustained
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,9 +363,10 @@ free list is in bank 0.
      - idle
      - a allocated; b put in
 
-One frame leaves per cell time, port 1 is busy every cycle, port 0 half the time, and the list is never read. Today the
-same traffic asks bank 0's port 0 for four accesses per frame (read, read past the end, packet write, splice write) and
-sends one frame per two cell times.
+One frame leaves per cell time, port 1 is busy every cycle, port 0 half the time, and the list is never read. The former
+port use asked bank 0's port 0 for four accesses per frame (read, read past the end, packet write, splice write) and
+sent one frame per two cell times. ``test=same_bank`` sends the one-descriptor frames of the bank-0 queues this way
+before its two long frames.
 
 A splice behind a one-descriptor frame (DR-16)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,7 +389,7 @@ with the candidate fix.
 A list read blocked by a read past the end
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The list head H is in bank 0, and the chase ends a frame there.
+The list head H is in bank 0, and the chase ends a frame there. A packet is allocated in every R cycle.
 
 .. list-table::
    :header-rows: 1
@@ -363,36 +398,37 @@ The list head H is in bank 0, and the chase ends a frame there.
      - Bank 0 port 1
      - Allocation register
    * - 300 E
-     - chase reads the frame's last descriptor f
+     - chase reads the frame's last descriptor f; H on the pins for the list read
      - x
    * - 301 R
      - read past f's end; the list read of H loses the bank
      - x allocated; f put in at the end of 301
    * - 302 E
-     - idle (the next frame is not picked yet)
-     - f, full, so no list read is needed
+     - idle (the next frame is not picked yet); H on the pins again
+     - f
    * - 303 R
      - list read of H
      - f allocated; H put in, and H's next field becomes the head
 
-A list read loses its bank only to a chase access. That access is either a read of a descriptor, which refills the
-register itself, or a read past an end, which always follows such a read.
+A list read loses its bank only to a chase access. In an R cycle that access is either a read of a descriptor, which
+refills the register itself, or a read past an end, which always follows such a read in the E cycle.
 
 A packet read right after its write (DR-6)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Packet P is linked into the tail slot T of a queue whose open frame has aged, in R cycle r. The write drives T's bank
 pins in r and is performed in E r + 1. The pick read of the queue in r takes the modified word, so the frame includes P.
-The decision is in E r + 1, the start address goes on the pins in r + 1, and T is read in R r + 2, from the macro. Today
-the same read is served from the write buffer whenever the write is still waiting.
+The decision is in E r + 1, the start address goes on the pins in r + 1, and T is read in R r + 2, from the macro. With
+the write buffer the same read was served from the buffer whenever the write was still waiting.
 
 The last free descriptor and a splice (R2-2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The list holds only F, and the chunk D is spliced in R cycle r, so F.next = D is loaded into the splice register and
-performed in R r + 2. A list read of F in E r + 1 or R r + 2 matches the splice register and takes D from it, and in r +
-2 the macro is not read. If instead the register takes F in the same cycle r in which D is spliced (a list of one needs
-no read), the list becomes D's chunk and the splice write is not kept, as ``empty_after_alloc`` does today.
+The list holds only F, and a chunk D joins it in R cycle r, so F.next = D is loaded into the splice register, drives the
+pins in E r + 1 and is performed in R r + 2. A list read of F goes on the pins in E r + 1, matches the splice register,
+and takes D from it in r + 2, where the macro is not read. The register cannot take F without a read in the same cycle
+r, because a cell time with a chunk always fills a register that has room from the chunk itself, so the splice write and
+the move of the list's last entry never meet.
 
 Area
 ----
@@ -404,7 +440,7 @@ Area
      - Cells
      - Flops
      - Area (um2)
-   * - today (``main``)
+   * - with the write buffer
      - 10,225
      - 598
      - 60,262
@@ -416,99 +452,125 @@ Area
      - 1,381
      - 119
      - 8,372
+   * - RTL
+     - 751
+     - 29
+     - 3,607
 
 The candidate's difference (+880 cells, +27,273 um2) agrees with the figure in the design review (+899, +27,400), and
-today's 598 flops match the flow netlist, so the method is close to the flow. The sketch has a 44-flop register for the
-enqueue write that the chosen slot plan leaves out, and it lacks the few changes in the free list and the release (the
-allocation register takes the place of ``head``, the chunk logic changes, the buffer checks go). We estimate the change
-at about -52,000 um2 (give or take 15%), -8,800 cells and about -500 flops. In gates it replaces, per bank, a 12-way
-candidate search and a 41-bit 12:1 mux with a 2:1 mux, and, on the chase and prefetch reads, 12 address compares and
-their muxes with one compare.
+the 598 flops of the store with the write buffer match the flow netlist, so the method is close to the flow. The free
+list grows from 3,289 um2 and 58 flops to 4,000 um2 and 82 flops (the allocation register, the splice register and the
+refill), so the two units together shrink by about 56,000 um2, against the 52,000 um2 that the sketch gave. In gates
+the change replaces, per bank, a 12-way candidate search and a 41-bit 12:1 mux with a 2:1 mux, and, on the chase and
+prefetch reads, 12 address compares and their muxes with none on the chase and one on the list read.
 
-This has a side effect on the outline. At the start of placement the routed run had 269,271 um2 of cells and taps at
-45.4%. About 214,000 um2 (taps scale with the area, not the cells) would give about 36% in the frozen outline. Keeping
-45% would take about a fifth of the placeable area away, roughly 60 um of band height, for a die of about 2037 x 1200 um
-(1.7:1), which still meets the die-area goal. The class count is the other lever. From the block plan's per-class
-figures and an average of 6.9 um2 per cell, 4 classes would give about 29,500 synthesized cells and 38%, and 5 classes
-about 33,200 cells and 42%, nearer the specification's 35,000 instances than 3 classes (about 26,200). These are
-estimates from the sketch. The choice belongs to the architects, and logic must not be added to reach a size.
+The flow's synthesis of the whole block (``make synth``, which counts the six macros among the cells) shrinks as
+follows. The rows at 4 and 5 classes are the same RTL with ``NUM_CLASSES`` changed.
 
-RTL and flow changes
---------------------
+.. list-table:: Flow synthesis, slow-corner mapping, no scan
+   :header-rows: 1
 
-* ``voq_desc_store``: remove the write buffer, its occupancy count and ``buffer_count``, and the chase and prefetch
-  compares. Port 1 of each bank takes the chase address (continue or start) or the free-list read address, with
+   * - RTL
+     - Cells
+     - Flops
+     - Standard-cell area (um2)
+   * - with the write buffer, 3 classes (commit 2a23fd4)
+     - 34,980
+     - 4,162
+     - 240,664
+   * - port-1 store and three contexts, 3 classes
+     - 26,082
+     - 3,574
+     - 185,789
+   * - the same at 4 classes
+     - 29,463
+     - 4,121
+     - 211,683
+   * - the same at 5 classes
+     - 32,920
+     - 4,671
+     - 237,792
+
+This has a side effect on the outline, which is frozen. At the start of placement the routed run had 269,271 um2 of
+cells and taps at 45.4%. Scaled by the synthesized area, the new RTL at 3 classes would start at about 35% in the same
+outline, an estimate that no floorplan run has checked. Keeping 45% would take part of the band's height away, which
+still meets the die-area goal. The class count is the other lever: 5 classes come nearest the specification's 35,000
+instances and still stay below the former standard-cell area. The choice belongs to the architects, and logic must not
+be added to reach a size.
+
+RTL changes
+-----------
+
+* ``voq_desc_store``: the write buffer, its occupancy count and ``buffer_count``, and the chase and prefetch compares
+  are gone. Port 1 of each bank takes the chase address (continue or start) or the free-list read address, with
   ``chase_used`` deciding whether the list read was performed. Chase data comes from ``dout1`` with no forwarding. Port
-  0 takes the enqueue write in R cycles from the enqueue's outputs, the splice register in E cycles, and initialization.
-  The list read's data goes from ``dout1`` into the new head's register, or comes from the splice register on a match.
-* ``voq_free_list``: an allocation register (in place of ``head``) and the list head (in place of ``head_next``), refill
-  from the release's first read of each cell time or from a list read, free count as list length plus the register's
-  valid bit, initialization loading the first two free descriptors, and the splice rules for a list emptied in the same
-  cycle. Remove ``take_second`` and ``alloc_avoid_bank``.
-* ``voq_release``: ``go`` and the frame start no longer look at the buffer. The returned descriptors of a cell time are
-  split into the one for the allocation register and the chunk, whose ``splice_linked`` becomes "the previous read in
-  chase order went to the list and this chunk continues it". A frame resumed after a stop counts as linked, as in the
-  candidate fix. The three contexts of DR-14 can come in the same change, since their proof covers the store anyway.
-* ``voq_enqueue``: ``desc_wr_*`` drive the pins in the R cycle, so only ``desc_wr_commit`` is needed, and
-  ``alloc_avoid_bank`` goes.
-* ``voq_core``: wiring. ``voq_sram_512x32`` is unchanged, and ``dout0`` is left open.
-* Flow: bank orientations in ``flow/settings.tcl`` (north MX or R180, south R0 or MY) and the expected orientations in
-  ``scripts/check_floorplan.tcl``. The SRAM row snap uses the top edge, which must be checked for the new orientations.
-* Documents: the descriptor store and free list section, the port table and the floorplan of the block plan, the model
-  document, and design review rows for the new architecture. DR-15 to DR-18 are then answered by it. The interface
-  document needs no change, since the eligibility table, ``FREE_COUNT`` and the drop rules keep their meaning.
+  0 takes the enqueue write in R cycles, the splice register in E cycles, and initialization.
+* ``voq_free_list``: the allocation register, the list head, tail and length, and the splice register. Refill at the
+  end of R cycles from the chase's first read of the cell time, from the list read, or from a list of one, and the free
+  count as list length plus the register's valid bit. ``take_second`` and ``alloc_avoid_bank`` are gone.
+* ``voq_release``: ``go`` and the frame start no longer look at a buffer, and ``splice_linked`` is gone. The release
+  and the queue state have three contexts (DR-14), and ``pick_enable`` has no free-context term.
+* ``voq_enqueue``: ``desc_wr_*`` drive the pins in the R cycle and are valid only for an accepted packet,
+  ``alloc_avoid_bank`` is gone, and ``alloc_next`` tells the free list that the modify stage is loaded.
+* ``voq_core``: wiring. ``voq_sram_512x32`` is unchanged.
+
+Still to do outside the RTL: the bank orientations in ``flow/settings.tcl`` (north MX or R180, south R0 or MY) and the
+expected orientations in ``scripts/check_floorplan.tcl``, with a check that the SRAM row snap, which uses the top edge,
+holds for the new orientations. The pipeline model still describes the write buffer.
 
 Tests and proofs
 ----------------
 
-* ``test=same_bank``: the two 11-descriptor frames in one burst each (fails today), and, within the same run because the
-  testbench keeps to 12 runs, a 31-descriptor frame from bank 0 behind a one-descriptor frame of another queue, a frame
-  of another queue waiting behind it with its latency in ``FIGURE release_latency_cycles``, and a sustained phase at
-  frame sizes 1 and 31 with the one-bank free list, which measures the cycles per enqueue and per release over a steady
-  window and fails above 2.0. Today's RTL cannot pass it.
+* ``test=same_bank``: the two 11-descriptor frames leave in one burst each, and the third behind them too. The
+  testbench does not yet run the 31-descriptor frame behind a one-descriptor frame of another queue (DR-16), the frame
+  of another queue waiting behind a same-bank burst (DR-17), or a sustained phase with a one-bank free list.
 * ``test=banks``: aged one-descriptor frames at full rate and the free list emptied and refilled, for DR-6 and R2-2.
-* Assertions in the store: an allocation always finds the register valid, each port of each bank has at most one access
-  per cycle, and a port-1 read whose data is used never meets a port-0 write of the same word.
-* A proof on the queue core like ``make prove-contexts`` (enqueue, picks, ``fab_ready`` and SRAM data free in every
-  cycle): the allocation register is valid at every allocation while the free count is above zero. The abstraction
-  described under "What was run" is the model for it. ``make prove-contexts`` must be run again, since it includes the
-  store.
-* The pipeline model: the write buffer is replaced by the two write slots, the allocation register and the list read
-  that yields to the chase. It keeps its checks of ownership, order and deadlock. Each counterexample becomes a test.
-* Flow: a placement trial with the new orientations that reports the chase hop, the enqueue's write path to the far
-  port-0 pins and the capacitance of ``dout1``.
+* ``tests/formal/free_list_allocation.sby``: the allocation register is valid at every allocation (above), with a
+  self-test that fails once an allocation may come unannounced. It has no make target yet.
+* ``make prove-contexts`` and ``make prove-scheduler`` include the store and pass on the RTL.
 
 What stays uncertain
 --------------------
 
-* Whether a port-0 write completes when port 1 reads the same word in the same cycle. The chosen design needs it only
-  for a discarded read past a frame's end, and today's design already relies on it for the prefetch. The kit's
-  behavioral model performs the write, but the macro has no characterization of it.
+* Whether a port-0 write completes when port 1 reads the same word in the same cycle. The design needs it only for a
+  discarded read past a frame's end. The kit's behavioral model performs the write, but the macro has no
+  characterization of it.
 * The chase hop with the port-1 address pins, estimated at 0.1 to 0.3 ns more at the slow corner, less the forwarding
-  mux. The SRAM figures are typical only, as for every half-cycle path here.
+  mux. The SRAM figures are typical only, as for every half-cycle path here. The list read's next pointer also goes from
+  ``dout1`` into a register within the half cycle, like the former prefetch.
 * The enqueue write now drives the far port-0 pins straight from the modify stage. The path has a full cycle and we
   expect about 4 to 6 ns, but it is not measured.
-* The area rests on a sketch that has not been simulated, and the effect on utilization and on the class choice is still
-  to be decided.
-* The claim that the allocation register never runs empty rests on an abstraction of the chase. The RTL proof above is
-  still to be written.
+* No flow stage beyond synthesis has been run on the new RTL, and the effect on utilization and on the class choice is
+  still to be decided.
 
 What was run
 ------------
 
-All of it was run in a scratch directory, and nothing in the repository was changed.
+For the choice of design, in a scratch directory and without changing the repository:
 
-* Quick syntheses of ``voq_desc_store`` on ``main`` and on the candidate branch, of ``voq_free_list`` on ``main`` (3,289
-  um2, 58 flops) and of the unsimulated sketch, with yosys, the slow-corner Liberty, the flow's list of cells not to use
-  and its ABC script, without scan.
+* Quick syntheses of ``voq_desc_store`` with the write buffer and on the candidate branch, of ``voq_free_list`` with the
+  prefetch (3,289 um2, 58 flops) and of an unsimulated sketch, with yosys, the slow-corner Liberty, the flow's list of
+  cells not to use and its ABC script, without scan.
 * A random port model in Python (20 seeds of 20,000 cycles for each of four traffic mixes, at ``fab_ready`` of 100, 75
   and 50%, with one or all four banks). No allocation found the register empty once it was filled at initialization. The
   port limits hold by construction in that model, so it checks only the allocation.
-* An exhaustive search over the abstraction (cell phase, register fill, list-read wait, last access a read, returned
-  reads pending), with the chase's access and the allocation free in every cycle and the list non-empty. It reaches at
-  most 5 states and no miss with one or two entries, and it fails when list reads are limited to one in three cycles.
+* An exhaustive search over an abstraction of the allocation (cell phase, register fill, list-read wait, last access a
+  read, returned reads pending). It found no miss, but its chase could not stop and resume in either phase, so it
+  missed DR-20.
 * Pin positions from the macro LEF and port timing from its typical Liberty view, and the kit's behavioral model for the
   same-word read and write.
 
-Apart from the area sketch, no RTL of the chosen design was written, none of it was simulated, and no flow stage was
-run with the new orientations.
+On the RTL:
+
+* The whole testbench, coverage and mutants through ``signoff`` (``--only lock,design,bench,coverage,mutants``):
+  the 12 runs pass (``test=same_bank``: 3 of 3 frames in one burst, latency 4), with 2.000 cycles per enqueue, 1.997
+  per release, 2.000 for one busy queue and a release latency of 6 cycles at most. Coverage reaches 100% of lines
+  (653) and 99.5% of branches (370 of 372). The mutants are caught 28 of 30 and 20 of 20, and the two survivors (the
+  reset of ``stat_ack`` and the reset value of the release's ``rd_pick_valid``) show at no port.
+* ``make prove-contexts``, ``make prove-scheduler`` and their self-tests, and the allocation proof and its self-test
+  (above): all as expected.
+* Quick syntheses of the RTL's ``voq_desc_store`` and ``voq_free_list`` by the method above.
+* ``make synth`` at 3 classes, and the same synthesis at 4 and 5 classes and on commit 2a23fd4, in scratch build
+  folders: the table under "Area".
+
+Gate-level runs, and every flow stage after synthesis, have not been run on this RTL.

@@ -52,8 +52,10 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
      - The chase reads a descriptor whose write still waits in the bank write buffer, sends a stale handle and follows a
        stale next pointer.
      - critical
-     - Each chase read is compared with the buffered write addresses and takes the buffered word on a match.
-     - ``test=banks`` (one-packet aged frames at full rate); the pipeline model does not reach the buffer compare at its size
+     - The bank write buffer is gone. A packet write drives port 0 in the R cycle of its modify stage and is performed in
+       the next cycle, and the chase reads that descriptor on port 1 two cycles after the write at the earliest, so the
+       chase needs no compare.
+     - ``test=banks`` (one-packet aged frames at full rate); the pipeline model still describes the buffer
    * - DR-7
      - The 7-cycle latency fails whenever a frame waits behind another burst (19 cycles at frame size 16).
      - high
@@ -81,7 +83,8 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
      - Read-data pins facing the die edge drive 80 to 110 fF against the macros' 27.56 fF limit.
      - high
      - Used read ports face the band (``u_qstate`` MX, ``u_stats`` R0), and bank port 1 outputs are buffered in the
-       edge channel.
+       edge channel. With the chase on port 1, the banks must take the same orientations as ``u_qstate`` and
+       ``u_stats`` (MX north, R0 south), which the floorplan has not yet taken, and ``dout0`` is left open.
      - ``signoff`` electrical check on the routed block (fourteenth sign-off run: no capacitance miss, the worst SRAM output 26.82 fF at ss, bank 0's ``dout0[31]``)
    * - DR-12
      - The SRAMs' slow-corner read time is unknown. The typical view gives 0.45 ns after the falling edge, the kit's older
@@ -104,8 +107,8 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
        enqueue allocates F and reads its old next pointer on port 1. The next allocation then hands out a descriptor that
        still holds a waiting packet.
      - critical
-     - Every port 1 allocation read is compared with the buffered writes and with the write issued in the same cycle, and
-       takes the written word on a match.
+     - The splice write waits in one splice register until it is performed. A free-list read of the head whose address
+       matches that register takes the next pointer from it and does not read the macro.
      - ``test=banks`` (free list emptied and refilled one frame at a time); pipeline model
    * - R2-3
      - One destination without credit fills the whole descriptor pool before its four queues reach the 31-frame limit
@@ -147,10 +150,10 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
        has no frame, read or decision left is written back in the next E cycle. A pick decision therefore finds at most
        two contexts in use by other queues.
      - low
-     - The release and the queue state keep three contexts. The RTL change is still pending. The proof also holds with
-       the free-context term taken out of ``pick_enable``, so that term can go with it.
+     - The release and the queue state keep three contexts, and the free-context term is out of ``pick_enable``.
      - ``make prove-contexts`` (PDR from reset on the queue core, with packets, picks and SRAM data free in every cycle:
-       ``ctx_valid[3]`` stays low) and its selftest, which refutes a claim of two contexts at most
+       a pick decision that needs a new context always finds one of the three free, and ``pick_enable`` never admits a
+       pick while all three are in use) and its selftest, which refutes a claim of two contexts at most
    * - DR-15
      - The chase stops inside a frame whenever the bank write buffer holds more than eight entries, and a new frame
        starts only at six or fewer. That margin holds while the chase leaves the written bank free every other cycle. If
@@ -160,11 +163,11 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
        from bank 0, the buffer reaches nine entries at the second frame's ninth descriptor, and ``fab_valid`` is low for
        three cycles before its tenth (edges 5191 to 5193, ``fab_ready`` high).
      - high
-     - The buffer is checked only where a frame starts, including the next frame of the same queue, which waits for six
-       entries or fewer, and the chase never stops inside a frame for the buffer. The buffer grows from 12 to 24
-       entries, six plus the 16 enqueue writes and one splice write that can arrive during a 31-descriptor frame. The RTL
-       change is still pending, and the run is listed as open.
-     - ``test=same_bank`` (fails until the fix)
+     - The chase reads on each bank's port 1, and port 0 only writes: the packet write in R cycles and one splice write
+       in E cycles, so each bank takes both writes of a cell time while the chase holds its port 1. The write buffer
+       and the bank avoidance are gone, and allocation takes the descriptor that the chase has just read (DR-20). The
+       chase stops only for the output stage.
+     - ``test=same_bank`` (3 of 3 frames in one burst, latency 4)
    * - DR-16
      - In the candidate fix for DR-15, the 24-entry bound misses a second splice write. Queue 36 (frame size 1) holds a one-descriptor frame P and
        queue 0 (frame size 31) a closed frame F. F's 31 descriptors and the descriptor after it, P and the descriptor
@@ -207,7 +210,7 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
        be bounded and given in port terms in the eligibility table, and the architects must accept that reading of the
        latency target.
      - ``test=same_bank`` extended so that a frame of another queue waits behind a same-bank burst, with its latency in
-       ``FIGURE release_latency_cycles``
+       ``FIGURE release_latency_cycles``. The RTL has no write buffer, so neither DR-16 nor DR-17 applies to it.
    * - DR-18
      - With the candidate fix for DR-15, the documents and the pipeline model would still describe the old buffer rule. The descriptor store section of the plan
        gives a 12-entry buffer and a chase that stops at 9 entries. The release notes say the same. The pipeline model
@@ -219,7 +222,8 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
        buffer is checked only where a frame starts, with the buffer sized by the corrected formula at the model's frame
        size of 2 (threshold + 4). With 4 descriptors in two banks the model may be too small to reach the DR-16 case,
        so the bound itself rests on the proof or run named under DR-16.
-     - ``make model`` with the revised pipeline model
+     - ``make model`` with the revised pipeline model. The candidate was not taken, but the pipeline model still
+       describes the write buffer that the RTL no longer has.
    * - DR-19
      - The interface document says that the released block has 4 classes (128 queues), while the plan, the README and
        ``assabet_voq.v`` build 3. A user who verifies from the interface document would expect 1,920 waiting descriptors
@@ -227,6 +231,24 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
      - low
      - The interface document now states that the block is built with 3 classes.
      - ``test=registers`` (``ID`` read); document review
+   * - DR-20
+     - In the port-1 design as first drawn up, a free-list read could be performed in any cycle, at most every other
+       cycle, and the chase refilled the allocation register only at the end of R cycles. With an allocation in every
+       cell time and the chase stopped for the output stage, the list reads settle into completing at the end of E
+       cycles. Say one completes at the end of E cycle r - 3 and the register is allocated in R cycle r - 2. No read
+       can follow in r - 2, because the new head is registered only at the end of r - 3. If the stopped frame resumes
+       with its start on the head's bank in r - 2, the chase takes that bank's port 1 from the list read in r - 1.
+       Its own read in r - 1 refills the register only at the end of R cycle r, so the allocation in r finds the
+       register empty and hands out a descriptor that is already in use.
+     - critical
+     - A list read is placed on the pins only in an E cycle and performed in the R cycle, where it refills the register
+       if the chase read nothing in that cell time. A chase access in an R cycle is a read or a read past a frame's end,
+       which follows a read in the E cycle, so every R cycle with room ends with a refill from the chase or from the
+       list.
+     - ``tests/formal/free_list_allocation.sby`` (PDR from reset on the queue core, with enqueue outputs, picks,
+       ``fab_ready`` and SRAM data free: the register is valid at every allocation), and its self-test, which fails at
+       frame 516 once an allocation may come without the modify stage announcing it. The case was worked by hand on the
+       first drawing, not simulated.
 
 Review of the candidate burst fix
 ---------------------------------
@@ -236,9 +258,11 @@ it. It lets the chase run through every frame, starts a frame only at six buffer
 resumed after a fabric stall as linked, grows the bank write buffer from 12 to 24 entries with one-hot forwarding, and
 keeps three release contexts (DR-14). It passes every testbench run, coverage, mutants and the proofs, and synthesizes
 to 35,879 cells (+899, and +27,400 um2 of cells, mostly the 516 flops of the added entries). The review found DR-16 and
-DR-17 in it, so it is not in the RTL, and DR-14 and DR-15 stay open. A design that keeps one bank from taking a whole
-burst's reads and writes on one port is studied in ``doc/burst_study.rst`` (the chase on port 1, port 0 for writes
-alone, no write buffer), and the candidate's added area would not fit the frozen outline at 45% starting utilization.
+DR-17 in it, so it was not taken, and the candidate's added area would not fit the frozen outline at 45% starting
+utilization. The RTL instead has the design described in ``doc/burst_study.rst``: the chase on port 1, port 0 for
+writes alone, no write buffer, and allocation from the chase's reads, with the three contexts of DR-14. Working its
+allocation through the cases found DR-20, which is fixed in the RTL. That design has not yet been reviewed by reviewers
+who had no part in it.
 
 Cases checked without a fault
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -9,6 +9,11 @@ buffer, the free list, the release contexts and chase, the age flags and the sch
 exhaustively with rumur, at sizes small enough for that and large enough for the requests to collide. ``make model`` builds and runs them, and fails on
 any error or on a cover that is never hit.
 
+The pipeline model still describes the descriptor store as it was before the chase moved to port 1: a bank write buffer,
+a port-1 prefetch and the bank avoidance. The RTL now has no write buffer and allocates from a register that the chase
+and a free-list read refill (burst study), so the model's results on the banks, the free list and the chase's throttle no longer
+describe the RTL.
+
 Message model
 -------------
 

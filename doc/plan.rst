@@ -68,7 +68,9 @@ nearest the planned 35,000 instances.
      - 42,557
 
 The first syntheses ran on the RTL while its last units were being finished. The second column is the same RTL at each
-value. Taps, clock buffers and repair buffers come on top at placement.
+value. Taps, clock buffers and repair buffers come on top at placement. Since the descriptor store lost its write buffer
+and the release its fourth context (burst study), the block synthesizes to 26,082 cells at 3 classes, 29,463 at 4 and
+32,920 at 5. The class choice and the outline have not been revisited for that.
 
 .. list-table:: Memory words
    :header-rows: 1
@@ -121,9 +123,9 @@ Units
    * - ``voq_queue_state``
      - access pipeline of the queue-state macro, forwarding between enqueue and release operations
    * - ``voq_desc_store``
-     - four banks, port arbitration, write buffer with read forwarding, bank-select muxes
+     - four banks, port 1 shared by the chase and the free-list read, port 0 writes, bank-select muxes
    * - ``voq_free_list``
-     - free list head and tail, allocation prefetch, frame splice, initialization
+     - allocation register, free list head, tail and length, splice register, initialization
    * - ``voq_release``
      - pick ahead, pointer chase, burst output with skid buffer, statistics update
    * - wrappers
@@ -155,17 +157,21 @@ cycles and release operations in R cycles, so the two ports never meet.
    * - ``u_stats`` port 0
      -
      - statistics write
-   * - bank port 0
-     - chase read, else one buffered write
-     - chase read, else one buffered write
    * - bank port 1
-     - free-list prefetch
-     - free-list prefetch
+     - chase read
+     - chase read, else the free-list read of the head
+   * - bank port 0, pins
+     - splice write
+     - enqueue write
+   * - bank port 0, performed
+     - enqueue write of the previous R cycle
+     - splice write of the previous cell time
 
 The macros register the address on the rising edge and give data after the falling edge, and a port-1 read of a word
-that port 0 writes in the same cycle is undefined. So every read is compared with the writes that it could miss, and
-takes the newer word on a match. A queue-state read takes, in this order, the word being modified in its own cycle, the
-release's context of that queue, the word being written in its own cycle, and only then the macro's output.
+that port 0 writes in the same cycle is undefined. So every queue-state read is compared with the writes that it could
+miss, and takes the newer word on a match: in this order, the word being modified in its own cycle, the release's
+context of that queue, the word being written in its own cycle, and only then the macro's output. The descriptor banks
+need no such compare, as the next sections show.
 
 Enqueue
 ~~~~~~~
@@ -184,15 +190,25 @@ finds a free descriptor (review case R2-3).
 Descriptor store and free list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Writes (descriptors and splices, at most two per cell time) enter a 12-entry write buffer and go to port 0 of their bank
-whenever the chase does not use it. Every chase read and every allocation read is compared with the buffered writes,
-including one performed in the same cycle, and takes the buffered word on a match (DR-6, R2-2). The chase stops at 9
-entries and a frame starts only at 6 or fewer, which keeps the buffer bounded. To keep one frame out of a single bank,
-an allocation takes the second free descriptor when only that one avoids the bank of the queue's tail slot.
+Port 1 of every bank serves the chase, and port 0 only writes, so one bank can send a whole burst while the packets
+behind it are written into the same bank (DR-15). The enqueue drives its packet write onto port 0 in the R cycle of its
+modify stage, and the splice write goes from one register onto port 0 in the next E cycle. Each bank can therefore take
+one packet write and one splice write in every cell time, and no write ever waits.
 
-The free list keeps its head, the head's next pointer (prefetched on port 1), its tail and its length in registers. A
-sent frame is already linked, so it is spliced onto the tail with one write. When the list's head is the spliced tail,
-the head's next pointer is taken from the splice itself.
+An allocation always takes the allocation register, which stands in front of the free list (head, tail and length). At
+the end of each R cycle with room, the register takes the first descriptor that the chase read in that cell time. The
+cell time's other descriptor goes onto the list's tail with one splice write. In a cell time without a chase read, the
+head is read on port 1 in the R cycle (pins in the E cycle) and moves into the register, and its next field becomes the
+new head. The chase wins port 1 over this read, but a chase access in an R cycle always belongs to a cell time with a
+read, so the register is refilled either way and is valid at every allocation while the free count is above zero (a
+PDR proof, ``tests/formal/free_list_allocation.sby``). A list of one needs no read. When the head's next field is still
+waiting in the splice register, the read takes it from there and the macro is not read (R2-2). The free count is the
+list length plus the register's valid bit, and it changes only at the end of R cycles, on the same edge as the waiting
+counts.
+
+The chase never reads a word that port 0 writes in the same cycle, except a read past a frame's end, which is discarded.
+A packet written in R cycle r is performed in r + 1 and read by the chase in r + 2 at the earliest, and a splice write
+only touches the free list's tail, which the chase never reads (DR-6).
 
 Release
 ~~~~~~~
@@ -200,13 +216,13 @@ Release
 The scheduler picks in R cycles. A pick is read in the next R cycle, and in the E cycle after that the release decides
 the frame. With a closed count above zero it sends a full frame, up to the end-of-frame bit. With a count of zero it sends
 the aged open frame, ``fill`` descriptors up to the tail, and the next packet opens a new frame. The release keeps a
-context per queue in flight (four at most) with the queue word and the chase position, and writes the word back once,
-after the queue's last frame in the release has been read. A head written at every frame end would corrupt an aged frame
+context per queue in flight (three at most, DR-14) with the queue word and the chase position, and writes the word back
+once, after the queue's last frame in the release has been read. A head written at every frame end would corrupt an aged frame
 picked behind a frame of the same queue, which one of the Murphi models showed.
 
-The chase reads one descriptor per cycle. The next pointer goes from the bank output through the bank select and one
-forwarding mux to the next bank's address pins within the half cycle. Frames of the same queue follow each other with no
-gap, and a frame of another queue starts one cycle after the previous frame's last read. The release holds one pick ahead
+The chase reads one descriptor per cycle. The next pointer goes from the port-1 output through the bank select to the
+next bank's port-1 address pins within the half cycle. Frames of the same queue follow each other with no gap, and a
+frame of another queue starts one cycle after the previous frame's last read. The release holds one pick ahead
 of the chase, so frames leave back to back (DR-8).
 
 A picked queue is held out of the scheduler's requests until its release decision reaches the ``ready`` flag, unless its
@@ -455,8 +471,10 @@ pins next to them. A macro's met4 pins meet the routing grid only when its top e
 and the flow snaps each row to that grid.
 
 A read port whose data is used faces the band, and a port that only writes may face the die edge. The banks are R0 in the
-north row and MX in the south row, so port 0 (chase and writes) faces the band. ``u_qstate`` is MX and ``u_stats`` R0, so
-their read port 1 faces the band (DR-11). Orientations stay R0, MX, MY or R180, because a turned macro puts its met4 pins
+north row and MX in the south row, so port 0 faces the band. The chase now reads on port 1, which faces the die edge in
+these orientations, so the banks must turn to MX in the north row and R0 in the south row, as ``u_qstate`` and
+``u_stats`` are. The floorplan has not yet taken this change. ``u_qstate`` is MX and ``u_stats`` R0, so their read
+port 1 faces the band (DR-11). Orientations stay R0, MX, MY or R180, because a turned macro puts its met4 pins
 across the layer's direction.
 
 The descriptor input and AXI4-Lite pins lie on the west edge within the band's height, the fabric and credit pins on the
@@ -515,4 +533,6 @@ RTL freeze
 The RTL is frozen at commit d3a0dd3, the last commit that changed ``rtl/``. The routed run, the four-state reset
 simulation and the mutant draw called for no further RTL change. The one finding against the RTL's behaviour, undefined
 configuration at power-up while the core leaves reset first, is answered by a power-up order in the interface document.
-From here on an RTL change needs a reason from a report, a review finding or a failing test.
+From here on an RTL change needs a reason from a report, a review finding or a failing test. Two changes have had one
+since: the scheduler's request register (DR-13), and the descriptor store's port use with three release contexts (DR-14,
+DR-15, from the failing ``test=same_bank``).

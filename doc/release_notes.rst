@@ -89,8 +89,9 @@ Pending
 -------
 
 ``signoff/pending`` held one row at the fourteenth run, the project's own ``check_rc``. Since then the testbench has
-gained ``test=same_bank`` (design review DR-15), which fails on the current RTL, and its rows stand in the pending list
-until the RTL fix is made.
+gained ``test=same_bank`` (design review DR-15), which failed on the RTL of that run. The descriptor store now reads the
+chase on each bank's port 1, and the RTL passes the run, coverage and mutants. Its gate-level row stays in the list
+until a netlist of the new RTL is simulated.
 
 .. list-table::
    :header-rows: 1
@@ -107,19 +108,10 @@ until the RTL fix is made.
        15%. No per-layer fit passes both parts of the target on this block (``runs/rc_correlation.txt``). Of two more
        attempts, smaller global-route cells reached 68.5% and 70.9% against a control of 63.5% and 66.0%, and a fit
        on the long nets alone 86.1% and 87.9% with met1 15% over (``runs/rc_attempts.rst``).
-   * - ``assabet_voq:bench:run/test=same_bank,seed=12``
-     - ``fab_valid`` low for three cycles inside a burst (edges 5191 to 5193, ``fab_ready`` high)
-     - The chase halts whenever the bank write buffer holds more than eight entries. When a queue's frames and the
-       packets arriving behind them all lie in bank 0, the buffer gains one entry per cell time and reaches nine inside
-       the second frame. A candidate fix (the chase runs through every frame, 24 buffer entries) was reviewed and
-       found to lose a write in one case and to leave a 36-cycle gap after a one-bank burst (DR-16, DR-17), so the RTL
-       is unchanged.
    * - ``assabet_voq:gatesim:*/test=same_bank,seed=12``
-     - the same miss on the netlists
-     - as above
-   * - ``assabet_voq:coverage``, ``assabet_voq:mutants``
-     - not measured
-     - Both need every run to pass. The other eleven runs meet them.
+     - not measured on the new RTL
+     - The run failed on the netlists of the RTL with the write buffer (``fab_valid`` low for three cycles inside a
+       burst). It passes on the RTL since the descriptor store change, and no netlist of that RTL has been simulated.
 
 Known weaknesses
 ----------------
@@ -129,12 +121,12 @@ Known weaknesses
   27.56 fF.
 - SRAM timing rests on the macros' typical view, derated by 10%. The half-cycle descriptor chase read +0.077 ns at ss.
   Were the SRAM read data as late at ss as the plan's allowance of 1.8 times typical, it would miss by about 0.3 ns.
-- The release's write-buffer throttle breaks a burst when one bank holds a queue's frames and the packets behind them,
-  which ``test=same_bank`` shows (Pending above). One bank's port 0 cannot take a whole burst's reads and the writes of
-  the packets arriving behind it, so the fix needs more than a larger buffer (design review, DR-15 to DR-17).
-- Two mutants survive. One changes release context 3, which a proof shows is never allocated (DR-14; the release still
-  has four contexts). The other changes the reset of ``stat_ack``, which no port shows while ``ctrl_phase`` runs, as
-  the interface requires.
+- The chase now reads on the banks' port 1, which faces the die edge in the recorded floorplan. The banks must turn
+  (MX north, R0 south) before the next layout, and the chase hop with the port-1 address pins is not yet measured
+  (burst study).
+- Two mutants survive. One changes the reset of ``stat_ack``, which no port shows while ``ctrl_phase`` runs, as the
+  interface requires. The other sets the release's ``rd_pick_valid`` during reset, and its readers (the holds and
+  ``pick_enable``) are ignored while the core initializes.
 - The locked size bar of 70,050 cells (1.5 times the planned 46,700) is twice the specification's 35,000 instances.
 - The seventh ECO round put three ``clkdlybuf4s15_1`` delay cells on credit clock nets, which the set-up's clock cell
   list does not allow. The list is not read by any flow script.

@@ -18,10 +18,10 @@ Since then the RTL and the flow have changed, and no sign-off run has been recor
 - The scheduler's request register no longer takes the pick of its own cycle, which removes the recorded run's worst
   path from the design (DR-13 in `doc/design_review.rst`, `runs/scheduler_path.rst`).
 - A directed test (`test=same_bank`) showed a frame's burst broken for three cycles when every descriptor lies in one
-  bank, a functional miss (DR-15). A candidate fix was reviewed and not taken, since it can lose a write and leaves a
-  36-cycle gap after such a burst (DR-16, DR-17). The test stays in as a listed miss.
-- Release context 3 is never allocated, which a proof shows, so three contexts are enough (DR-14). The RTL keeps four
-  until that change goes in with the burst fix.
+  bank (DR-15). The descriptor store now reads the chase on each bank's port 1 and writes on port 0 alone, with no
+  write buffer, and allocates from the descriptors that the chase has just read (`doc/burst_study.rst`). The test
+  passes on the RTL, and the banks must turn so that port 1 faces the band, which the floorplan has not yet taken.
+- The release has three contexts, which a proof shows are enough (DR-14).
 - The flow now has one detailed route and one ECO stage, antennas are repaired on the detailed wires, long clock nets
   take a wider wire, and every stage runs at 8 threads. Its first run from synthesis routed clean (0 markers after 22
   passes) at -1.427 ns before the ECO, with the tree at 3.726 ns insertion and 0.573 ns skew; the antenna repair on the
@@ -51,13 +51,14 @@ use the macros' typical Liberty view, derated by 10%, and are estimates.
 - `check-rc` misses its long-net share, and its row stands in `signoff/pending` with the best figure and the cause:
   the global route's estimate joins each pin to its gcell's centre, which makes short nets 1.89 times their extraction,
   while met1 extracts 0.205 fF/um against the fitted 0.159. No per-layer fit and no smaller gcell passed (`runs/rc_attempts.rst`).
-- The broken burst under a one-bank pattern (`test=same_bank`, DR-15 to DR-17) is a functional miss, listed in
-  `signoff/pending` with its gate-level, coverage and mutant rows. `doc/burst_study.rst` proposes moving the chase to
-  each bank's read port, which removes the write buffer; it changes the banks' orientation and needs its own review.
+- The new descriptor store (DR-15, DR-20) has not had an independent review, its banks' orientation swap is not yet in
+  the floorplan, and the gate-level rows of `test=same_bank` stay in `signoff/pending` until a netlist of the new RTL
+  is simulated.
 - The new flow has no sign-off run yet, so the block as it stands at this commit is not signed off, and `make
   signoff` has not been run from a clean checkout.
-- Two mutants survive that no port shows (a spare context's position and the reset of `stat_ack`, which no port reads
-  while `ctrl_phase` runs). SRAM timing rests on the typical view, derated.
+- Two mutants survive that no port shows: the reset of `stat_ack`, which no port reads while `ctrl_phase` runs, and
+  the reset value of the release's `rd_pick_valid`, whose readers are ignored while the core initializes. SRAM timing
+  rests on the typical view, derated.
 - The release run of version 1.0 has not been made (`doc/release_notes.rst`).
 
 ## Using it
