@@ -138,6 +138,19 @@ prove-contexts-selftest:
 	! (cd tests/formal && sby -f -d $(FORMAL)/selftest/two_contexts release_contexts.sby two_contexts)
 	grep "DONE (FAIL" $(FORMAL)/selftest/two_contexts/logfile.txt
 
+# allocation register proof
+.PHONY: prove-allocation prove-allocation-selftest
+
+prove-allocation:
+	mkdir -p $(FORMAL)
+	cd tests/formal && sby -f -d $(FORMAL)/free_list_allocation free_list_allocation.sby register_valid
+
+# The proof must fail once an allocation may come without the enqueue announcing it.
+prove-allocation-selftest:
+	mkdir -p $(FORMAL)/selftest
+	! (cd tests/formal && sby -f -d $(FORMAL)/selftest/unannounced free_list_allocation.sby unannounced)
+	grep "DONE (FAIL" $(FORMAL)/selftest/unannounced/logfile.txt
+
 check-selftests: xcheck-selftest scan-shift-selftest check-clock-selftest check-rc-selftest check-margins-selftest
 
 # Sign-off from a clean checkout: the layout, the command's whole run, then every own check.

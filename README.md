@@ -73,7 +73,7 @@ verdict SIGNOFF PASS signs the block off.
 | `make final` | synthesis, floorplan, placement, clock tree, global and detailed route, extraction, the ECO and GDS into `build/flow` |
 | `make signoff` | `make final`, the whole `signoff` run, and the project's own checks |
 | `make check-selftests` | each own check on a bad input, where it must fail |
-| `make prove-scheduler prove-contexts` | the scheduler's equivalence and the release contexts' proofs (with `-selftest` targets) |
+| `make prove-scheduler prove-contexts prove-allocation` | the scheduler's equivalence, the release contexts' and the allocation register's proofs (with `-selftest` targets) |
 | `make handoff handoff-readback` | the hand-off views of a signed-off database into `build/views`, and their read-back (`doc/integration.rst`) |
 | `make model` | the two Murphi models (needs Debian's `rumur`; outside CI) |
 
