@@ -123,41 +123,44 @@ proc nearest_tap {location {taps {}}} {
 # Each register moves to its nearest tap. The clock gates, which add a level of their own, are taken from the
 # taps and fed by a twin of the tap, placed among them. The twin hangs one level higher than its tap, on the
 # input of the tap's branch buffer, since below it the gates and their leaf buffers take two more levels.
+proc connect_sinks {terms taps} {
+    set gate_groups {}
+    foreach term $terms {
+        set inst [$term getInst]
+        lassign [nearest_tap [$inst getLocation] $taps] x y net branch
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            dict lappend gate_groups [$net getName] $term
+        } else {
+            $term connect $net
+        }
+    }
+    dict for {tap_name gates} $gate_groups {
+        set block [ord::get_db_block]
+        set x 0
+        set y 0
+        foreach term $gates {
+            lassign [[$term getInst] getLocation] gate_x gate_y
+            incr x $gate_x
+            incr y $gate_y
+        }
+        set branch [[[$block findInst $tap_name] findITerm A] getNet]
+        set spine [[[[$branch getFirstOutput] getInst] findITerm A] getNet]
+        set net [add_clock_buffer ${tap_name}_gates $::clock_tap_buffer [expr {$x / [llength $gates]}] \
+            [expr {$y / [llength $gates]}] $spine]
+        foreach term $gates {
+            $term connect $net
+        }
+    }
+}
 set control_gate [$block findInst $control_clock_gate]
-set gate_groups {}
-foreach term $sinks {
-    set inst [$term getInst]
-    if {$inst eq $control_gate} {
-        continue
-    }
-    lassign [nearest_tap [$inst getLocation]] x y net branch
-    if {[$inst findITerm GCLK] ne "NULL"} {
-        dict lappend gate_groups [$net getName] $term
-    } else {
-        $term connect $net
-    }
-}
-dict for {tap_name terms} $gate_groups {
-    set x 0
-    set y 0
-    foreach term $terms {
-        lassign [[$term getInst] getLocation] gate_x gate_y
-        incr x $gate_x
-        incr y $gate_y
-    }
-    set branch [[[$block findInst $tap_name] findITerm A] getNet]
-    set spine [[[[$branch getFirstOutput] getInst] findITerm A] getNet]
-    set net [add_clock_buffer ${tap_name}_gates $clock_tap_buffer [expr {$x / [llength $terms]}] \
-        [expr {$y / [llength $terms]}] $spine]
-    foreach term $terms {
-        $term connect $net
-    }
-}
+connect_sinks [lmap term $sinks {expr {[$term getInst] eq $control_gate ? [continue] : $term}}] $taps
 
 # control clock gate
 # The control domain spans the band, from the AXI pins at the west edge to its registers in the east. Its gate sits
-# at the clock pin beside the root buffer and drives a buffer of its own at the head of a second trunk and spine,
-# and each control register and gate moves to the nearest tap of that spine.
+# at the clock pin beside the root buffer and drives a buffer of its own at the head of a second trunk and spine.
+# Its registers and gates go to that spine's taps as the core clock's do. When the gates moved up the control tree
+# instead, 29 of them ended on one branch buffer (0.317 pF, 0.84 ns at ss), which made the control domain the
+# latest.
 set control_net [[$control_gate findITerm GCLK] getNet]
 set control_sinks [lmap term [$control_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
 foreach term $control_sinks {
@@ -170,9 +173,7 @@ set control_root [add_clock_buffer clock_control_root $clock_root_buffer $pin_x 
 set control_trunk [add_clock_buffer clock_control_corner $clock_trunk_buffer $west_channel \
     [expr {$band_middle + round(2 * $row_height * $dbu)}] $control_root]
 set control_taps [build_spine clock_control $control_trunk 0]
-foreach term $control_sinks {
-    $term connect [lindex [nearest_tap [[$term getInst] getLocation] $control_taps] 2]
-}
+connect_sinks $control_sinks $control_taps
 
 # clock gates
 # The kit's weakest gate takes over a nanosecond at ss to drive its registers, so every gate gets the strongest.
@@ -331,15 +332,22 @@ proc clock_group {inst} {
 
 # tap balance
 # The tree builder gives a tap one to three levels, by its number of registers. Each tap or gate twin whose
-# registers run early by more than the step gets one more buffer ahead of it.
-set target [mean [dict values [clock_arrivals]]]
-for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
+# registers run early by more than the step gets one more buffer ahead of it. The target is a step below the latest
+# group, so that balancing lowers the skew without adding to the insertion delay.
+proc group_latencies {} {
+    set block [ord::get_db_block]
     set groups {}
     dict for {pin latency} [clock_arrivals] {
         regexp {^(.*)/[^/]+$} $pin -> name
         dict lappend groups [clock_group [$block findInst [string map {[ \\[ ] \\]} $name]]] $latency
     }
-    dict for {name latencies} $groups {
+    return $groups
+}
+set target [expr {[tcl::mathfunc::max {*}[lmap {name latencies} [group_latencies] {mean $latencies}]] \
+    - $clock_balance_step}]
+puts [format "balance target %.3f ns" $target]
+for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
+    dict for {name latencies} [group_latencies] {
         if {[mean $latencies] > $target - $clock_balance_step} {
             continue
         }
@@ -358,10 +366,10 @@ for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
 }
 
 # gate balance
-# The age-monitor gates hang on the twins of the taps, and the control domain's own gates at the leaves of its
-# tree. A control-domain gate whose registers run late by more than a step moves up to the input of the buffer
-# that drives it, and a buffer left without loads is removed. Any gate whose registers run early by more than a
-# step gets one more buffer ahead of it. The last pass only adds buffers, so that no gate is left early by a move.
+# The age-monitor and control gates hang on the twins of the taps. Any gate whose registers run early by more than a
+# step gets more buffers ahead of it. A gate whose registers run late by more than a step, and which hangs on a leaf
+# buffer of its twin, moves up to the twin's own net, and a leaf buffer left without loads goes. The last pass only
+# adds buffers.
 set clock_gates {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm GCLK] ne "NULL" && $inst ne $control_gate} {
@@ -378,36 +386,38 @@ for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
                 lappend latencies [dict get $arrivals $pin]
             }
         }
-        set driver [clock_driver [$inst findITerm CLK]]
+        if {![llength $latencies]} {
+            continue
+        }
         set clock [$inst findITerm CLK]
-        if {[llength $latencies] && [mean $latencies] < $target - $clock_balance_step} {
-            lassign [$inst getLocation] x y
-            set count [expr {max(1, round(($target - [mean $latencies]) / $clock_delay_buffer_ns))}]
-            set input [$clock getNet]
+        set driver [clock_driver $clock]
+        if {[mean $latencies] > $target + $clock_balance_step && $pass < $clock_balance_passes - 1
+                && $driver ne "NULL" && [regexp {_gates_leaf_\d+$} [$driver getName]]} {
+            set leaf_net [$clock getNet]
             $clock disconnect
-            for {set i 0} {$i < $count} {incr i} {
-                set input [add_clock_buffer clock_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_delay_${pass}_$i \
-                    $clock_delay_buffer $x $y $input]
+            $clock connect [[$driver findITerm A] getNet]
+            puts [format "%s registers at %.3f ns against %.3f ns, moved up to its twin" [$inst getName] \
+                [mean $latencies] $target]
+            if {[llength [$leaf_net getITerms]] == 1} {
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $leaf_net
             }
-            $clock connect $input
-            puts [format "%s registers at %.3f ns against %.3f ns, %d buffers added" [$inst getName] [mean $latencies] \
-                $target $count]
             continue
         }
-        if {![llength $latencies] || [mean $latencies] < $target + $clock_balance_step || $driver eq $control_gate
-                || ![string match clock_control_* [clock_group $inst]] || $pass == $clock_balance_passes - 1} {
+        if {[mean $latencies] >= $target - $clock_balance_step} {
             continue
         }
+        lassign [$inst getLocation] x y
+        set count [expr {max(1, round(($target - [mean $latencies]) / $clock_delay_buffer_ns))}]
+        set input [$clock getNet]
         $clock disconnect
-        $clock connect [[$driver findITerm A] getNet]
-        puts [format "%s registers at %.3f ns against %.3f ns, moved up a level" [$inst getName] [mean $latencies] $target]
-        while {$driver ne $control_gate && [llength [[[$driver findITerm X] getNet] getITerms]] == 1} {
-            set output [[$driver findITerm X] getNet]
-            set next [clock_driver [$driver findITerm A]]
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $output
-            set driver $next
+        for {set i 0} {$i < $count} {incr i} {
+            set input [add_clock_buffer clock_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_delay_${pass}_$i \
+                $clock_delay_buffer $x $y $input]
         }
+        $clock connect $input
+        puts [format "%s registers at %.3f ns against %.3f ns, %d buffers added" [$inst getName] [mean $latencies] \
+            $target $count]
     }
     estimate_parasitics -placement
 }
