@@ -306,6 +306,7 @@ module assabet_voq_tb;
     bit fab_prev_last = 0;
     bit fab_in_frame = 0;
     int fab_frame_queue = 0;
+    int fab_frame_idle = 0;
     int fab_per_dest [32];
     int fab_edges [$];
     int fab_handles [$];
@@ -523,6 +524,7 @@ module assabet_voq_tb;
     function automatic void on_fab(logic [31:0] data, bit last, int edge_index);
         if (!fab_in_frame) begin
             fab_in_frame = 1;
+            fab_frame_idle = 0;
             fab_frame_queue = data[27:20];
             note_frame_start(fab_frame_queue, edge_index);
         end
@@ -532,6 +534,9 @@ module assabet_voq_tb;
             fab_handles.push_back(data[19:0]);
         end
         if (model.fab_transfer(data, last, edge_index)) begin
+            if (fab_frame_idle > 0)
+                $display("frame of queue %0d ended at edge %0d after %0d idle cycles", fab_frame_queue, edge_index,
+                         fab_frame_idle);
             fab_in_frame = 0;
             note_frame_end(edge_index);
         end
@@ -632,8 +637,12 @@ module assabet_voq_tb;
                 check(data_sample === fab_prev_data && last_sample === fab_prev_last,
                       "fab_data or fab_last changed while fab_ready was low");
             end
-            if (fab_in_frame && valid_sample !== 1'b1)
-                fail($sformatf("idle cycle inside a frame of queue %0d", fab_frame_queue));
+            // A broken burst is failed once, and the frame's end reports how long it stood.
+            if (fab_in_frame && valid_sample !== 1'b1) begin
+                if (fab_frame_idle == 0)
+                    fail($sformatf("idle cycle inside a frame of queue %0d", fab_frame_queue));
+                fab_frame_idle++;
+            end
         end
 
         // enqueue source
@@ -2240,6 +2249,10 @@ module assabet_voq_tb;
         watchdog_cycles = 30000;
         same_bank_burst();
         final_checks();
+
+        // The one-bank cases start again from the allocation order after a reset.
+        core_reset(4);
+        test_one_bank();
     endtask
 
     task automatic test_banks();
@@ -2305,6 +2318,456 @@ module assabet_voq_tb;
         source_period = 2;
         for (int d = 0; d < 32; d++)
             hold_credit[d] = 0;
+        final_checks();
+        last_free();
+        pool_cycle();
+        final_checks();
+    endtask
+
+    // one-bank free list
+
+    // The state is built from the allocation order after a core reset: the tail slot of queue q is
+    // descriptor q, the free list starts at descriptor 32 x NUM_CLASSES in address order, and every
+    // allocation takes the list's head while the head lies in another bank than the queue's tail slot
+    // (which also holds where the bank avoidance of an allocation is in force). Nothing leaves while
+    // the placement below runs, so the bench knows the bank of every allocated descriptor. Which bank
+    // a descriptor lies in is never seen at the ports, so the state rests on that order alone.
+    localparam BANK_FRAME_QUEUE = 0;
+    localparam BANK_SINGLE_QUEUE = 36;
+    localparam BANK_OTHER_QUEUE = 44;
+    localparam COLLECTORS = 16;
+    localparam BANK_FRAME_SIZE = 31;
+    localparam BANK_ARRIVALS = 28;
+
+    int bank_pool_free = 0;
+    int bank_collector [$];
+
+    function automatic int bank_pool_count();
+        return model.free_total - model.total_waiting;
+    endfunction
+
+    task automatic expect_free_count(int expected, string what);
+        logic [31:0] value;
+        read_register(ADDRESS_STATUS, value);
+        check(value[27:16] == expected && bank_pool_count() == expected,
+              $sformatf("%s: FREE_COUNT %0d, expected %0d (model %0d)", what, value[27:16], expected,
+                        bank_pool_count()));
+    endtask
+
+    // Leaves every free descriptor in bank 0, with queues 0, 36 and 44 still on their first tail
+    // slots (bank 0) and destinations 0 and 4 at their credit limit with the credit held.
+    task automatic one_bank_pool();
+        int filler [$];
+        int first [$];
+        int tail_bank [256];
+        int head;
+        int collector_next = 0;
+        int second_next = 0;
+        int first_next = 0;
+        int filler_next = 0;
+        logic [31:0] value;
+
+        // Each collector queue (class 0, one destination each) takes one packet into its own slot
+        // outside bank 0 while the head is in bank 0, and a second packet into that bank 0 descriptor.
+        bank_collector.delete();
+        for (int d = 1; d < 32; d++) begin
+            if (d % 4 == 0)
+                continue;
+            if (bank_collector.size() < COLLECTORS)
+                bank_collector.push_back(d);
+            else
+                for (int c = 1; c < model.num_classes; c++)
+                    filler.push_back(c * 32 + d);
+        end
+        for (int c = 0; c < model.num_classes; c++)
+            for (int d = 0; d < 32; d += 4)
+                if (c * 32 + d != BANK_FRAME_QUEUE && c * 32 + d != BANK_SINGLE_QUEUE && c * 32 + d != BANK_OTHER_QUEUE)
+                    first.push_back(c * 32 + d);
+        for (int q = 0; q < 256; q++)
+            tail_bank[q] = q % 4;
+
+        // nothing leaves, no reserve, one-packet frames
+        write_register(ADDRESS_DEST_RESERVE, 0);
+        for (int d = 0; d < 32; d++)
+            set_limit(d, 0);
+        set_all_classes(1000, 1);
+        source_period = 2;
+        fab_ready_mode = READY_ALWAYS;
+        wait_cycles(80);
+
+        // placement
+        head = model.num_queues;
+        while (second_next < COLLECTORS || first_next < first.size()) begin
+            int bank = head % 4;
+            int queue = -1;
+            if (bank == 0 && collector_next < COLLECTORS) begin
+                queue = bank_collector[collector_next];
+                collector_next++;
+            end else if (bank != 0 && second_next < collector_next) begin
+                queue = bank_collector[second_next];
+                second_next++;
+            end else if (bank != 0 && first_next < first.size()) begin
+                queue = first[first_next];
+                first_next++;
+            end else begin
+                for (int i = 0; i < filler.size() && queue < 0; i++) begin
+                    int candidate = filler[(filler_next + i) % filler.size()];
+                    if (tail_bank[candidate] != bank)
+                        queue = candidate;
+                end
+                filler_next++;
+            end
+            push_packet(queue / 32, queue % 32);
+            tail_bank[queue] = bank;
+            head++;
+            while (source_queue.size() > 4)
+                @(core_tick);
+        end
+        wait_source_empty();
+        wait_cycles(20);
+
+        // The collectors' first frames come back now, and the fill below takes them again.
+        for (int i = 0; i < COLLECTORS; i++) begin
+            hold_credit[bank_collector[i]] = 1;
+            set_limit(bank_collector[i], 1);
+        end
+        wait_port_idle(40);
+
+        // rest of the pool, held behind zero limits
+        for (int c = 1; c < model.num_classes; c++)
+            set_class(c, 1000, 16);
+        wait_cycles(20);
+        while (model.total_waiting + source_queue.size() + source_holding < model.free_total) begin
+            int queue = filler[filler_next % filler.size()];
+            filler_next++;
+            if (model.predicted_closed(queue) >= 29)
+                continue;
+            push_packet(queue / 32, queue % 32);
+            while (source_queue.size() > 4)
+                @(core_tick);
+        end
+        wait_source_empty();
+        wait_cycles(20);
+        expect_free_count(0, "pool filled");
+
+        // Only descriptors in bank 0 come back: the collectors' second frames and the first packets of
+        // the queues whose first slot is in bank 0.
+        for (int i = 0; i < COLLECTORS; i++)
+            set_limit(bank_collector[i], 2);
+        hold_credit[BANK_FRAME_QUEUE % 32] = 1;
+        hold_credit[BANK_SINGLE_QUEUE % 32] = 1;
+        for (int d = 0; d < 32; d += 4)
+            set_limit(d, (d == BANK_FRAME_QUEUE % 32 || d == BANK_SINGLE_QUEUE % 32) ? model.num_classes - 1 : 8);
+        wait_port_idle(40);
+        bank_pool_free = first.size() + COLLECTORS;
+        expect_free_count(bank_pool_free, "one-bank free list");
+
+        // Credit limits stay put long enough for the latency to be measured.
+        wait_cycles(400);
+    endtask
+
+    // Queue 36 sends the one-descriptor frame P and queue 0 then sends F (31 descriptors), both from
+    // bank 0, while a packet arrives into queue 0's bank 0 tail slot in every cell time (design
+    // review DR-16). With other_queue set, a one-packet frame of queue 44 closes during F's burst and
+    // must start within the release latency of F's end (DR-17).
+    task automatic burst_behind_single(bit other_queue);
+        int start;
+        int drops_before;
+        int p_handle;
+        int f_handle;
+        int g_handle = -1;
+        int p_index = -1;
+        int f_index = -1;
+        int g_index = -1;
+        int g_close = -1;
+        logic [31:0] descriptor;
+        logic [31:0] value;
+
+        set_class(0, 1000, BANK_FRAME_SIZE);
+        set_class(1, 1000, 1);
+        wait_cycles(20);
+        for (int i = 0; i < BANK_FRAME_SIZE; i++) begin
+            descriptor = make_descriptor(0, BANK_FRAME_QUEUE % 32);
+            if (i == 0)
+                f_handle = descriptor[19:0];
+            source_queue.push_back(descriptor);
+        end
+        descriptor = make_descriptor(1, BANK_SINGLE_QUEUE % 32);
+        p_handle = descriptor[19:0];
+        source_queue.push_back(descriptor);
+        wait_source_empty();
+        wait_cycles(20);
+        expect_free_count(bank_pool_free - BANK_FRAME_SIZE - 1, "F and P waiting");
+        read_register(ADDRESS_DROP_SHARE, value);
+        drops_before = value[15:0];
+
+        // P's credit comes back a cell time ahead of F's, so P is picked alone.
+        record_fab = 1;
+        record_enqueues = 1;
+        fab_edges.delete();
+        fab_handles.delete();
+        enqueue_edges.delete();
+        enqueue_handles.delete();
+        start = core_edge;
+        held_frames[BANK_SINGLE_QUEUE % 32]--;
+        force_return(start + 2, BANK_SINGLE_QUEUE % 32);
+        held_frames[BANK_FRAME_QUEUE % 32]--;
+        force_return(start + 4, BANK_FRAME_QUEUE % 32);
+        while (core_edge < start + 6)
+            @(core_tick);
+        for (int i = 0; i < BANK_ARRIVALS; i++) begin
+            push_packet(0, BANK_FRAME_QUEUE % 32);
+            if (other_queue && i == 9) begin
+                descriptor = make_descriptor(1, BANK_OTHER_QUEUE % 32);
+                g_handle = descriptor[19:0];
+                source_queue.push_back(descriptor);
+            end
+        end
+        wait_source_empty();
+        wait_queue_empty(BANK_SINGLE_QUEUE, 400, "one-descriptor frame P");
+        if (other_queue)
+            wait_queue_empty(BANK_OTHER_QUEUE, 400, "frame behind the burst");
+        while (model.queue_length(BANK_FRAME_QUEUE) > BANK_ARRIVALS || model.active) begin
+            @(core_tick);
+            if (core_edge > start + 2000) begin
+                fail("frame F never left");
+                break;
+            end
+        end
+        wait_port_idle(20);
+        record_fab = 0;
+        record_enqueues = 0;
+
+        // P, then F in one burst
+        foreach (fab_handles[i]) begin
+            if (fab_handles[i] == p_handle)
+                p_index = i;
+            if (fab_handles[i] == f_handle)
+                f_index = i;
+            if (fab_handles[i] == g_handle)
+                g_index = i;
+        end
+        if (p_index < 0 || f_index < 0 || p_index > f_index || f_index + BANK_FRAME_SIZE > fab_edges.size()) begin
+            fail($sformatf("P and F not sent in that order (positions %0d and %0d)", p_index, f_index));
+        end else begin
+            for (int i = 1; i < BANK_FRAME_SIZE; i++)
+                if (fab_edges[f_index + i] != fab_edges[f_index] + i) begin
+                    fail($sformatf("frame F broken at descriptor %0d: edge %0d after edge %0d", i,
+                                   fab_edges[f_index + i], fab_edges[f_index + i - 1]));
+                    break;
+                end
+            $display("P sent at edge %0d, F from edge %0d to %0d", fab_edges[p_index], fab_edges[f_index],
+                     fab_edges[f_index + BANK_FRAME_SIZE - 1]);
+        end
+
+        // The frame behind F is eligible from the later of its close and two cycles before F's last
+        // transfer, in the bench's edge counting.
+        if (other_queue) begin
+            foreach (enqueue_handles[i])
+                if (enqueue_handles[i] == g_handle)
+                    g_close = enqueue_edges[i];
+            if (g_index < 0 || g_close < 0 || f_index < 0 || g_index < f_index + BANK_FRAME_SIZE) begin
+                fail($sformatf("frame of queue %0d not sent behind F (position %0d)", BANK_OTHER_QUEUE, g_index));
+            end else begin
+                int f_end = fab_edges[f_index + BANK_FRAME_SIZE - 1];
+                int eligible = g_close + LATENCY_FROM_CLOSE;
+                int latency;
+                if (f_end + LATENCY_FROM_PREVIOUS > eligible)
+                    eligible = f_end + LATENCY_FROM_PREVIOUS;
+                latency = fab_edges[g_index] - 1 - eligible;
+                $display("frame behind the burst: closed at edge %0d, F ended at %0d, started at %0d, latency %0d",
+                         g_close, f_end, fab_edges[g_index], latency);
+                if (eligible < f_end + LATENCY_FROM_PREVIOUS)
+                    fail("frame behind the burst was not waiting for F");
+                if (latency > LATENCY_LIMIT)
+                    fail($sformatf("frame behind a one-bank burst started %0d cycles after it became eligible",
+                                   latency));
+            end
+        end
+
+        // Every descriptor sent came back and every arrival holds one.
+        read_register(ADDRESS_DROP_SHARE, value);
+        expect_free_count(bank_pool_free - BANK_ARRIVALS + (value[15:0] - drops_before), "after F");
+        hold_credit[BANK_FRAME_QUEUE % 32] = 0;
+        release_held(BANK_FRAME_QUEUE % 32, held_frames[BANK_FRAME_QUEUE % 32]);
+        set_class(0, 1, BANK_FRAME_SIZE);
+        wait_queue_empty(BANK_FRAME_QUEUE, 1000, "arrivals behind F");
+        set_class(0, 1000, BANK_FRAME_SIZE);
+        wait_port_idle(20);
+        expect_free_count(bank_pool_free, "arrivals sent");
+    endtask
+
+    task automatic open_single_queues();
+        hold_credit[BANK_SINGLE_QUEUE % 32] = 0;
+        release_held(BANK_SINGLE_QUEUE % 32, held_frames[BANK_SINGLE_QUEUE % 32]);
+        set_limit(BANK_SINGLE_QUEUE % 32, 63);
+        set_limit(BANK_OTHER_QUEUE % 32, 63);
+    endtask
+
+    // One-descriptor frames of queues 36 and 44, all from bank 0, with a packet in every cell time,
+    // must leave at one frame per cell time with no gap.
+    task automatic one_bank_rate();
+        real cycles_per_release;
+        int worst_span = 0;
+
+        open_single_queues();
+        set_class(1, 1000, 1);
+        credit_delay_min = 8;
+        credit_delay_max = 12;
+        wait_port_idle(20);
+        record_fab = 1;
+        fab_edges.delete();
+        fab_handles.delete();
+
+        // A release that falls behind would run the pool dry or take the queues to their closed-frame
+        // limit, where the model cannot tell which packet the block drops, so the source waits there.
+        for (int i = 0; i < 800; i++) begin
+            int dest = (i % 2 == 0) ? BANK_SINGLE_QUEUE % 32 : BANK_OTHER_QUEUE % 32;
+            while (model.predicted_closed(32 + dest) >= 24 || bank_pool_count() < 8)
+                @(core_tick);
+            push_packet(1, dest);
+            while (source_queue.size() > 2)
+                @(core_tick);
+        end
+        wait_source_empty();
+        wait_queue_empty(BANK_SINGLE_QUEUE, 4000, "one-bank frames");
+        wait_queue_empty(BANK_OTHER_QUEUE, 4000, "one-bank frames");
+        record_fab = 0;
+        if (fab_edges.size() < 800) begin
+            fail($sformatf("only %0d of 800 one-bank frames seen", fab_edges.size()));
+            return;
+        end
+        cycles_per_release = real'(fab_edges[700] - fab_edges[100]) / 600.0;
+        for (int i = 100; i + 16 <= 700; i++)
+            if (fab_edges[i + 16] - fab_edges[i] > worst_span)
+                worst_span = fab_edges[i + 16] - fab_edges[i];
+        $display("FIGURE one_bank_cycles_per_release %.3f", cycles_per_release);
+        $display("one-bank frames: longest span of 16 frames %0d cycles", worst_span);
+        check(cycles_per_release < 2.01, $sformatf("one-descriptor frames from one bank take %.3f cycles per frame",
+                                                  cycles_per_release));
+
+        // One cycle of jitter at either end of a span of 16 cell times.
+        check(worst_span <= 34, $sformatf("16 one-bank frames took %0d cycles", worst_span));
+        wait_port_idle(20);
+        expect_free_count(bank_pool_free, "one-bank frames sent");
+    endtask
+
+    // An aged frame of queue 36 picked while its next packet is linked, with the time from the first
+    // packet to the second swept over 16 cell times (DR-6). Queue 44 keeps a packet arriving into
+    // bank 0 in every other cell time, so the chase reads descriptors just written in the same bank.
+    task automatic read_after_write();
+        open_single_queues();
+        write_register(ADDRESS_TICK_DIV, 0);
+        set_class(1, 0, BANK_FRAME_SIZE);
+        wait_cycles(40);
+        for (int spacing = 1; spacing <= 16; spacing++) begin
+            push_packet(1, BANK_SINGLE_QUEUE % 32);
+            for (int i = 1; i < spacing; i++)
+                push_packet(1, BANK_OTHER_QUEUE % 32);
+            push_packet(1, BANK_SINGLE_QUEUE % 32);
+            for (int i = 0; i < 6; i++)
+                push_packet(1, BANK_OTHER_QUEUE % 32);
+            wait_source_empty();
+            wait_queue_empty(BANK_SINGLE_QUEUE, 400, $sformatf("aged frames at spacing %0d", spacing));
+            wait_queue_empty(BANK_OTHER_QUEUE, 400, $sformatf("aged frames at spacing %0d", spacing));
+        end
+        wait_port_idle(20);
+        expect_free_count(bank_pool_free, "aged one-bank frames sent");
+        write_register(ADDRESS_TICK_DIV, 74);
+        set_class(1, 1000, 1);
+    endtask
+
+    // Every free descriptor is allocated once and sent, so a break in the free list shows as a wrong
+    // or repeated handle.
+    task automatic pool_cycle();
+        settle();
+        drain(20000);
+        write_register(ADDRESS_DEST_RESERVE, 0);
+        for (int d = 0; d < 32; d++)
+            set_limit(d, 0);
+        set_all_classes(1000, 8);
+        wait_cycles(40);
+        for (int i = 0; i < model.free_total; i++) begin
+            push_packet(i % model.num_classes, (i / model.num_classes) % 32);
+            while (source_queue.size() > 4)
+                @(core_tick);
+        end
+        wait_source_empty();
+        wait_cycles(20);
+        expect_free_count(0, "pool cycle");
+    endtask
+
+    // The pool is run down to one free descriptor, and a one-descriptor frame is sent while a packet
+    // takes that descriptor, over 16 offsets between the credit return and the packet (R2-2).
+    task automatic last_free();
+        int next_queue = 0;
+        int frames_before;
+
+        write_register(ADDRESS_DEST_RESERVE, 0);
+        set_all_classes(1000, 1);
+        for (int d = 0; d < 32; d++)
+            hold_credit[d] = 1;
+        fab_ready_mode = READY_ALWAYS;
+        source_period = 2;
+        wait_cycles(40);
+        for (int round = 0; round < 4; round++) begin
+            while (model.total_waiting + source_queue.size() + source_holding < model.free_total - 1) begin
+                int queue = next_queue % model.num_queues;
+                next_queue++;
+                if (model.predicted_closed(queue) >= 29)
+                    continue;
+                push_packet(queue / 32, queue % 32);
+                while (source_queue.size() > 4)
+                    @(core_tick);
+            end
+            wait_source_empty();
+            wait_port_idle(40);
+        end
+        expect_free_count(1, "pool run down");
+
+        for (int offset = 0; offset < 16; offset++) begin
+            int dest = (offset * 7 + 3) % 32;
+            int start = core_edge + 2;
+            int queue;
+            frames_before = model.frames_total;
+            held_frames[dest]--;
+            force_return(start, dest);
+            while (core_edge < start + offset)
+                @(core_tick);
+            do begin
+                queue = next_queue % model.num_queues;
+                next_queue++;
+            end while (model.predicted_closed(queue) >= 29);
+            push_packet(queue / 32, queue % 32);
+            wait_source_empty();
+            while (model.frames_total == frames_before)
+                @(core_tick);
+            wait_port_idle(20);
+            expect_free_count(1, $sformatf("splice with the last free descriptor, offset %0d", offset));
+        end
+        for (int d = 0; d < 32; d++)
+            hold_credit[d] = 0;
+    endtask
+
+    task automatic test_one_bank();
+        watchdog_cycles = 60000;
+        one_bank_pool();
+        if (test_name == "splice_after_single")
+            burst_behind_single(0);
+        if (test_name == "frame_behind_burst" || test_name == "same_bank")
+            burst_behind_single(1);
+        if (test_name == "one_bank_rate" || test_name == "same_bank")
+            one_bank_rate();
+        if (test_name == "read_after_write" || test_name == "same_bank")
+            read_after_write();
+        pool_cycle();
+        final_checks();
+    endtask
+
+    task automatic test_last_free();
+        watchdog_cycles = 60000;
+        last_free();
+        pool_cycle();
         final_checks();
     endtask
 
@@ -2881,6 +3344,8 @@ module assabet_voq_tb;
             "aging": test_aging();
             "banks": test_banks();
             "same_bank": test_same_bank();
+            "splice_after_single", "frame_behind_burst", "one_bank_rate", "read_after_write": test_one_bank();
+            "last_free": test_last_free();
             "reservation": test_reservation();
             "credit": test_credit();
             "arbitration": test_arbitration();
