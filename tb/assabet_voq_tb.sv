@@ -2327,11 +2327,11 @@ module assabet_voq_tb;
     // one-bank free list
 
     // The state is built from the allocation order after a core reset: the tail slot of queue q is
-    // descriptor q, the free list starts at descriptor 32 x NUM_CLASSES in address order, and every
-    // allocation takes the list's head while the head lies in another bank than the queue's tail slot
-    // (which also holds where the bank avoidance of an allocation is in force). Nothing leaves while
-    // the placement below runs, so the bench knows the bank of every allocated descriptor. Which bank
-    // a descriptor lies in is never seen at the ports, so the state rests on that order alone.
+    // descriptor q, the free list starts at descriptor 32 x NUM_CLASSES in address order, and an
+    // allocation takes the list's head whenever the head lies in another bank than the queue's tail
+    // slot, with or without bank avoidance. Nothing leaves while the placement below runs, so the bench
+    // knows the bank of every descriptor it allocates. No port shows a descriptor's bank, so the state
+    // rests on that order alone.
     localparam BANK_FRAME_QUEUE = 0;
     localparam BANK_SINGLE_QUEUE = 36;
     localparam BANK_OTHER_QUEUE = 44;
@@ -2577,8 +2577,8 @@ module assabet_voq_tb;
                 latency = fab_edges[g_index] - 1 - eligible;
                 $display("frame behind the burst: closed at edge %0d, F ended at %0d, started at %0d, latency %0d",
                          g_close, f_end, fab_edges[g_index], latency);
-                if (eligible < f_end + LATENCY_FROM_PREVIOUS)
-                    fail("frame behind the burst was not waiting for F");
+                if (g_close + LATENCY_FROM_CLOSE > f_end + LATENCY_FROM_PREVIOUS)
+                    fail("frame behind the burst closed too late to wait for F");
                 if (latency > LATENCY_LIMIT)
                     fail($sformatf("frame behind a one-bank burst started %0d cycles after it became eligible",
                                    latency));
