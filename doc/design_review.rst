@@ -261,8 +261,8 @@ to 35,879 cells (+899, and +27,400 um2 of cells, mostly the 516 flops of the add
 DR-17 in it, so it was not taken, and the candidate's added area would not fit the frozen outline at 45% starting
 utilization. The RTL instead has the design described in ``doc/burst_study.rst``: the chase on port 1, port 0 for
 writes alone, no write buffer, and allocation from the chase's reads, with the three contexts of DR-14. Working its
-allocation through the cases found DR-20, which is fixed in the RTL. That design has not yet been reviewed by reviewers
-who had no part in it.
+allocation through the cases found DR-20, which is fixed in the RTL. That design was then reviewed in its own right
+(next section).
 
 Cases checked without a fault
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,3 +318,88 @@ Cases checked without a fault
        write per frame of n descriptors. No buffer size lets one bank release one descriptor per cell time while it
        accepts one, but the allocation's bank avoidance ends this once other banks come back to the free list. The
        change does not alter this.
+
+Review of the port-1 descriptor store
+-------------------------------------
+
+The RTL of the port-1 store and the three contexts was reviewed by reviewers who had no part in it. They worked cases
+through the RTL cycle by cycle and then checked them in a scratch simulation with an ownership checker bound into
+``voq_core``: every descriptor followed through free, tail slot, written, read and returned, ``FREE_COUNT`` compared
+with that count on every edge, and the list walked every 16 cycles. It ran on the 12 testbench runs and on random,
+one-bank and DR-16-shaped traffic at 3 and 5 classes (24 seeds). No descriptor was lost or duplicated, the allocation
+register was never empty at an allocation (DR-20), port 0 never took two sources in one cycle, and no frame stopped
+inside its burst. The findings are test gaps, a macro behaviour the design relies on, redundant logic and stale text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - R3-1
+     - The splice-register bypass of R2-2 had no covering run. With the list holding only F, a chunk D joining in R
+       cycle r loads ``F.next = D`` into the splice register (performed in R r + 2), and a list read of F placed in E
+       r + 1 must take D from the register. With ``from_splice_now`` forced low every testbench run passed; one random
+       review run failed with it (a list read returned 1387 where 477 was written, and queue 23 later sent wrong
+       handles). The case is rare, because a chunk goes into the allocation register whenever that has room.
+     - medium
+     - A directed case for the testbench (see the R2-2 row).
+     - the R2-2 row
+   * - R3-2
+     - The chase term of ``list_read_done`` never decides anything: a chase access in the E cycle always gives the cell
+       time a sent descriptor, so ``splice_valid`` already blocks the list read's use in that R cycle. With
+       ``list_read_done = list_issued`` every run passes, so a mutant on the four ``chase_used`` flops cannot be
+       caught.
+     - low
+     - Kept as written, since it states the port rule directly. The mutant is listed as one that no port shows.
+     - none (listed weakness)
+   * - R3-3
+     - The design relies on a port-0 write completing while port 1 reads the same word: a read past a closed frame's
+       end reads the queue's tail slot in the cycle in which the queue's next packet is written there. The read is
+       discarded, and in simulation every same-word collision was of this kind (5 to 32 per run). The Liberty view
+       gives no arc or rule between the ports. The kit's behavioural model performs the write, and the testbench's
+       model performs it and returns an inverted word, so no run can show a failed write. A reduced SPICE deck of the
+       kit's dual-port cell (write driver onto 60 fF bitlines, the other port's wordline open) wrote correctly at all
+       five process corners and three voltage and temperature points; at sf, 1.6 V, 100 C the open wordline delayed the
+       flip from 1.44 to 2.50 ns. The deck has no mismatch and no layout parasitics.
+     - medium
+     - Open. Monte Carlo of the cell on the mismatch corners, or suppressing the read past the end when its address
+       equals the cycle's packet write (an 11-bit compare on the half-cycle path), are the two ways to close it. The
+       release notes list it.
+     - none (listed weakness); the reduced SPICE deck was run in the review's scratch area and is not in the repository
+   * - R3-4
+     - ``dout1`` must face the band, since it is on the chase's half-cycle path. After the swap to MX in the north row
+       and R0 in the south row, ``dout1``, ``addr1[1:0]`` and ``csb1`` face the band, but ``addr1[8:7]`` lie on the
+       macro's far edge in every orientation that turns ``dout1`` to the band, so each chase hop routes two address
+       bits about 416 um up a side channel.
+     - medium
+     - The flow settings and the floor plan check now place the banks MX north and R0 south. The chase hop is timed
+       in the flow runs (``runs/routing.rst``, port-1 store).
+     - flow runs from global route on
+   * - R3-5
+     - The store's change takes the synthesized cells from 240,664 to 185,789 um2 at 3 classes, so the outline frozen
+       at RTL freeze for 45% starting utilization now starts at 35.6%.
+     - medium
+     - The outline stays as frozen (the die area goal is met with it); a smaller outline or another class count is for
+       the architects. The release notes and the README state the starting utilization.
+     - floorplan stage log
+   * - R3-6
+     - The pipeline model still has the bank write buffer, the port-1 prefetch and the bank avoidance. The allocation
+       register, the list read and its loss to the chase, the refill order, the splice bypass and the three contexts
+       are not modelled, so ``make model`` checks a pipeline that the RTL no longer has.
+     - medium
+     - Open; the model document says so. The RTL's allocation is covered by the PDR proof
+       (``make prove-allocation``) instead.
+     - none (listed weakness)
+   * - R3-7
+     - Stale text: the plan's enqueue "allocated the free-list head", and the plan said the head is read only in a cell
+       time without a chase read, where the RTL places a list read in every cell time with an allocation due and
+       discards it when the chase refills the register (one list read per allocation in the review's runs).
+     - low
+     - The plan's text corrected. The discarded reads cost power only; gating them with the E cycle's ``read_now`` is
+       left as it is.
+     - document
+

@@ -178,7 +178,7 @@ Enqueue
 
 ``enq_ready`` is high in every E cycle once the core is initialized, and never drops for any other reason. A descriptor
 taken in cycle h is checked in h + 1, its queue word is read in h + 2, and in h + 3 the block decides its fate in the
-order given in the interface document, allocates the free-list head, and writes the packet into the queue's unwritten
+order given in the interface document, takes the descriptor in the allocation register, and writes the packet into the queue's unwritten
 tail slot with the new descriptor as its next pointer. The end-of-frame bit and the closed count come from one compare
 against one registered copy of the frame size, so they always agree (DR-4). The first packet of an open frame stamps its
 timestamp, and a closing packet sets ``ready``.
@@ -197,9 +197,10 @@ one packet write and one splice write in every cell time, and no write ever wait
 
 An allocation always takes the allocation register, which stands in front of the free list (head, tail and length). At
 the end of each R cycle with room, the register takes the first descriptor that the chase read in that cell time. The
-cell time's other descriptor goes onto the list's tail with one splice write. In a cell time without a chase read, the
-head is read on port 1 in the R cycle (pins in the E cycle) and moves into the register, and its next field becomes the
-new head. The chase wins port 1 over this read, but a chase access in an R cycle always belongs to a cell time with a
+cell time's other descriptor goes onto the list's tail with one splice write. The head is read on port 1 in the R
+cycle (pins in the E cycle) of every cell time with an allocation due or an empty register, and the read is used only
+when the chase has not refilled the register: the head then moves into it, and its next field becomes the new head. So
+most list reads are thrown away (one read per allocation in the review's runs), which costs power but no timing. The chase wins port 1 over this read, but a chase access in an R cycle always belongs to a cell time with a
 read, so the register is refilled either way and is valid at every allocation while the free count is above zero (a
 PDR proof, ``tests/formal/free_list_allocation.sby``). A list of one needs no read. When the head's next field is still
 waiting in the splice register, the read takes it from there and the macro is not read (R2-2). The free count is the
