@@ -148,13 +148,7 @@ sources.VPWR = [
     ["met5", 1.00, 1147.84],
     ["met5", 2036.34, 1147.84],
     ["met5", 1.00, 1175.04],
-    ["met5", 2036.34, 1175.04],
-    ["met5", 1.00, 1202.24],
-    ["met5", 2036.34, 1202.24],
-    ["met5", 1.00, 1229.44],
-    ["met5", 2036.34, 1229.44],
-    ["met5", 1.00, 1256.64],
-    ["met5", 2036.34, 1256.64]
+    ["met5", 2036.34, 1175.04]
 ]
 sources.VGND = [
     ["met5", 1.00, 19.04],
@@ -242,11 +236,5 @@ sources.VGND = [
     ["met5", 1.00, 1134.24],
     ["met5", 2036.34, 1134.24],
     ["met5", 1.00, 1161.44],
-    ["met5", 2036.34, 1161.44],
-    ["met5", 1.00, 1188.64],
-    ["met5", 2036.34, 1188.64],
-    ["met5", 1.00, 1215.84],
-    ["met5", 2036.34, 1215.84],
-    ["met5", 1.00, 1243.04],
-    ["met5", 2036.34, 1243.04]
+    ["met5", 2036.34, 1161.44]
 ]
