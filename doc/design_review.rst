@@ -381,11 +381,11 @@ inside its burst. The findings are test gaps, a macro behaviour the design relie
      - flow runs from global route on
    * - R3-5
      - The store's change takes the synthesized cells from 240,664 to 185,789 um2 at 3 classes, so the outline frozen
-       at RTL freeze for 45% starting utilization now starts at 35.6%.
+       at RTL freeze for 45% starting utilization would start at 35.6%, which the floor plan check fails.
      - medium
-     - The outline stays as frozen (the die area goal is met with it); a smaller outline or another class count is for
-       the architects. The release notes and the README state the starting utilization.
-     - floorplan stage log
+     - The core is sized again for the new cells: 2027.22 x 1180.48 um (the macro rows set the width, so the aspect
+       ratio comes to 1.72), 45.7% at the floorplan.
+     - the floor plan check (CI)
    * - R3-6
      - The pipeline model still has the bank write buffer, the port-1 prefetch and the bank avoidance. The allocation
        register, the list read and its loss to the chase, the refill order, the splice bypass and the three contexts
