@@ -2697,8 +2697,40 @@ module assabet_voq_tb;
         expect_free_count(0, "pool cycle");
     endtask
 
-    // The pool is run down to one free descriptor, and a one-descriptor frame is sent while a packet
-    // takes that descriptor, over 16 offsets between the credit return and the packet (R2-2).
+    // A one-descriptor frame is sent while a packet takes a free descriptor, over 16 offsets between
+    // the credit return and the packet. Every credit is held, so the free count must come back to
+    // free_left after each frame.
+    task automatic splice_sweep(int free_left, int rounds, int dest_step, inout int next_queue);
+        for (int i = 0; i < 16 * rounds; i++) begin
+            int offset = i % 16;
+            int dest = (i * dest_step + 3) % 32;
+            int start = core_edge + 2;
+            int frames_before = model.frames_total;
+            int queue;
+            held_frames[dest]--;
+            force_return(start, dest);
+            while (core_edge < start + offset)
+                @(core_tick);
+            do begin
+                queue = next_queue % model.num_queues;
+                next_queue++;
+            end while (model.predicted_closed(queue) >= 29);
+            push_packet(queue / 32, queue % 32);
+            wait_source_empty();
+            while (model.frames_total == frames_before)
+                @(core_tick);
+            wait_port_idle(20);
+            expect_free_count(free_left, $sformatf("splice with %0d free descriptors, offset %0d", free_left, offset));
+        end
+    endtask
+
+    // The pool is run down to one free descriptor, which the allocation register holds, and the sweep
+    // sends each frame into an empty list (R2-2). With two free descriptors the list holds only F, so
+    // the returned descriptor D joins it and F.next = D waits in the splice register. At the offsets
+    // where the packet is allocated a cell time after D comes back, the list read of F goes on the pins
+    // before that write is performed and must take D from the splice register. A wrong next pointer
+    // leaves the free count right and hands out a descriptor in use, which the drain and the pass
+    // through the pool afterwards show as wrong or repeated handles.
     task automatic last_free();
         int next_queue = 0;
         int frames_before;
@@ -2724,27 +2756,17 @@ module assabet_voq_tb;
             wait_port_idle(40);
         end
         expect_free_count(1, "pool run down");
+        splice_sweep(1, 1, 7, next_queue);
 
-        for (int offset = 0; offset < 16; offset++) begin
-            int dest = (offset * 7 + 3) % 32;
-            int start = core_edge + 2;
-            int queue;
-            frames_before = model.frames_total;
-            held_frames[dest]--;
-            force_return(start, dest);
-            while (core_edge < start + offset)
-                @(core_tick);
-            do begin
-                queue = next_queue % model.num_queues;
-                next_queue++;
-            end while (model.predicted_closed(queue) >= 29);
-            push_packet(queue / 32, queue % 32);
-            wait_source_empty();
-            while (model.frames_total == frames_before)
-                @(core_tick);
-            wait_port_idle(20);
-            expect_free_count(1, $sformatf("splice with the last free descriptor, offset %0d", offset));
-        end
+        // one frame back without a packet
+        frames_before = model.frames_total;
+        release_held(0, 1);
+        while (model.frames_total == frames_before)
+            @(core_tick);
+        wait_port_idle(20);
+        expect_free_count(2, "list of one");
+        splice_sweep(2, 4, 5, next_queue);
+
         for (int d = 0; d < 32; d++)
             hold_credit[d] = 0;
     endtask
