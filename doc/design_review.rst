@@ -109,7 +109,10 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
      - critical
      - The splice write waits in one splice register until it is performed. A free-list read of the head whose address
        matches that register takes the next pointer from it and does not read the macro.
-     - ``test=banks`` (free list emptied and refilled one frame at a time); pipeline model
+     - ``test=banks``: with only F on the list, one-descriptor frames come back at 64 offsets from a packet's arrival,
+       and 8 of them put the list read of F on the pins while F.next = D waits in the splice register. The run checks
+       handles and order per queue against the reference model, ``FREE_COUNT`` after every frame and a pass through
+       the whole pool afterwards, and it fails on wrong handles when the bypass is removed; pipeline model
    * - R2-3
      - One destination without credit fills the whole descriptor pool before its four queues reach the 31-frame limit
        (4 x 511 descriptors at frame size 16 against 1,920), so every other destination stops.
