@@ -112,7 +112,8 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
      - ``test=banks``: with only F on the list, one-descriptor frames come back at 64 offsets from a packet's arrival,
        and 8 of them put the list read of F on the pins while F.next = D waits in the splice register. The run checks
        handles and order per queue against the reference model, ``FREE_COUNT`` after every frame and a pass through
-       the whole pool afterwards, and it fails on wrong handles when the bypass is removed; pipeline model
+       the whole pool afterwards, and it fails on wrong handles when the bypass is removed. The pipeline model does
+       not have the splice register (R3-6)
    * - R2-3
      - One destination without credit fills the whole descriptor pool before its four queues reach the 31-frame limit
        (4 x 511 descriptors at frame size 16 against 1,920), so every other destination stops.
@@ -349,8 +350,9 @@ inside its burst. The findings are test gaps, a macro behaviour the design relie
        review run failed with it (a list read returned 1387 where 477 was written, and queue 23 later sent wrong
        handles). The case is rare, because a chunk goes into the allocation register whenever that has room.
      - medium
-     - A directed case for the testbench (see the R2-2 row).
-     - the R2-2 row
+     - A directed case in ``test=banks`` puts the list read of a lone F on the pins while ``F.next = D`` waits in the
+       splice register, 8 times per run, and fails with the bypass removed.
+     - ``test=banks`` (the R2-2 row)
    * - R3-2
      - The chase term of ``list_read_done`` never decides anything: a chase access in the E cycle always gives the cell
        time a sent descriptor, so ``splice_valid`` already blocks the list read's use in that R cycle. With
