@@ -488,25 +488,6 @@ for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
 global_connect
 detailed_placement
 
-# trunk wires
-# Long clock nets take double width and spacing on the clock layers, which keeps the global route from leading them
-# round the band's crowded spots.
-set rule {}
-foreach layer $clock_layers {
-    lappend rule $layer $clock_trunk_wire
-}
-create_ndr -name clock_trunk -width $rule -spacing $rule
-set span [expr {round($clock_trunk_span * $dbu)}]
-set trunk_nets 0
-foreach net [$block getNets] {
-    set box [$net getTermBBox]
-    if {[$net getSigType] eq "CLOCK" && [$box dx] + [$box dy] >= $span} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-        incr trunk_nets
-    }
-}
-puts "$trunk_nets clock nets take the trunk rule"
-
 estimate_parasitics -placement
 report_clock_tree clock_tree_built
 

@@ -12,13 +12,6 @@ detailed_route -output_drc $run/reports/detail_route_drc.rpt -verbose 1
 save_stage 5_2_route_wires
 
 # antennas
-# The repair's global route stopped with a heap underflow (GRT-0183) while the clock trunks kept their wire rule, so
-# the rule goes once their wires are laid.
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
 # The ratios are read on the detailed wires. Diodes take free sites beside the gate pins with every placed cell held,
 # and only the nets that take one are routed again.
 set held {}

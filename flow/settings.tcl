@@ -110,11 +110,6 @@ set clock_delay_buffer_ns 0.24
 set clock_balance_passes 4
 # Hold is repaired at the fast corner with this much to spare, for the wires that routing adds.
 set hold_margin 0.1
-# Clock nets whose pins span this far (um, width and height) take twice the clock layers' width and spacing. On the
-# first global route of the placement-change run's tree, the 29 such nets took the tree from 4.566 ns insertion and
-# 1.454 ns skew to 3.833 ns and 0.657 ns at ss (runs/clock_trunk.rst).
-set clock_trunk_span 300
-set clock_trunk_wire 0.6
 
 # global route
 # Nothing routes over the SRAMs below met5, so every wire runs in the band between the macro rows and in the

@@ -164,3 +164,24 @@ without derates.
 The latest clock pins are now the class-gated configuration registers of the control domain (3.833 ns), and 1,249
 pins read over 3.5 ns on this estimate. The clock tree stage assigns the rule (``flow/cts.tcl``, trunk wires). Whether
 the detailed route keeps the gain is judged on the new flow's first runs (``routing.rst``).
+
+The rule taken out again
+------------------------
+
+The rule did not survive the routed database. The antenna repair on the detailed wires stopped with a heap underflow
+(GRT-0183) while the rule was on, so the detailed route stage took it off the nets once their wires were laid. The ECO's
+route of its changed nets then stopped on markers that it could not clear, every one of them on a net that had carried
+the rule, and its second attempt ended in the router's own exception (port-1 store, first run, ``routing.rst``):
+
+.. code-block:: text
+
+   route attempt 2 (10 passes) left 29 markers on 6 nets; 252 nets near them lose their wires and are routed again
+   violation type: Metal Spacing   srcs: net:clock_east_net   bbox = (1322.43, 632.38) - (1322.80, 632.59) on Layer met3
+   markers by net: clock_east_net 12, clock_branch_1_net 7, clock_control_corner_net 7, three others 1 each
+   Error: eco.tcl, 37 vector<bool>::_M_fill_insert
+
+What the rule was for is now done otherwise. Its gain on the global route's estimate came from the global router
+leading the trunk nets less far round the band's crowded spots, and a trunk net that the global route still leads more
+than 100 um beyond its pins takes its pins' box on the clock layers as guides. The wider wire itself is worth little: a
+1,000 um trunk net at the clock layers' 0.116 ohm/um and about 0.25 pF has an Elmore delay of about 15 ps, and half of
+that with the double width. The clock tree stage therefore no longer assigns the rule.
