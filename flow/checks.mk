@@ -155,9 +155,12 @@ check-selftests: xcheck-selftest scan-shift-selftest check-clock-selftest check-
 
 # Sign-off from a clean checkout: the layout, the command's whole run, then every own check.
 # The block is one flat level, so no timing across a hierarchy is left to check.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
+
 signoff: $(RUN)/6_final.gds
 	status=0; \
-	signoff run signoff/assabet_voq.toml || status=1; \
+	signoff run signoff/assabet_voq.toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in xcheck scan-shift check-clock check-rc check-margins; do \
 		$(MAKE) $$check XCHECK_NETLISTS="$(RUN)/1_synth.v $(RUN)/6_final.v" CLOCK_DB=$(RUN)/6_final.odb || status=1; \
 	done; \
