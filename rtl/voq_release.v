@@ -233,11 +233,16 @@ module voq_release (
     assign pos_ctx = last_ctx;
     assign pos_value = read_next;
 
+    // A context is also kept while a pick of its queue waits for its decision. Written back in the
+    // pick's read cycle, it would be reopened by the decision, and its queue would stay held for the
+    // next pick, which costs a release slot when two queues alternate.
     always @(*) begin : find_busy
         integer index;
         integer frame;
         for (index = 0; index < 3; index = index + 1) begin
             ctx_busy[index] = (last_read & (last_ctx == index[1:0])) | (pick_takes & (pm_ctx == index[1:0]));
+            if (pick_valid & (pick_queue == ctx_queue[index]))
+                ctx_busy[index] = 1'b1;
             for (frame = 0; frame < 3; frame = frame + 1) begin
                 if (frame_valid[frame] & (frame_ctx[2*frame +: 2] == index[1:0]))
                     ctx_busy[index] = 1'b1;
