@@ -366,7 +366,8 @@ free list is in bank 0.
 One frame leaves per cell time, port 1 is busy every cycle, port 0 half the time, and the list is never read. The former
 port use asked bank 0's port 0 for four accesses per frame (read, read past the end, packet write, splice write) and
 sent one frame per two cell times. ``test=same_bank`` sends the one-descriptor frames of the bank-0 queues this way
-before its two long frames.
+before its two long frames, and it measures 800 frames of queues 36 and 44 in turn at 2.000 cycles per frame. It first
+measured 2.063. The lost slots came from the release's context write-back (DR-21), not from the banks.
 
 A splice behind a one-descriptor frame (DR-16)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,7 +510,8 @@ RTL changes
   end of R cycles from the chase's first read of the cell time, from the list read, or from a list of one, and the free
   count as list length plus the register's valid bit. ``take_second`` and ``alloc_avoid_bank`` are gone.
 * ``voq_release``: ``go`` and the frame start no longer look at a buffer, and ``splice_linked`` is gone. The release
-  and the queue state have three contexts (DR-14), and ``pick_enable`` has no free-context term.
+  and the queue state have three contexts (DR-14), and ``pick_enable`` has no free-context term. A context stays busy
+  while a pick of its queue waits for its decision (DR-21).
 * ``voq_enqueue``: ``desc_wr_*`` drive the pins in the R cycle and are valid only for an accepted packet,
   ``alloc_avoid_bank`` is gone, and ``alloc_next`` tells the free list that the modify stage is loaded.
 * ``voq_core``: wiring. ``voq_sram_512x32`` is unchanged.

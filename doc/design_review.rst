@@ -153,7 +153,8 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
      - The release and the queue state keep three contexts, and the free-context term is out of ``pick_enable``.
      - ``make prove-contexts`` (PDR from reset on the queue core, with packets, picks and SRAM data free in every cycle:
        a pick decision that needs a new context always finds one of the three free, and ``pick_enable`` never admits a
-       pick while all three are in use) and its selftest, which refutes a claim of two contexts at most
+       pick while all three are in use by queues other than that of the pick in its read stage, DR-21) and its
+       selftest, which refutes a claim of two contexts at most
    * - DR-15
      - The chase stops inside a frame whenever the bank write buffer holds more than eight entries, and a new frame
        starts only at six or fewer. That margin holds while the chase leaves the written bank free every other cycle. If
@@ -249,6 +250,26 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
        ``fab_ready`` and SRAM data free: the register is valid at every allocation), and its self-test, which fails at
        frame 516 once an allocation may come without the modify stage announcing it. The case was worked by hand on the
        first drawing, not simulated.
+   * - DR-21
+     - Two queues whose one-descriptor frames are picked in turn lose a release slot about once in 32 cycles. Take
+       queue 44 picked in R cycle p, so its pick is valid in E cycle p + 1, with its context idle because its last frame
+       has been read. That context is written back in p + 1 and reopened by the decision in p + 3. The hold of queue 44
+       in p + 3 looks for a valid context that still counts an unpicked frame, finds none although 21 frames are closed,
+       and clears the request registered at the end of p + 3. Queue 36 was picked in p + 2 and is held as well, so the
+       pick slot in p + 4 is empty, and the fabric port later has one cell time without a frame. In ``test=same_bank``
+       (one-bank frames of queues 36 and 44, one packet per cell time) the frames took 2.063 cycles each, and 16 of
+       them took 40 cycles, against 2.01 and 34. One queue alone is not affected, because a decision of its own in every
+       E cycle keeps its context busy.
+     - high
+     - A context also stays busy in an E cycle in which a pick of its queue is valid, so the decision merges into it and
+       the hold sees the remaining closed count. The term is an 8-bit compare of the registered ``pick_queue`` with
+       each context's queue, in parallel with the existing busy terms that come from the pick decision, which are
+       longer. It drives only the write-back select and the port-0 pins of ``u_qstate``, so it adds nothing to the
+       scheduler's compare and pick or to the chase's half-cycle path. A context now lasts at most two cycles longer,
+       and only for a queue whose decision then reuses it.
+     - ``test=same_bank`` (2.000 cycles per frame, 16 frames in 32 cycles); ``make prove-contexts`` with the second
+       claim of DR-14 stated for the contexts of other queues. The pipeline model still writes a context back two
+       cycles after the queue's last read.
 
 Review of the candidate burst fix
 ---------------------------------

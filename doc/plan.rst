@@ -217,8 +217,9 @@ The scheduler picks in R cycles. A pick is read in the next R cycle, and in the 
 the frame. With a closed count above zero it sends a full frame, up to the end-of-frame bit. With a count of zero it sends
 the aged open frame, ``fill`` descriptors up to the tail, and the next packet opens a new frame. The release keeps a
 context per queue in flight (three at most, DR-14) with the queue word and the chase position, and writes the word back
-once, after the queue's last frame in the release has been read. A head written at every frame end would corrupt an aged frame
-picked behind a frame of the same queue, which one of the Murphi models showed.
+once, after the queue's last frame in the release has been read and while no pick of the queue waits for its decision.
+A head written at every frame end would corrupt an aged frame picked behind a frame of the same queue, which one of the
+Murphi models showed.
 
 The chase reads one descriptor per cycle. The next pointer goes from the port-1 output through the bank select to the
 next bank's port-1 address pins within the half cycle. Frames of the same queue follow each other with no gap, and a
@@ -227,7 +228,9 @@ of the chase, so frames leave back to back (DR-8).
 
 A picked queue is held out of the scheduler's requests until its release decision reaches the ``ready`` flag, unless its
 context shows another closed frame that no pick has taken. One queue at frame size 1 is therefore picked in every R
-cycle once three closed frames wait (review case R2-4), and a pick is never made for a frame that does not exist.
+cycle once three closed frames wait (review case R2-4), and a pick is never made for a frame that does not exist. Two
+queues picked in turn also leave one frame per cell time, because the context kept for a pick in flight lets the hold
+see the queue's next closed frame (DR-21).
 
 The fabric stage has the port registers and two skid registers. ``fab_ready`` only loads the port registers, and the
 chase stops when the stage would overfill, so ``fab_valid`` stays high through each frame while ``fab_ready`` is high.

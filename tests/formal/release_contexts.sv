@@ -106,14 +106,17 @@ module context_limit (
 
 endmodule
 
-// pick_enable has no free-context term. The term it had, a free context for each pick in flight,
-// always held where the other terms did, so it changed no pick.
+// pick_enable has no free-context term. When it admits a pick while another pick is in its read
+// stage, at most two contexts are in use by other queues. The read-stage pick's own queue may keep
+// its context, which that pick's decision then reuses.
 module context_free_at_pick (
-    input wire       clk,
-    input wire       core_rst,
-    input wire       pick_enable,
-    input wire       rd_pick_valid,
-    input wire [2:0] ctx_valid
+    input wire        clk,
+    input wire        core_rst,
+    input wire        pick_enable,
+    input wire        rd_pick_valid,
+    input wire [7:0]  rd_pick_queue,
+    input wire [2:0]  ctx_valid,
+    input wire [23:0] ctx_queues
 );
 
     reg reset_seen = 1'b0;
@@ -123,10 +126,19 @@ module context_free_at_pick (
             reset_seen <= 1'b1;
     end
 
+    wire [2:0] other_queue;
+
+    genvar c;
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : g_ctx
+            assign other_queue[c] = ctx_valid[c] & (ctx_queues[8*c +: 8] != rd_pick_queue);
+        end
+    endgenerate
+
 `ifndef TWO_CONTEXTS
     always @(*) begin
         if (reset_seen)
-            assert (!(pick_enable & rd_pick_valid & ctx_valid[0] & ctx_valid[1] & ctx_valid[2]));
+            assert (!(pick_enable & rd_pick_valid & (&other_queue)));
     end
 `endif
 
@@ -144,5 +156,7 @@ bind voq_release context_free_at_pick u_context_free_at_pick (
     .core_rst      (core_rst),
     .pick_enable   (pick_enable),
     .rd_pick_valid (rd_pick_valid),
-    .ctx_valid     (ctx_valid)
+    .rd_pick_queue (rd_pick_queue),
+    .ctx_valid     (ctx_valid),
+    .ctx_queues    (ctx_queues)
 );
