@@ -483,6 +483,10 @@ follows. The rows at 4 and 5 classes are the same RTL with ``NUM_CLASSES`` chang
      - 26,082
      - 3,574
      - 185,789
+   * - the same with the context kept for a waiting pick (DR-21), 3 classes
+     - 26,147
+     - 3,574
+     - 186,023
    * - the same at 4 classes
      - 29,463
      - 4,121

@@ -147,8 +147,8 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
      - The plan gives the release four contexts (``ctx_valid[3:0]``), but context 3 is never allocated, so its registers
        and compares serve no function and a mutant in its position update survives every run. ``pick_enable`` admits a
        pick only while at most two frames are in flight, counting the pick in its read stage, and a context whose queue
-       has no frame, read or decision left is written back in the next E cycle. A pick decision therefore finds at most
-       two contexts in use by other queues.
+       has no frame, pick, read or decision left is written back in the next E cycle. A pick decision therefore finds at
+       most two contexts in use by other queues.
      - low
      - The release and the queue state keep three contexts, and the free-context term is out of ``pick_enable``.
      - ``make prove-contexts`` (PDR from reset on the queue core, with packets, picks and SRAM data free in every cycle:
@@ -262,11 +262,13 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
        E cycle keeps its context busy.
      - high
      - A context also stays busy in an E cycle in which a pick of its queue is valid, so the decision merges into it and
-       the hold sees the remaining closed count. The term is an 8-bit compare of the registered ``pick_queue`` with
-       each context's queue, in parallel with the existing busy terms that come from the pick decision, which are
-       longer. It drives only the write-back select and the port-0 pins of ``u_qstate``, so it adds nothing to the
-       scheduler's compare and pick or to the chase's half-cycle path. A context now lasts at most two cycles longer,
-       and only for a queue whose decision then reuses it.
+       the hold sees the remaining closed count. In E cycles hold 0 is that pick, so the term reuses hold 0's compare
+       of its queue with each context's queue and adds an AND and an OR per context. It lies in parallel with the busy
+       terms that come from the pick decision, which are longer, and drives only the write-back select and the port-0
+       pins of ``u_qstate``. It adds nothing to the scheduler's compare and pick or to the chase's half-cycle path,
+       and only one gate load to each compare on the hold path into the request register. A context now lasts at
+       most two cycles longer, and only for a queue whose decision then reuses it. Synthesis at 3 classes goes from
+       26,082 to 26,147 cells (185,789 to 186,023 um2 of standard cells).
      - ``test=same_bank`` (2.000 cycles per frame, 16 frames in 32 cycles); ``make prove-contexts`` with the second
        claim of DR-14 stated for the contexts of other queues. The pipeline model still writes a context back two
        cycles after the queue's last read.

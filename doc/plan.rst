@@ -70,7 +70,8 @@ nearest the planned 35,000 instances.
 The first syntheses ran on the RTL while its last units were being finished. The second column is the same RTL at each
 value. Taps, clock buffers and repair buffers come on top at placement. Since the descriptor store lost its write buffer
 and the release its fourth context (burst study), the block synthesizes to 26,082 cells at 3 classes, 29,463 at 4 and
-32,920 at 5. The class choice and the outline have not been revisited for that.
+32,920 at 5. The context kept for a waiting pick (DR-21) brings 3 classes to 26,147 cells. The class choice and the
+outline have not been revisited for that.
 
 .. list-table:: Memory words
    :header-rows: 1

@@ -156,6 +156,7 @@ module voq_release (
     reg       hold1_free;
     reg [1:0] hold0_flight;
     reg [1:0] hold1_flight;
+    reg [2:0] hold0_match;
 
     always @(*) begin : find_free_holds
         integer index;
@@ -164,7 +165,8 @@ module voq_release (
         hold0_free = 1'b0;
         hold1_free = 1'b0;
         for (index = 0; index < 3; index = index + 1) begin
-            if (ctx_valid[index] & (ctx_queue[index] == hold0_pick) & (ctx_closed_count[index] > {3'd0, hold0_flight}))
+            hold0_match[index] = ctx_queue[index] == hold0_pick;
+            if (ctx_valid[index] & hold0_match[index] & (ctx_closed_count[index] > {3'd0, hold0_flight}))
                 hold0_free = 1'b1;
             if (ctx_valid[index] & (ctx_queue[index] == hold1_pick) & (ctx_closed_count[index] > {3'd0, hold1_flight}))
                 hold1_free = 1'b1;
@@ -235,13 +237,14 @@ module voq_release (
 
     // A context is also kept while a pick of its queue waits for its decision. Written back in the
     // pick's read cycle, it would be reopened by the decision, and its queue would stay held for the
-    // next pick, which costs a release slot when two queues alternate.
+    // next pick, which costs a release slot when two queues alternate. Write-backs happen only in E
+    // cycles, where hold 0 is the pick in its first stage, so its compare is reused.
     always @(*) begin : find_busy
         integer index;
         integer frame;
         for (index = 0; index < 3; index = index + 1) begin
             ctx_busy[index] = (last_read & (last_ctx == index[1:0])) | (pick_takes & (pm_ctx == index[1:0]));
-            if (pick_valid & (pick_queue == ctx_queue[index]))
+            if (hold0_candidate & hold0_match[index])
                 ctx_busy[index] = 1'b1;
             for (frame = 0; frame < 3; frame = frame + 1) begin
                 if (frame_valid[frame] & (frame_ctx[2*frame +: 2] == index[1:0]))

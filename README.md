@@ -21,7 +21,8 @@ Since then the RTL and the flow have changed, and no sign-off run has been recor
   bank (DR-15). The descriptor store now reads the chase on each bank's port 1 and writes on port 0 alone, with no
   write buffer, and allocates from the descriptors that the chase has just read (`doc/burst_study.rst`). The test
   passes on the RTL, and the banks must turn so that port 1 faces the band, which the floorplan has not yet taken.
-- The release has three contexts, which a proof shows are enough (DR-14).
+- The release has three contexts, which a proof shows are enough (DR-14). A context now stays with its queue while a
+  pick of that queue waits for its decision, so two queues picked in turn leave one frame per cell time (DR-21).
 - The flow now has one detailed route and one ECO stage, antennas are repaired on the detailed wires, long clock nets
   take a wider wire, and every stage runs at 8 threads. Its first run from synthesis routed clean (0 markers after 22
   passes) at -1.427 ns before the ECO, with the tree at 3.726 ns insertion and 0.573 ns skew; the antenna repair on the
