@@ -123,7 +123,7 @@ proc nearest_tap {location {taps {}}} {
 # Each register moves to its nearest tap. The clock gates, which add a level of their own, are taken from the
 # taps and fed by a twin of the tap, placed among them. The twin hangs one level higher than its tap, on the
 # input of the tap's branch buffer, since below it the gates and their leaf buffers take two more levels.
-proc connect_sinks {terms taps} {
+proc connect_sinks {terms taps {gates_spine {}}} {
     set gate_groups {}
     foreach term $terms {
         set inst [$term getInst]
@@ -145,6 +145,9 @@ proc connect_sinks {terms taps} {
         }
         set branch [[[$block findInst $tap_name] findITerm A] getNet]
         set spine [[[[$branch getFirstOutput] getInst] findITerm A] getNet]
+        if {$gates_spine ne {}} {
+            set spine $gates_spine
+        }
         set net [add_clock_buffer ${tap_name}_gates $::clock_tap_buffer [expr {$x / [llength $gates]}] \
             [expr {$y / [llength $gates]}] $spine]
         foreach term $gates {
@@ -153,7 +156,11 @@ proc connect_sinks {terms taps} {
     }
 }
 set control_gate [$block findInst $control_clock_gate]
-connect_sinks [lmap term $sinks {expr {[$term getInst] eq $control_gate ? [continue] : $term}}] $taps
+# The core clock's twins hang on a trunk of their own beside the corner buffer, since below the halves the gates and
+# their leaf buffers made the gated registers the latest, 0.2 to 0.3 ns behind the taps.
+set gates_trunk [add_clock_buffer clock_gates_corner $clock_trunk_buffer $west_channel \
+    [expr {$band_middle - round(4 * $row_height * $dbu)}] $net]
+connect_sinks [lmap term $sinks {expr {[$term getInst] eq $control_gate ? [continue] : $term}}] $taps $gates_trunk
 
 # control clock gate
 # The control domain spans the band, from the AXI pins at the west edge to its registers in the east. Its gate sits
@@ -367,9 +374,9 @@ for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
 
 # gate balance
 # The age-monitor and control gates hang on the twins of the taps. Any gate whose registers run early by more than a
-# step gets more buffers ahead of it. A gate whose registers run late by more than a step, and which hangs on a leaf
-# buffer of its twin, moves up to the twin's own net, and a leaf buffer left without loads goes. The last pass only
-# adds buffers.
+# step gets more buffers ahead of it. A gate whose registers run late by more than a step loses a buffer that an
+# earlier pass put ahead of it, or, where it hangs on a leaf buffer of its twin, moves up to the twin's own net, and a
+# leaf buffer left without loads goes. The last pass only adds buffers.
 set clock_gates {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm GCLK] ne "NULL" && $inst ne $control_gate} {
@@ -391,8 +398,18 @@ for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
         }
         set clock [$inst findITerm CLK]
         set driver [clock_driver $clock]
-        if {[mean $latencies] > $target + $clock_balance_step && $pass < $clock_balance_passes - 1
-                && $driver ne "NULL" && [regexp {_gates_leaf_\d+$} [$driver getName]]} {
+        set late [expr {[mean $latencies] > $target + $clock_balance_step && $pass < $clock_balance_passes - 1}]
+        if {$late && $driver ne "NULL" && [regexp {_delay_\d+_\d+$} [$driver getName]]} {
+            set delay_net [$clock getNet]
+            $clock disconnect
+            $clock connect [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $delay_net
+            puts [format "%s registers at %.3f ns against %.3f ns, one buffer removed" [$inst getName] \
+                [mean $latencies] $target]
+            continue
+        }
+        if {$late && $driver ne "NULL" && [regexp {_gates_leaf_\d+$} [$driver getName]]} {
             set leaf_net [$clock getNet]
             $clock disconnect
             $clock connect [[$driver findITerm A] getNet]
