@@ -520,9 +520,9 @@ RTL changes
   ``alloc_avoid_bank`` is gone, and ``alloc_next`` tells the free list that the modify stage is loaded.
 * ``voq_core``: wiring. ``voq_sram_512x32`` is unchanged.
 
-Still to do outside the RTL: the bank orientations in ``flow/settings.tcl`` (north MX or R180, south R0 or MY) and the
-expected orientations in ``scripts/check_floorplan.tcl``, with a check that the SRAM row snap, which uses the top edge,
-holds for the new orientations. The pipeline model still describes the write buffer.
+Outside the RTL, ``flow/settings.tcl`` and ``scripts/check_floorplan.tcl`` place the banks MX in the north row and R0 in
+the south row; the SRAM row snap uses the macros' outline, which the turn leaves as it was. The pipeline model still
+describes the write buffer.
 
 Tests and proofs
 ----------------

@@ -83,8 +83,8 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
      - Read-data pins facing the die edge drive 80 to 110 fF against the macros' 27.56 fF limit.
      - high
      - Used read ports face the band (``u_qstate`` MX, ``u_stats`` R0), and bank port 1 outputs are buffered in the
-       edge channel. With the chase on port 1, the banks must take the same orientations as ``u_qstate`` and
-       ``u_stats`` (MX north, R0 south), which the floorplan has not yet taken, and ``dout0`` is left open.
+       edge channel. With the chase on port 1, the banks take the same orientations as ``u_qstate`` and ``u_stats``
+       (MX north, R0 south), and ``dout0`` is left open.
      - ``signoff`` electrical check on the routed block (fourteenth sign-off run: no capacitance miss, the worst SRAM output 26.82 fF at ss, bank 0's ``dout0[31]``)
    * - DR-12
      - The SRAMs' slow-corner read time is unknown. The typical view gives 0.45 ns after the falling edge, the kit's older

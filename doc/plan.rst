@@ -475,11 +475,11 @@ lose their rows next to the band and carry soft blockages elsewhere, so they tak
 pins next to them. A macro's met4 pins meet the routing grid only when its top edge sits 0.8 um above a multiple of 6.9 um,
 and the flow snaps each row to that grid.
 
-A read port whose data is used faces the band, and a port that only writes may face the die edge. The banks are R0 in the
-north row and MX in the south row, so port 0 faces the band. The chase now reads on port 1, which faces the die edge in
-these orientations, so the banks must turn to MX in the north row and R0 in the south row, as ``u_qstate`` and
-``u_stats`` are. The floorplan has not yet taken this change. ``u_qstate`` is MX and ``u_stats`` R0, so their read
-port 1 faces the band (DR-11). Orientations stay R0, MX, MY or R180, because a turned macro puts its met4 pins
+A read port whose data is used faces the band, and a port that only writes may face the die edge. Every macro is MX in
+the north row and R0 in the south row, so port 1 faces the band: the chase's port on the banks and the read port of
+``u_qstate`` and ``u_stats`` (DR-11). Port 0 of a bank only writes and faces the die edge. Two address bits of port 1
+(``addr1[8:7]``) lie on the macro's far edge in any orientation that turns port 1 to the band, so each chase hop routes
+them up a side channel (R3-4). Orientations stay R0, MX, MY or R180, because a turned macro puts its met4 pins
 across the layer's direction.
 
 The descriptor input and AXI4-Lite pins lie on the west edge within the band's height, the fabric and credit pins on the
