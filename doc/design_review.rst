@@ -411,8 +411,8 @@ inside its burst. The findings are test gaps, a macro behaviour the design relie
      - The store's change takes the synthesized cells from 240,664 to 185,789 um2 at 3 classes, so the outline frozen
        at RTL freeze for 45% starting utilization would start at 35.6%, which the floor plan check fails.
      - medium
-     - The core is sized again for the new cells: 2027.22 x 1180.48 um (the macro rows set the width, so the aspect
-       ratio comes to 1.72), 45.7% at the floorplan.
+     - The core is sized again for the new cells: 2027.22 x 1188.64 um. The macro rows set the width, so the height
+       is the least that keeps the die within 1.7:1, and the cells start at 44.3%.
      - the floor plan check (CI)
    * - R3-6
      - The pipeline model still has the bank write buffer, the port-1 prefetch and the bank avoidance. The allocation

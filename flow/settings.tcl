@@ -29,9 +29,9 @@ set floorplan_setup_margin 2.0
 set target_utilization 0.45
 set aspect_ratio 1.6
 # Core (um), sized for the port-1 store's 208,216 um2 of cells and the taps at the target utilization. The macro rows
-# set the width, so the aspect ratio comes to 1.72. The outline frozen before that change (2027.22 x 1251.20 um) left
-# its cells at 35.6%.
-set core_size {2027.220 1180.480}
+# set the width, so the height is the least that keeps the die within 1.7:1 (44.2% at the floorplan). The outline
+# frozen before that change (2027.22 x 1251.20 um) left its cells at 35.6%.
+set core_size {2027.220 1188.640}
 set die_margin 5.0
 set macro_channel 30.0
 set macro_halo 2.0

@@ -236,5 +236,7 @@ sources.VGND = [
     ["met5", 1.00, 1134.24],
     ["met5", 2036.34, 1134.24],
     ["met5", 1.00, 1161.44],
-    ["met5", 2036.34, 1161.44]
+    ["met5", 2036.34, 1161.44],
+    ["met5", 1.00, 1188.64],
+    ["met5", 2036.34, 1188.64]
 ]
