@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Assabet-VOQ is a hard block of 2037.34 x 1262.08 um in sky130hd, with six OpenRAM macros inside. It takes packet
+Assabet-VOQ is a hard block of 2037.34 x 1199.52 um in sky130hd, with six OpenRAM macros inside. It takes packet
 descriptors on its west edge and the AXI4-Lite control port beside them, sends frames and takes credit returns on its east
 edge, and has its clock, resets, control phase and test pins at the west end of its south edge. Signals inside route on
 met1 to met4. Its supply straps run east to west on met5 over the whole block and are fed by the chip's ring at both
@@ -93,11 +93,11 @@ on the south edge are met2 rectangles of 0.14 x 0.48 um. Positions are from the 
    * - west
      - met3
      - ``enq_valid``, ``enq_ready``, ``enq_desc[31:0]``, and every ``s_axi_*`` port (140 pins)
-     - y = 544.34 to 775.54
+     - y = 513.06 to 712.98
    * - east
      - met3
      - ``fab_valid``, ``fab_ready``, ``fab_last``, ``fab_data[31:0]``, ``crd_valid``, ``crd_dest[4:0]`` (41 pins)
-     - y = 604.18 to 658.58
+     - y = 572.90 to 627.30
    * - south, west end
      - met2
      - ``clk`` at x = 6.21, the southwest corner
@@ -382,17 +382,17 @@ abstract's supply pins, and the chip's ring must feed every strap at both of its
      - Centres (um)
      - Extent
    * - ``VPWR``
-     - 46
+     - 43
      - 3.2, 27.2
-     - y = 32.64 + 27.2 k, k = 0 to 45 (32.64 to 1256.64)
+     - y = 32.64 + 27.2 k, k = 0 to 42 (32.64 to 1175.04)
      - x = 0 to 2037.34
    * - ``VGND``
-     - 46
+     - 44
      - 3.2, 27.2
-     - y = 19.04 + 27.2 k, k = 0 to 45 (19.04 to 1243.04)
+     - y = 19.04 + 27.2 k, k = 0 to 43 (19.04 to 1188.64)
      - x = 0 to 2037.34
 
-The sign-off run's static IR drop analysis fed each net at the 92 ends of its straps (``[power]`` in the sign-off
+The sign-off run's static IR drop analysis fed each net at both ends of its straps (86 points for ``VPWR``, 88 for ``VGND``) (``[power]`` in the sign-off
 configuration), at the power of the testbench's sustained workload at tt (73.3 mW, or about 41 mA at 1.8 V). It counted
 each SRAM at 4 mW on top of its typical view's own power, as the specification asks, which put 46.5 mW in the six macros.
 

@@ -19,6 +19,47 @@ set before [net_connections]
 # keeps their wires.
 clear_routed_clock_guides
 set masters [eco_begin]
+
+# SRAM outputs
+# The design repair leaves macro outputs alone, and the wire from a bank's read data pin to its first load can reach
+# 0.15 pF against the SRAMs' limit of 0.0276 pF. Each such pin takes a buffer 3 um outside the macro edge that it sits on.
+set macro_output_cap 0.025
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {![$term isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+                || [$net getITermCount] + [$net getBTermCount] < 2} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
+        utl::teeStringBegin
+        report_net -corner ss -digits 5 [get_full_name [get_nets -of_objects $pin]]
+        if {![regexp {Total capacitance: ([0-9.]+)(-([0-9.]+))?} [utl::teeStringEnd] found low range high]} {
+            utl::error FLW 21 "no capacitance for [$net getName]"
+        }
+        set total [expr {$high ne "" ? $high : $low}]
+        if {$total <= $macro_output_cap} {
+            continue
+        }
+        lassign [$term getAvgXY] found x y
+        set offset [expr {3 * $dbu}]
+        set edges [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+        set side [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+        set location [lindex [list [list [expr {[$box xMin] - $offset}] $y] [list [expr {[$box xMax] + $offset}] $y] \
+            [list $x [expr {[$box yMin] - $offset}]] [list $x [expr {[$box yMax] + $offset}]]] $side]
+        set location [lmap value $location {expr {double($value) / $dbu}}]
+        insert_buffer -buffer_cell ${cell_prefix}buf_4 -net [get_nets -of_objects $pin] -location $location \
+            -buffer_name macro_output -net_name macro_output_net
+        puts [format "macro output %s: %.1f fF, buffered at (%.1f, %.1f)" [get_full_name $pin] [expr {$total * 1000}] \
+            {*}$location]
+    }
+}
+
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
