@@ -608,3 +608,24 @@ clocks.
      - 0 markers after 22 passes, then 31,468 after the antenna repair's 1,688 diodes (stopped); -1.427 ns on the route's own extraction; tree 3.726 ns, skew 0.573 ns (first read as -1.528 ns and 2.218/0.723 ns with the clock nets' parasitics missing)
      - 56.9% utilization after placement, 60.9% after the global route stage
      - ``routing.rst``
+   * - port-1 store, first run, outline frozen at RTL freeze (clean worktree, 8 threads)
+     - 3
+     - ECO (its route stopped in the router's exception)
+     - +0.431 on the route's own extraction (+0.158 at global route)
+     - 0.000
+     - +0.098 (ff, before the ECO)
+     - none
+     - 0 markers after 10 passes (25 minutes); 68 antenna nets left to the detailed wires, 0 after two rounds
+     - 35.6% at the floorplan, 47.3% after the global route stage; 26,082 cells synthesized
+     - ``routing.rst``, port-1 store
+   * - port-1 store in the 1180.48 um outline (three runs, stopped when superseded)
+     - 3
+     - detailed route
+     - -0.136, -0.234 and -0.453 at global route
+     -
+     -
+     - none
+     - about 36,600 markers at the first pass
+     - 45.7% at the floorplan, about 61% after the global route stage
+     - ``routing.rst``, port-1 store
+
