@@ -8,8 +8,10 @@ met1 to met4. Its supply straps run east to west on met5 over the whole block an
 ends. This document is for the engineer who places the block in the chip. The ports and registers themselves are
 specified in the interface document.
 
-Every figure below comes from the fourteenth sign-off run (``runs/signoff.rst``, fourteenth run), made at commit d28453b
-and recorded at commit 115a0bf, unless another run is named. Its verdict was SIGNOFF PASS. Figures that rest on the SRAMs
+The die size, pin positions and supply straps below are those of the current floorplan. The timing, IR drop and view
+figures come from the fourteenth sign-off run (``runs/signoff.rst``, fourteenth run), made at commit d28453b and
+recorded at commit 115a0bf, unless another run is named. Its verdict was SIGNOFF PASS, but it signed off the earlier RTL
+in an outline 62.56 um taller, so those figures will change with the next sign-off run. Figures that rest on the SRAMs
 use their typical view and are estimates.
 
 Views

@@ -88,10 +88,9 @@ The project's own checks on that database: ``scan-shift``, ``xcheck``, ``check-c
 Pending
 -------
 
-``signoff/pending`` held one row at the fourteenth run, the project's own ``check_rc``. Since then the testbench has
-gained ``test=same_bank`` (design review DR-15), which failed on the RTL of that run. The descriptor store now reads the
-chase on each bank's port 1, and the RTL passes the run, coverage and mutants. Its gate-level row stays in the list
-until a netlist of the new RTL is simulated.
+``signoff/pending`` holds one row, the project's own ``check_rc``. The rows of ``test=same_bank`` (design review DR-15)
+are gone: the RTL with the port-1 descriptor store passes the run, coverage and mutants. The gate-level runs of that RTL
+have not been made, since no sign-off run covers it yet.
 
 .. list-table::
    :header-rows: 1
@@ -101,40 +100,40 @@ until a netlist of the new RTL is simulated.
      - Cause
    * - ``check_rc``
      - every layer within 2.9% of extraction at ss and ff; 71.8% of the 6,061 nets over 100 um within 15% at ss and
-       74.8% at ff, against 90%
+       74.8% at ff, against 90% (fourteenth run)
      - The global route reads nets under 10 um of routed wire at 1.89 times their extraction and nets over 100 um at
        0.93 to 1.00 times, with a tenth of the long nets under 0.79 and a tenth over 1.09. A per-layer fit balances the
        two and leaves the long nets about 6% low, and one more factor on every layer brings at most 77.3% of them within
        15%. No per-layer fit passes both parts of the target on this block (``runs/rc_correlation.txt``). Of two more
        attempts, smaller global-route cells reached 68.5% and 70.9% against a control of 63.5% and 66.0%, and a fit
        on the long nets alone 86.1% and 87.9% with met1 15% over (``runs/rc_attempts.rst``).
-   * - ``assabet_voq:gatesim:*/test=same_bank,seed=12``
-     - not measured on the new RTL
-     - The run failed on the netlists of the RTL with the write buffer (``fab_valid`` low for three cycles inside a
-       burst). It passes on the RTL since the descriptor store change, and no netlist of that RTL has been simulated.
 
 Known weaknesses
 ----------------
 
-- The thinnest margins of the recorded run are setup at +0.053 ns, hold at +0.050 ns, the clock insertion delay at
-  3.481 ns against 3.5 ns, the worst slew at 0.7316 ns against 0.75 ns and the worst SRAM output load at 26.82 fF against
-  27.56 fF.
-- SRAM timing rests on the macros' typical view, derated by 10%. The half-cycle descriptor chase read +0.077 ns at ss.
-  Were the SRAM read data as late at ss as the plan's allowance of 1.8 times typical, it would miss by about 0.3 ns.
-- The chase now reads on the banks' port 1, which faces the die edge in the recorded floorplan. The banks must turn
-  (MX north, R0 south) before the next layout, and the chase hop with the port-1 address pins is not yet measured
-  (burst study).
-- Two mutants survive. One changes the reset of ``stat_ack``, which no port shows while ``ctrl_phase`` runs, as the
-  interface requires. The other sets the release's ``rd_pick_valid`` during reset, and its readers (the holds and
-  ``pick_enable``) are ignored while the core initializes.
+- The thinnest margins of the recorded run (the fourteenth, on the earlier RTL) were setup at +0.053 ns, hold at
+  +0.050 ns, the clock insertion delay at 3.481 ns against 3.5 ns, the worst slew at 0.7316 ns against 0.75 ns and the
+  worst SRAM output load at 26.82 fF against 27.56 fF. The current RTL and flow have no sign-off figures yet.
+- SRAM timing rests on the macros' typical view, derated by 10%. The half-cycle descriptor chase now reads on port 1,
+  and two of its address bits lie on the macro's far edge, so each chase hop routes them up a side channel (R3-4).
+- The design relies on a bank's port-0 write completing while port 1 reads the same word: a read past a closed frame's
+  end reads the queue's tail slot in the cycle in which the next packet is written there. The read is discarded. The
+  macro's Liberty view has no rule between the ports, and a reduced SPICE deck of the kit's cell, without mismatch or
+  layout parasitics, wrote correctly at every corner tried (R3-3). Monte Carlo was not run.
+- Two mutants survive, and a third change cannot be caught. The survivors change the reset of ``stat_ack``, which no
+  port shows while ``ctrl_phase`` runs, as the interface requires, and set the release's ``rd_pick_valid`` during
+  reset, whose readers are ignored while the core initializes. The chase term of ``list_read_done`` never decides
+  anything, since ``splice_valid`` already blocks those cycles (R3-2).
+- The pipeline model (``make model``) still describes the bank write buffer, the port-1 prefetch and the bank
+  avoidance, so it no longer checks the pipeline that the RTL has (R3-6). The allocation register is covered by a PDR
+  proof instead (``make prove-allocation``).
+- The context proof's second claim was restated for the two-queue rate fix (DR-21): ``pick_enable`` never admits a pick
+  while all three contexts are in use by queues other than that of the pick in its read stage. The main claim, a free
+  context at every decision that needs one, is unchanged.
+- Most free-list reads are thrown away, one per allocation in the review's runs, which costs power but no timing (R3-7).
 - The locked size bar of 70,050 cells (1.5 times the planned 46,700) is twice the specification's 35,000 instances.
-- The seventh ECO round put three ``clkdlybuf4s15_1`` delay cells on credit clock nets, which the set-up's clock cell
-  list does not allow. The list is not read by any flow script.
-- The recorded database was not made by one ``make`` run: its later ECO rounds ran in scratch run directories and their
-  databases were copied into ``build/flow`` (README).
 - The timing models carry no on-chip-variation derate, their setup and hold values do not depend on slew, and the
-  AXI4-Lite ports have arcs to ``clk`` that the chip must give two cycles. The read-back reads the inputs' setup up to
-  about 0.9 ns more optimistic than the timing of the layout.
+  AXI4-Lite ports have arcs to ``clk`` that the chip must give two cycles.
 - The abstract obstructs nothing on met5 between the supply straps, where the block was signed off with nothing above it.
 
 Not run
@@ -142,14 +141,13 @@ Not run
 
 - The release run itself: ``make signoff`` from a clean checkout of the release commit, ``signoff run --release``, and
   ``make handoff`` and ``make handoff-readback`` on its database.
-- Since the fourteenth run, the scheduler's RTL changed (commit 2a89182), the flow was cut to one detailed route and one
-  ECO stage (commit 5eb65fb), and the set-up's number became 1.0 with unchanged content. No sign-off run covers that
-  state yet. The first run of the new flow from synthesis stopped in its antenna repair after the detailed route
-  (``runs/routing.rst``, new flow).
-- ``check-rc`` was last run on the global and detailed route databases of the recorded run, which the ECO rounds do not
-  change.
+- No sign-off run covers the current RTL (port-1 descriptor store, three contexts, DR-21) and flow (one detailed route,
+  one ECO stage, the outline sized again to 2027.22 x 1188.64 um). Its first run in the earlier outline reached the ECO
+  (``runs/routing.rst``, port-1 store); a clean-worktree run in the new outline was in its detailed route when these
+  notes were written.
+- ``check-rc`` was last run on the global and detailed route databases of the recorded run.
 - Power and IR drop were analysed at tt on the testbench's sustained workload only, with activity from a simulation
   without cell delays.
 - The read-back of the hand-off views reads the abstract, the timing models and the netlists' ports. It does not read the
   GDS, the SPEF, the SDC views or the netlists' cells, and no chip-level timing, LVS or DRC with the block in place was
-  run.
+  run. The views were built from the fourteenth run's database, whose outline and RTL are not the current ones.

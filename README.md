@@ -9,28 +9,31 @@ is one flat sky130hd block at 75 MHz with six OpenRAM macros, built with our own
 
 ## Status
 
-The recorded sign-off run is the fourteenth (`runs/signoff.rst`), made at commit d28453b and recorded at commit 115a0bf:
-SIGNOFF PASS, 29 checks passed in both modes at every corner. That database came from the earlier flow with seven ECO
-rounds, some of them run in scratch folders at other thread counts, and it was never rebuilt from a clean checkout.
+The recorded sign-off run is still the fourteenth (`runs/signoff.rst`), made at commit d28453b and recorded at commit
+115a0bf: SIGNOFF PASS, 29 checks passed in both modes at every corner. It signed off the RTL and flow of that time, and
+its database was assembled from ECO rounds run in scratch folders. The block at this commit has not been signed off.
 
-Since then the RTL and the flow have changed, and no sign-off run has been recorded on them yet:
+Since then:
 
-- The scheduler's request register no longer takes the pick of its own cycle, which removes the recorded run's worst
-  path from the design (DR-13 in `doc/design_review.rst`, `runs/scheduler_path.rst`).
-- A directed test (`test=same_bank`) showed a frame's burst broken for three cycles when every descriptor lies in one
-  bank (DR-15). The descriptor store now reads the chase on each bank's port 1 and writes on port 0 alone, with no
-  write buffer, and allocates from the descriptors that the chase has just read (`doc/burst_study.rst`). The test
-  passes on the RTL, and the banks must turn so that port 1 faces the band, which the floorplan has not yet taken.
-- The release has three contexts, which a proof shows are enough (DR-14). A context now stays with its queue while a
-  pick of that queue waits for its decision, so two queues picked in turn leave one frame per cell time (DR-21).
-- The flow now has one detailed route and one ECO stage, antennas are repaired on the detailed wires, long clock nets
-  take a wider wire, and every stage runs at 8 threads. Its first run from synthesis routed clean (0 markers after 22
-  passes) at -1.427 ns before the ECO, with the tree at 3.726 ns insertion and 0.573 ns skew; the antenna repair on the
-  routed wires then reopened the route, and the run stopped there (`runs/routing.rst`, new flow).
+- The descriptor store reads the chase and the free list on each bank's port 1 and writes on port 0 alone, with no
+  write buffer (`doc/burst_study.rst`), which fixes the broken burst of `test=same_bank` (DR-15) and shrinks the block
+  from 34,980 to 26,147 synthesized cells. The release has three contexts (DR-14), and a context now stays busy while a
+  pick of its queue waits for its decision, which restores one frame per cell time for two queues in turn (DR-21).
+  The change was reviewed by reviewers who had no part in it (R3-1 to R3-7 in `doc/design_review.rst`). The testbench
+  passes 15 of 15 runs with coverage and mutants, and the context, scheduler and allocation proofs pass.
+- The floorplan turns the banks so that port 1 faces the band, and the core is sized again for the smaller block:
+  2027.22 x 1188.64 um (die 2037.34 x 1199.52 um, 1.70:1), 44.3% at the floorplan.
+- The flow has one detailed route and one ECO stage at 8 threads. Antennas are repaired on the global route's wires
+  with a margin and the rest on the detailed wires; the clock tree builds its control domain like the core's and hangs
+  the gate twins on a trunk buffer of their own; the ECO buffers SRAM outputs that the design repair leaves alone.
+- The first run of the port-1 store (in the outline frozen earlier, 35.6%) met every stage's margin and read +0.431 ns
+  on its routed extraction before the ECO, whose route then stopped on the clock trunk rule's markers, since taken out
+  (`runs/routing.rst`, port-1 store). A run of this commit's flow from a clean worktree was in its detailed route when
+  this commit was made (@@N6@@).
 
 ## Targets and results
 
-Results are those of the fourteenth run (commit 115a0bf) unless the row says otherwise. Figures that rest on the SRAMs
+Results are those of the fourteenth run (commit 115a0bf, the RTL and outline of that time) unless the row says otherwise. Figures that rest on the SRAMs
 use the macros' typical Liberty view, derated by 10%, and are estimates.
 
 | Target | Specification | Result | Run, commit |
@@ -40,23 +43,23 @@ use the macros' typical Liberty view, derated by 10%, and are estimates.
 | Sustained rate | one descriptor in and one out per cell time | 2.000 cycles per enqueue, 1.997 per release, one busy queue 2.000 | testbench `workload`, fourteenth run |
 | Release latency | at most 7 cycles from eligibility | 6 | every testbench run, fourteenth run |
 | Clock insertion delay, skew | at most 3.5 ns and 0.6 ns at ss | 3.481 ns, 0.540 ns | `check-clock`, fourteenth run |
-| Starting utilization, outline | 45%, about 1.6:1 | 45.4%, die 2037.3 x 1262.1 um (2,571,290 um2) | floorplan of the fourteenth run |
+| Starting utilization, outline | 45%, about 1.6:1 | 45.4%, die 2037.3 x 1262.1 um (2,571,290 um2); at this commit 44.3%, die 2037.34 x 1199.52 um (2,443,830 um2, 1.70:1) | floorplan of the fourteenth run; floorplan of the clean-worktree run of this commit's flow |
 | Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.12% on VPWR, 0.12% on VGND at 73.3 mW | fourteenth run, 115a0bf |
 | Net capacitance, global route against extraction | within 5% per layer, and 15% for 90% of nets over 100 um | layers within 2.9%; 71.8% (ss) and 74.8% (ff) of long nets within 15%: missed | `check-rc`, fourteenth run; three attempts in `runs/rc_attempts.rst` |
-| Instances | about 35,000 | 35,552 synthesized cells; 45,680 placed cells | fourteenth run, 115a0bf |
+| Instances | about 35,000 | 35,552 synthesized cells; 45,680 placed cells; at this commit 26,147 synthesized | fourteenth run, 115a0bf; synthesis of the clean-worktree run |
 | DRC, LVS, antennas | clean | clean, no antenna net | fourteenth run, 115a0bf |
 | Scan | full scan, 8 chains | 8 chains of 520 to 521 flops shift through | `scan-shift`, fourteenth run |
 
 ## Open
 
+- No sign-off run covers the current RTL and flow, and `make signoff` has not yet ended from a clean checkout of them.
+  In the 44.3% outline the detailed route converges slowly (over 600 markers after 9 passes, mostly met1 shorts).
 - `check-rc` misses its long-net share, and its row stands in `signoff/pending` with the best figure and the cause:
   the global route's estimate joins each pin to its gcell's centre, which makes short nets 1.89 times their extraction,
-  while met1 extracts 0.205 fF/um against the fitted 0.159. No per-layer fit and no smaller gcell passed (`runs/rc_attempts.rst`).
-- The new descriptor store (DR-15, DR-20) has not had an independent review, its banks' orientation swap is not yet in
-  the floorplan, and the gate-level rows of `test=same_bank` stay in `signoff/pending` until a netlist of the new RTL
-  is simulated.
-- The new flow has no sign-off run yet, so the block as it stands at this commit is not signed off, and `make
-  signoff` has not been run from a clean checkout.
+  while met1 extracts 0.205 fF/um against the fitted 0.159. No per-layer fit and no smaller gcell passed
+  (`runs/rc_attempts.rst`).
+- The design relies on a port-0 write completing while port 1 reads the same word (R3-3), and the pipeline model still
+  describes the write buffer (R3-6).
 - Two mutants survive that no port shows: the reset of `stat_ack`, which no port reads while `ctrl_phase` runs, and
   the reset value of the release's `rd_pick_valid`, whose readers are ignored while the core initializes. SRAM timing
   rests on the typical view, derated.
