@@ -11,6 +11,15 @@ placement with their checks and self-tests, and ``signoff --early`` on the place
      - Wall time
      - Result
      - Conditions
+   * - 852bf32
+     - 10 min 33 s
+     - passed (rc 0); bench 15 of 15, coverage and mutants passed (223 s for the mutants), floor plan check passed at
+       1.70:1
+     - fresh clone, empty ``HOME``, while the tail of two detailed routes ran on the same machine
+   * - e9d8390
+     - 10 min 14 s
+     - passed (rc 0)
+     - fresh clone, empty ``HOME``, at lowered priority beside an 8-thread flow run and a detailed route
    * - 3517ba0
      - 15 min 16 s
      - passed (rc 0); the function run ends SIGNOFF PARTIAL with bench, coverage and mutants open on their pending rows
