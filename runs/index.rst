@@ -628,4 +628,14 @@ clocks.
      - about 36,600 markers at the first pass
      - 45.7% at the floorplan, about 61% after the global route stage
      - ``routing.rst``, port-1 store
+   * - current flow, clean worktree of e9d8390 moved to d3f204a before its ECO (``make signoff SIGNOFF_FLAGS=--record``)
+     - 3
+     - antenna repair on the detailed wires (session ended)
+     - -0.330 at global route
+     - -0.722
+     -
+     - none
+     - 0 markers after 28 passes (90 minutes); 63 antenna nets, whose reroute was at 209 markers after 15 passes
+     - 44.3% at the floorplan, 58.7% after the global route stage; tree 3.397 ns, 0.402 ns on its estimate
+     - ``routing.rst``, port-1 store
 

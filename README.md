@@ -28,8 +28,9 @@ Since then:
   the gate twins on a trunk buffer of their own; the ECO buffers SRAM outputs that the design repair leaves alone.
 - The first run of the port-1 store (in the outline frozen earlier, 35.6%) met every stage's margin and read +0.431 ns
   on its routed extraction before the ECO, whose route then stopped on the clock trunk rule's markers, since taken out
-  (`runs/routing.rst`, port-1 store). A run of this commit's flow from a clean worktree was in its detailed route when
-  this commit was made (@@N6@@).
+  (`runs/routing.rst`, port-1 store). A run of the current flow from a clean worktree routed clean after 28 passes in
+  the new outline and was in its first antenna round on the detailed wires when the session ended, so it reached
+  neither the ECO nor sign-off (`runs/routing.rst`, port-1 store).
 
 ## Targets and results
 
