@@ -76,7 +76,7 @@ verdict SIGNOFF PASS signs the block off.
 |---|---|
 | `make ci` | the test command: testbench, coverage and mutants through `signoff`, the flow through global placement with its checks and their self-tests, and `signoff --early` on the placed database |
 | `make final` | synthesis, floorplan, placement, clock tree, global and detailed route, extraction, the ECO and GDS into `build/flow` |
-| `make signoff` | `make final`, the whole `signoff` run, and the project's own checks |
+| `make signoff` | `make final`, the whole `signoff` run, and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make check-selftests` | each own check on a bad input, where it must fail |
 | `make prove-scheduler prove-contexts prove-allocation` | the scheduler's equivalence, the release contexts' and the allocation register's proofs (with `-selftest` targets) |
 | `make handoff handoff-readback` | the hand-off views of a signed-off database into `build/views`, and their read-back (`doc/integration.rst`) |
