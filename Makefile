@@ -78,8 +78,12 @@ $(RUN)/5_1_grt.odb: $(RUN)/4_cts.odb flow/global_route.tcl $(FLOW_COMMON)
 
 route: $(RUN)/5_route.odb
 
-$(RUN)/5_route.odb: $(RUN)/5_1_grt.odb flow/detail_route.tcl $(FLOW_COMMON)
-	$(OPENROAD) flow/detail_route.tcl > $(RUN)/logs/5_route.log 2>&1 || (tail -20 $(RUN)/logs/5_route.log; exit 1)
+$(RUN)/5_2_route_wires.odb: $(RUN)/5_1_grt.odb flow/detail_route.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/detail_route.tcl > $(RUN)/logs/5_2_route_wires.log 2>&1 \
+		|| (tail -20 $(RUN)/logs/5_2_route_wires.log; exit 1)
+
+$(RUN)/5_route.odb: $(RUN)/5_2_route_wires.odb flow/route_finish.tcl $(FLOW_COMMON)
+	$(OPENROAD) flow/route_finish.tcl > $(RUN)/logs/5_route.log 2>&1 || (tail -20 $(RUN)/logs/5_route.log; exit 1)
 
 # ECO and final views
 final: $(RUN)/6_final.gds $(RUN)/reports/6_final.png $(RUN)/reports/6_final_metal.png
@@ -90,10 +94,12 @@ $(RUN)/parasitics/5_route/ss.spef: $(RUN)/5_route.odb flow/extract.tcl $(FLOW_CO
 
 # The ECO: hold at ff alone first, on the crossings between the two clocks too, then setup, slew and hold with both
 # corners and the route of the nets that it changes. Both read the routed block's extraction.
-$(RUN)/6_1_eco.odb: $(RUN)/5_route.odb $(RUN)/parasitics/5_route/ss.spef flow/eco_hold.tcl $(FLOW_COMMON)
+$(RUN)/6_1_eco.odb: $(RUN)/5_route.odb $(RUN)/parasitics/5_route/ss.spef flow/eco_hold.tcl flow/eco_common.tcl \
+		$(FLOW_COMMON)
 	$(OPENROAD) flow/eco_hold.tcl > $(RUN)/logs/6_1_eco.log 2>&1 || (tail -20 $(RUN)/logs/6_1_eco.log; exit 1)
 
-$(RUN)/6_final.odb: $(RUN)/6_1_eco.odb $(RUN)/parasitics/5_route/ss.spef flow/eco.tcl $(FLOW_COMMON)
+$(RUN)/6_final.odb: $(RUN)/6_1_eco.odb $(RUN)/parasitics/5_route/ss.spef flow/eco.tcl flow/eco_common.tcl \
+		$(FLOW_COMMON)
 	$(OPENROAD) flow/eco.tcl > $(RUN)/logs/6_final.log 2>&1 || (tail -20 $(RUN)/logs/6_final.log; exit 1)
 
 $(RUN)/6_final.gds: $(RUN)/6_final.odb flow/stream.py

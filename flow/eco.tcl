@@ -1,6 +1,7 @@
 # ECO on the routed block's extraction: setup, slew and hold with both corners, and the route of the changed nets
 
 source flow/common.tcl
+source flow/eco_common.tcl
 set ::clock_tree_built 1
 load_stage 6_1_eco.odb
 

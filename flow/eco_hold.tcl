@@ -1,6 +1,7 @@
 # First ECO round: hold at ff alone, on the crossings between the two clocks too
 
 source flow/common.tcl
+source flow/eco_common.tcl
 set ::clock_tree_built 1
 
 # With ff alone loaded, the SDC times hold between clk and clk_ctrl with each clock's own latency at ff, as

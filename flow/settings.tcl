@@ -126,23 +126,6 @@ set global_route_setup_margin 0.15
 # A net that the global route led more than this far beyond its pins' box takes that box as its guides, where its pins
 # stand in the band and its guides leave it, or where it is a clock net.
 set straighten_distance 100.0
-# Antennas are repaired on the global route's wires with this ratio margin (per cent), and what the detailed wires
-# still break in up to this many rounds, each with the second margin.
+# Antennas are repaired on the global route's wires with this ratio margin (per cent).
 set global_route_antenna_margin 20
-set antenna_rounds 3
-set antenna_margin 10
 set fill_cells [list ${cell_prefix}fill_8 ${cell_prefix}fill_4 ${cell_prefix}fill_2 ${cell_prefix}fill_1]
-
-# ECO
-set eco_setup_margin 0.05
-# Sign-off also checks hold at tt, where the crossings from clk_ctrl to clk miss by less than at ff.
-set eco_hold_margin 0.05
-# The ECO's antenna rounds on its changed nets.
-set eco_antenna_rounds 3
-# Passes of each detailed route of the ECO's changed nets, and attempts, each of which tears up the nets of the markers
-# left; the last attempt runs up to the router's full count.
-set eco_route_passes 10
-set eco_route_attempts 3
-set eco_route_last_passes 40
-# Nets whose guides reach within this many um of a marker left by an attempt are torn up for the next one.
-set eco_tear_margin 2.0

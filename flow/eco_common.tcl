@@ -1,0 +1,308 @@
+# Settings and procedures of the ECO stages, beside flow/common.tcl, so that a change to the ECO rebuilds only the
+# stages after the detailed route.
+
+# settings
+set eco_setup_margin 0.05
+# Sign-off also checks hold at tt, where the crossings from clk_ctrl to clk miss by less than at ff.
+set eco_hold_margin 0.05
+# The ECO's antenna rounds on its changed nets.
+set eco_antenna_rounds 3
+# Passes of each detailed route of the ECO's changed nets, and attempts, each of which tears up the nets of the markers
+# left; the last attempt runs up to the router's full count.
+set eco_route_passes 10
+set eco_route_attempts 3
+set eco_route_last_passes 40
+# Nets whose guides reach within this many um of a marker left by an attempt are torn up for the next one.
+set eco_tear_margin 2.0
+
+# procedures
+# ECO rounds
+proc report_misses {label} {
+    set summary [format "%s: setup %.3f ns (total %.3f ns), hold %.3f ns, %d slew, %d capacitance and %d antenna misses" \
+        $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] [check_antennas]]
+    puts $summary
+}
+
+# Returns the master of each placed cell, so that the round can tell new and resized cells from the rest.
+proc eco_begin {} {
+    global tie_cell
+    set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+    remove_fillers
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    global global_route_adjustments
+    dict for {layer adjustment} $global_route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    return $masters
+}
+
+# New and resized cells are legalized with the rest locked, and the incremental global route gives the nets of those
+# cells new guides. Every other net keeps its guides from the global route stage: a full global route in the ECO led
+# the scheduler's nets round a macro row by other ways, and the setup miss went from -2.910 ns to -5.365 ns.
+proc eco_place_and_guide {masters} {
+    set block [ord::get_db_block]
+    set locked {}
+    dict for {name master} $masters {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    legalize_outside_channels $masters
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental -allow_congestion
+    set open 0
+    set wired 0
+    set unguided 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            incr open
+        } else {
+            incr wired
+        }
+        if {![llength [$net getGuides]]} {
+            incr unguided
+        }
+    }
+    puts "after the incremental global route: $wired nets keep their wires, $open have none, $unguided have no guides"
+}
+
+# Each net's pins, with the place and master of each pin's cell, so that a round can tell the nets whose pins it changed
+# or moved.
+proc net_connections {} {
+    set connections [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        dict set connections [$net getName] [net_pins $net]
+    }
+    return $connections
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        lappend pins "[$inst getName]/[[$term getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+    }
+    foreach term [$net getBTerms] {
+        lappend pins [$term getName]
+    }
+    return [lsort $pins]
+}
+
+# The ECO's route: the nets whose pins it changed or moved lose their wires and are routed again from the incremental
+# global route's guides, while every other net keeps its wire and its guides. The router then routes only the nets
+# without wires, and may tear up a kept one that it has guides for: with the guides of the kept nets taken off, the
+# router could not move them, and its markers stalled near 160 after fourteen passes. Should markers be left after a
+# set of passes, the nets that they name lose their wires and are routed again. Then antennas are repaired on the
+# detailed wires, with every placed cell held, and the nets that took a diode are routed again the same way.
+proc eco_route_changed {before} {
+    global run cell_prefix fill_cells eco_antenna_rounds
+    set block [ord::get_db_block]
+    set guides [net_guides]
+    set changed [route_changed_nets $before]
+    puts "detailed route of the $changed nets that the round changed"
+    route_until_clean $guides
+
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
+        set violations [check_antennas]
+        if {!$violations} {
+            break
+        }
+        set before [net_connections]
+        repair_antennas ${cell_prefix}diode_2 -iterations 1 -ratio_margin 10
+        set changed [route_changed_nets $before]
+        puts "antenna round $round: $violations nets over the ratio, $changed nets take diodes and are routed again"
+        route_until_clean $guides
+    }
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+
+    set markers [llength [marker_nets $run/reports/eco_route_drc.rpt]]
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            incr unrouted
+        }
+    }
+    puts "after detailed route: markers on $markers nets, $unrouted unrouted nets, [check_antennas] antenna misses"
+    if {$markers || $unrouted} {
+        utl::error FLW 3 "The ECO's route left markers on $markers nets and $unrouted unrouted nets."
+    }
+}
+
+# Every net's guides, by name, as layer names and boxes.
+proc net_guides {} {
+    set guides [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set list {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set via [$guide getViaLayer]
+            if {$via eq "NULL"} {
+                set via [$guide getLayer]
+            }
+            lappend list [list [[$guide getLayer] getName] [$via getName] [$box xMin] [$box yMin] [$box xMax] \
+                [$box yMax]]
+        }
+        if {[llength $list]} {
+            dict set guides [$net getName] $list
+        }
+    }
+    return $guides
+}
+
+# The nets named in a detailed-route marker report.
+proc marker_nets {report} {
+    if {![file exists $report]} {
+        utl::error FLW 4 "$report is missing"
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets [dict create]
+    foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+        dict set nets $name 1
+    }
+    if {[regexp {violation type} $text] && ![dict size $nets]} {
+        utl::error FLW 5 "$report has markers that name no net"
+    }
+    return [dict keys $nets]
+}
+
+# Each attempt runs a set of passes. Where markers are left, every net whose guides from before the round reach within
+# a margin of a marker loses its wire, so that the next attempt routes the spot afresh; torn-up nets without guides
+# take back their guides, or their pins' box. The last attempt runs up to the full count of passes.
+proc route_until_clean {guides} {
+    global run eco_route_passes eco_route_attempts eco_route_last_passes eco_tear_margin
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set margin [expr {round($eco_tear_margin * [$block getDbUnitsPerMicron])}]
+    set report $run/reports/eco_route_drc.rpt
+    for {set attempt 1} {1} {incr attempt} {
+        set passes [expr {$attempt == $eco_route_attempts ? $eco_route_last_passes : $eco_route_passes}]
+        detailed_route -output_drc $report -droute_end_iter $passes -verbose 1
+        set names [marker_nets $report]
+        if {![llength $names] || $attempt == $eco_route_attempts} {
+            break
+        }
+        set boxes {}
+        set channel [open $report]
+        foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} \
+                [read $channel]] {
+            set dbu [$block getDbUnitsPerMicron]
+            lappend boxes [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+                [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+        }
+        close $channel
+        set torn [dict create]
+        foreach name $names {
+            dict set torn $name 1
+        }
+        dict for {name list} $guides {
+            foreach guide $list {
+                lassign $guide layer via gx1 gy1 gx2 gy2
+                foreach box $boxes {
+                    lassign $box x1 y1 x2 y2
+                    if {$gx1 < $x2 && $gx2 > $x1 && $gy1 < $y2 && $gy2 > $y1} {
+                        dict set torn $name 1
+                        break
+                    }
+                }
+                if {[dict exists $torn $name]} {
+                    break
+                }
+            }
+        }
+        set count 0
+        foreach name [dict keys $torn] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            incr count
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            if {[llength [$net getGuides]]} {
+                continue
+            }
+            if {[dict exists $guides $name]} {
+                foreach guide [dict get $guides $name] {
+                    lassign $guide layer via x1 y1 x2 y2
+                    set box [odb::Rect]
+                    $box init $x1 $y1 $x2 $y2
+                    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0
+                }
+            } else {
+                reroute_net $net
+            }
+        }
+        puts "route attempt $attempt ($passes passes) left [llength $boxes] markers on [llength $names] nets;\
+            $count nets near them lose their wires and are routed again"
+    }
+}
+
+# Nets whose pins changed against the given connections lose their wires, and nets with neither wires nor guides take
+# their pins' box. Returns the count of changed nets.
+proc route_changed_nets {before} {
+    set block [ord::get_db_block]
+    set count 0
+    dict for {name pins} [net_connections] {
+        set net [$block findNet $name]
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr count
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1
+                && ![llength [$net getGuides]]} {
+            reroute_net $net
+        }
+    }
+    return $count
+}
+
+# Routed clock nets lose their guides ahead of the ECO's incremental global route, so that the router keeps their
+# wires.
+proc clear_routed_clock_guides {} {
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+            $net clearGuides
+            incr cleared
+        }
+    }
+    puts "$cleared routed clock nets lose their guides"
+}
