@@ -5,13 +5,17 @@
 set eco_setup_margin 0.05
 # Sign-off also checks hold at tt, where the crossings from clk_ctrl to clk miss by less than at ff.
 set eco_hold_margin 0.05
-# The ECO's antenna rounds on its changed nets.
-set eco_antenna_rounds 3
+# Antenna rounds after the ECO's route, for what its new wires break, and the ratio margin (per cent) of every diode
+# that the ECO places.
+set eco_antenna_rounds 2
+set eco_antenna_margin 10
 # Passes of each detailed route of the ECO's changed nets, and attempts, each of which tears up the nets of the markers
-# left; the last attempt runs up to the router's full count.
-set eco_route_passes 10
-set eco_route_attempts 3
-set eco_route_last_passes 40
+# left; the last attempt runs up to the router's full count. Torn up after ten passes, the nets round 199 markers took
+# 2,252 in the next pass, while the router's own schedule of passes had brought 2,986 down to 199: one attempt runs the
+# full schedule.
+set eco_route_passes 64
+set eco_route_attempts 1
+set eco_route_last_passes 64
 # Nets whose guides reach within this many um of a marker left by an attempt are torn up for the next one.
 set eco_tear_margin 2.0
 
@@ -103,19 +107,17 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-# The ECO's route: the nets whose pins it changed or moved lose their wires and are routed again from the incremental
-# global route's guides, while every other net keeps its wire and its guides. The router then routes only the nets
-# without wires, and may tear up a kept one that it has guides for: with the guides of the kept nets taken off, the
-# router could not move them, and its markers stalled near 160 after fourteen passes. Should markers be left after a
-# set of passes, the nets that they name lose their wires and are routed again. Then antennas are repaired on the
-# detailed wires, with every placed cell held, and the nets that took a diode are routed again the same way.
+# The ECO's route: the nets whose pins it changed or moved lose their wires, and every other net keeps its wire and its
+# guides. Antennas are then judged on the kept detailed wires, which are the wires of the detailed route stage, and the
+# diodes go in beside the gate pins with every placed cell held, so that their nets are routed with the changed ones in
+# one route. The router routes the nets without wires and may tear up a kept one that it has guides for: with the
+# guides of the kept nets taken off, the router could not move them, and its markers stalled near 160 after fourteen
+# passes. What the new wires break is repaired the same way, each round with a route of its own.
 proc eco_route_changed {before} {
-    global run cell_prefix fill_cells eco_antenna_rounds
+    global run cell_prefix fill_cells eco_antenna_rounds eco_antenna_margin
     set block [ord::get_db_block]
     set guides [net_guides]
-    set changed [route_changed_nets $before]
-    puts "detailed route of the $changed nets that the round changed"
-    route_until_clean $guides
+    route_changed_nets $before
 
     set held {}
     foreach inst [$block getInsts] {
@@ -124,13 +126,21 @@ proc eco_route_changed {before} {
             lappend held $inst
         }
     }
+    set violations [check_antennas]
+    if {$violations} {
+        repair_antennas ${cell_prefix}diode_2 -iterations 1 -ratio_margin $eco_antenna_margin
+    }
+    set changed [route_changed_nets $before]
+    puts "detailed route of the $changed nets that the round changed, with the diodes of $violations nets over the\
+        antenna ratio on the kept wires"
+    route_until_clean $guides
     for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
         set violations [check_antennas]
         if {!$violations} {
             break
         }
         set before [net_connections]
-        repair_antennas ${cell_prefix}diode_2 -iterations 1 -ratio_margin 10
+        repair_antennas ${cell_prefix}diode_2 -iterations 1 -ratio_margin $eco_antenna_margin
         set changed [route_changed_nets $before]
         puts "antenna round $round: $violations nets over the ratio, $changed nets take diodes and are routed again"
         route_until_clean $guides
