@@ -25,12 +25,10 @@ set masters [eco_begin]
 # The design repair leaves macro outputs alone, and the wire from a bank's read data pin to its first load can reach
 # 0.15 pF against the SRAMs' limit of 0.0276 pF. Each such pin takes a buffer 3 um outside the macro edge that it sits on.
 set macro_output_cap 0.025
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set box [$inst getBBox]
     foreach term [$inst getITerms] {
         set net [$term getNet]
         if {![$term isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
@@ -47,16 +45,34 @@ foreach inst [[ord::get_db_block] getInsts] {
         if {$total <= $macro_output_cap} {
             continue
         }
-        lassign [$term getAvgXY] found x y
-        set offset [expr {3 * $dbu}]
-        set edges [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-        set side [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
-        set location [lindex [list [list [expr {[$box xMin] - $offset}] $y] [list [expr {[$box xMax] + $offset}] $y] \
-            [list $x [expr {[$box yMin] - $offset}]] [list $x [expr {[$box yMax] + $offset}]]] $side]
-        set location [lmap value $location {expr {double($value) / $dbu}}]
+        set location [macro_pin_location $inst $term]
         insert_buffer -buffer_cell ${cell_prefix}buf_4 -net [get_nets -of_objects $pin] -location $location \
             -buffer_name macro_output -net_name macro_output_net
         puts [format "macro output %s: %.1f fF, buffered at (%.1f, %.1f)" [get_full_name $pin] [expr {$total * 1000}] \
+            {*}$location]
+    }
+}
+
+# SRAM inputs
+# The set-up gives each SRAM input pin a gate area of 0.06 um2, and long met4 wires into such pins reached side area
+# ratios of 11,425 to 15,097 on the detailed wires, where the kit allows at most 11,600 with 22.5 um2 of diodes. Each
+# SRAM input pin whose net breaks the rule there takes a buffer 3 um outside the macro edge that it sits on, so that the
+# long wire ends on the buffer's gate, which diodes can protect.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+                || [$net getITermCount] + [$net getBTermCount] < 2 || ![check_antennas -net [$net getName]]} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
+        set location [macro_pin_location $inst $term]
+        insert_buffer -buffer_cell ${cell_prefix}buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location $location -buffer_name macro_input -net_name macro_input_net
+        puts [format "macro input %s: over the antenna ratio, buffered at (%.1f, %.1f)" [get_full_name $pin] \
             {*}$location]
     }
 }

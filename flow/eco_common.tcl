@@ -29,6 +29,19 @@ proc report_misses {label} {
     puts $summary
 }
 
+# A place 3 um outside the macro edge nearest to the given pin of the macro, level with the pin, in um.
+proc macro_pin_location {inst term} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    lassign [$term getAvgXY] found x y
+    set offset [expr {3 * $dbu}]
+    set edges [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set side [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+    set location [lindex [list [list [expr {[$box xMin] - $offset}] $y] [list [expr {[$box xMax] + $offset}] $y] \
+        [list $x [expr {[$box yMin] - $offset}]] [list $x [expr {[$box yMax] + $offset}]]] $side]
+    return [lmap value $location {expr {double($value) / $dbu}}]
+}
+
 # Returns the master of each placed cell, so that the round can tell new and resized cells from the rest.
 proc eco_begin {} {
     global tie_cell
