@@ -7,17 +7,33 @@ set block [ord::get_db_block]
 # conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 
+# west end
+# The band's west end beside the input pins holds the port buffers, the inputs' hold buffers, the control registers and
+# the clock's root buffers. Its first 75 um stood at 78% after the global route stage (102% in places), against 60% in
+# the rest of the band's west part, and the routes' last markers stood there. A blockage that allows the placer half of
+# that area while it spreads the cells is taken out again before legalization, which would read it as a hard one.
+set dbu [$block getDbUnitsPerMicron]
+lassign [band_rows] band_low band_high
+set core [$block getCoreArea]
+set existing_blockages [$block getBlockages]
+create_blockage -region [list [expr {[$core xMin] / double($dbu)}] [expr {$band_low / double($dbu)}] \
+    [expr {[$core xMin] / double($dbu) + $west_end_width}] [expr {$band_high / double($dbu)}]] \
+    -max_density $west_end_density
+
 # The pins are placed with the floorplan. With -skip_io the placer runs neither its timing-driven nor its
 # routability phase, and the write buffer's corner of the band then overflowed at global route.
 global_placement -timing_driven -routability_driven -density $placement_density \
     -routability_max_density $placement_max_density
+foreach blockage [$block getBlockages] {
+    if {[lsearch -exact $existing_blockages $blockage] < 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 
 # channel clearing
 # Channels hold only taps and the buffers of macro pins, so logic that the placer left in a channel or over a macro
 # moves to the nearest spot outside every macro and its channel.
 # Each keep-out is widened to whole sites and rows, so that legalization cannot pull a cleared cell back into it.
-set core [$block getCoreArea]
-set dbu [$block getDbUnitsPerMicron]
 set margin [expr {round($macro_channel * $dbu)}]
 set site [expr {round($site_width * $dbu)}]
 set row [expr {round($row_height * $dbu)}]

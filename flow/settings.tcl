@@ -81,6 +81,10 @@ set placement_density 0.50
 # and packed the band's south edge by the release logic past full. Held to 0.75, the 20 um bins at 90% or more
 # went from 48 to 9 at placement, and the first global route's wire from 3.32 m to 3.22 m.
 set placement_max_density 0.75
+# The band's west end, this wide (um) from the core's edge, takes at most this share of its area (per cent) in global
+# placement.
+set west_end_width 80
+set west_end_density 50
 
 # clock tree
 # After the tree, only routing detours and coupling remain unseen.
