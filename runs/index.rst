@@ -638,4 +638,33 @@ clocks.
      - 0 markers after 28 passes (90 minutes); 63 antenna nets, whose reroute was at 209 markers after 15 passes
      - 44.3% at the floorplan, 58.7% after the global route stage; tree 3.397 ns, 0.402 ns on its estimate
      - ``routing.rst``, port-1 store
-
+   * - split route and ECO, fresh clone of ad8647a moved to 4f2aa18 while it routed (``make signoff SIGNOFF_FLAGS=--record``)
+     - 3
+     - detailed route (stopped at pass 44)
+     - -0.330 at global route
+     - -0.722
+     -
+     - none
+     - 7 markers left from pass 40 to 44, passes of 6 to 13 minutes (2 h 50 min in all)
+     - 44.3% at the floorplan, 58.7% after the global route stage (same floorplan and placement as the clean-worktree run)
+     - ``routing.rst``, clean-clone run of the split route
+   * - ECO trials on the clean-worktree run's wires (three, 6 threads, scratch folders)
+     - 3
+     - ECO route (stopped)
+     - +0.170 on the route's own extraction
+     - 0.000
+     - +0.098 (ff, after the hold round)
+     - none
+     - 199 markers after 10 passes, 2,252 after tear-up; with diodes ahead of the route 11,133 at the first pass and 209 after 22
+     - 373 slew misses on 102 nets before the ECO; tree 3.328 ns, 0.469 ns on the routed extraction
+     - ``routing.rst``, ECO trials
+   * - west-end blockage in global placement, from the same floorplan (scratch, 8 threads)
+     - 3
+     - global route stage
+     - +0.059 at global route
+     - 0.000
+     -
+     - none
+     -
+     - 58.5% after the global route stage; its west end 45.1%, against 77.5%
+     - ``routing.rst``, west end of the band

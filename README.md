@@ -23,14 +23,17 @@ Since then:
   passes 15 of 15 runs with coverage and mutants, and the context, scheduler and allocation proofs pass.
 - The floorplan turns the banks so that port 1 faces the band, and the core is sized again for the smaller block:
   2027.22 x 1188.64 um (die 2037.34 x 1199.52 um, 1.70:1), 44.3% at the floorplan.
-- The flow has one detailed route and one ECO stage at 8 threads. Antennas are repaired on the global route's wires
-  with a margin and the rest on the detailed wires; the clock tree builds its control domain like the core's and hangs
-  the gate twins on a trunk buffer of their own; the ECO buffers SRAM outputs that the design repair leaves alone.
-- The first run of the port-1 store (in the outline frozen earlier, 35.6%) met every stage's margin and read +0.431 ns
-  on its routed extraction before the ECO, whose route then stopped on the clock trunk rule's markers, since taken out
-  (`runs/routing.rst`, port-1 store). A run of the current flow from a clean worktree routed clean after 28 passes in
-  the new outline and was in its first antenna round on the detailed wires when the session ended, so it reached
-  neither the ECO nor sign-off (`runs/routing.rst`, port-1 store).
+- The flow has one whole-block detailed route and one ECO stage at 8 threads, with the route split into the detailed
+  route and fill and the ECO's settings in a file of its own, so that a change after the route rebuilds only what
+  follows it. Antennas are repaired on the global route's wires with a margin; what the detailed wires still break is
+  repaired by the ECO, which also buffers SRAM outputs over 25 fF and SRAM inputs whose long met4 wires no diode can
+  protect, and routes its changes in one route of the router's full schedule. Global placement keeps the band's
+  west end, beside the input pins, to half its area, which took the global route stage from -0.330 to +0.059 ns in a
+  scratch run (`runs/routing.rst`, west end of the band).
+- A fresh-clone `make signoff` of this flow, before the west-end change, was stopped in its detailed route, which had
+  kept 7 to 9 markers for ten passes of up to 13 minutes each (pass 44, 2 h 50 min). ECO trials on an earlier run's clean wires read +0.170 ns
+  setup and a tree of 3.328 ns and 0.469 ns on the routed extraction, but their routes were still at about 200 markers
+  when stopped (`runs/routing.rst`, ECO trials).
 
 ## Targets and results
 
@@ -54,7 +57,9 @@ use the macros' typical Liberty view, derated by 10%, and are estimates.
 ## Open
 
 - No sign-off run covers the current RTL and flow, and `make signoff` has not yet ended from a clean checkout of them.
-  In the 44.3% outline the detailed route converges slowly (over 600 markers after 9 passes, mostly met1 shorts).
+  In the 44.3% outline the detailed route converges slowly and its last markers can stay for many passes; neither
+  form of the ECO's route has been seen to converge; the routed extraction shows 373 slew misses on 102 long nets of
+  repair buffers that met the limit on the global route's estimate (`runs/routing.rst`).
 - `check-rc` misses its long-net share, and its row stands in `signoff/pending` with the best figure and the cause:
   the global route's estimate joins each pin to its gcell's centre, which makes short nets 1.89 times their extraction,
   while met1 extracts 0.205 fF/um against the fitted 0.159. No per-layer fit and no smaller gcell passed
