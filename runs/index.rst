@@ -660,11 +660,11 @@ clocks.
      - ``routing.rst``, ECO trials
    * - west-end blockage in global placement, from the same floorplan (scratch, 8 threads)
      - 3
-     - global route stage
+     - detailed route
      - +0.059 at global route
      - 0.000
      -
      - none
-     -
+     - 0 markers after 14 passes (41 minutes)
      - 58.5% after the global route stage; its west end 45.1%, against 77.5%
      - ``routing.rst``, west end of the band
