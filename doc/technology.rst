@@ -275,13 +275,15 @@ the signed-off worst slack.
      - 0.8
      - Placement sees neither the clock tree's skew, which may reach 0.6 ns, nor routing detours.
    * - clock tree
-     - 0.4
-     - After the tree, only routing detours and coupling remain unseen.
+     - 0.6
+     - After the tree, only routing detours and coupling remain unseen. In the run with the west-end blockage
+       (``runs/routing.rst``) the tree stage read +0.617 ns and the route's own extraction -0.351 ns, which the ECO
+       repaired to +0.085 ns; at the earlier 0.4 ns the stage less its margin (0.217 ns) was more optimistic than that.
    * - global route
      - 0.15
      - Global route estimates the wires within 5% of extraction, about 0.15 ns on the longest paths.
 
-On the recorded run the check passes. The stage summaries are those that the recorded database's stages wrote in
+On the fourteenth run, with the clock tree margin at 0.4 ns, the check passed. The stage summaries are those that the recorded database's stages wrote in
 ``build/flow/reports`` (the placement-change run's stages, ``runs/placement_density.rst``), and the signed-off slack is
 the fourteenth sign-off run's +0.053 ns. ``make check-margins SIGNOFF_REPORT=build/signoff/assabet_voq_s7r/report.json``
 prints::

@@ -87,8 +87,10 @@ set west_end_width 80
 set west_end_density 50
 
 # clock tree
-# After the tree, only routing detours and coupling remain unseen.
-set clock_tree_setup_margin 0.4
+# After the tree, only routing detours and coupling remain unseen. In the run with the west-end blockage the tree stage
+# read +0.617 ns and the route's own extraction -0.351 ns, which the ECO repaired to +0.085 ns; at 0.4 the stage less
+# its margin (0.217 ns) was more optimistic than that.
+set clock_tree_setup_margin 0.6
 set clock_root_buffer ${cell_prefix}clkbuf_16
 set clock_trunk_buffer ${cell_prefix}clkbuf_16
 set clock_branch_buffer ${cell_prefix}clkbuf_16
