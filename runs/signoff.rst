@@ -688,3 +688,44 @@ earliest at ``u_axi_ctrl.g_dest[9].credit_limit[0]`` on 2.940 ns; 1.280 ns and 0
 tree stage by 0.028 ns). ``check-rc`` was run again, with the script's new breakdown, on the same global and detailed
 route databases as before (the ECO rounds do not change them) and failed as before: every layer within 2.9%, and
 71.8% (ss) and 74.8% (ff) of nets over 100 um within 15% against 90% (``runs/rc_correlation.txt``).
+
+Scratch sign-off of the west-end run (not a record)
+---------------------------------------------------
+
+The run with the west-end blockage (``routing.rst``, west end of the band) was taken through fill, extraction, the
+hold round and the ECO as committed at 4f2aa18 (``eco.tcl`` and ``eco_common.tcl`` of that commit), at 6 threads in a
+scratch folder, and the whole ``signoff run`` was made on it with 6 jobs. It is not a record: the folder's placement
+came from a copy of the global placement script with the blockage, the clock tree stage had the margin of 0.4 ns, and
+the checkout sat outside the folder beside which the command finds the lock, so ``lock`` read N/A.
+
+.. code-block:: text
+
+   route stage (fill):          antennas on the detailed wires: 65 nets over the ratio, left to the ECO
+   hold round at ff:            crossings -0.102 ns -> +0.059 ns
+   ECO, before (own extraction): setup -0.351 ns (TNS -0.886 ns), 171 slew, 7 capacitance, 65 antenna misses
+   ECO, after its repair:        setup +0.085 ns, 62 slew; 9 SRAM outputs and 18 SRAM inputs buffered
+   ECO, before its route:        setup -0.069 ns on the placement estimate, 6 slew
+   ECO route (269 changed nets, 119 diodes): 6399 3620 3510 204 14 7 7 0; antenna rounds of 5 and 1 nets: 0 markers, 0 antenna nets
+
+   FAIL  electrical   17 of 19 items passed: slew 78 pins over at ss in both modes, worst 1.206 ns (at most 0.75)
+   FAIL  slack        35 of 36 items passed: setup -0.35956 ns at ss in func, bank 2's dout1[0] to the release's
+                      out_data[0][0]; 3 of 7949 endpoints miss, by 0.6309 ns in all
+   FAIL  record       (no --record; the figures differ from the fourteenth run's)
+   PASS  design, size, structure, equiv, antenna, placement, grid, crossings, bench, routing, macros, coverage,
+         power, parasitics, corners, ir, exceptions, constrained, clocks, sdc, gatesim (24 of 24), rtl, lvs,
+         mutants, drc, goals
+   SIGNOFF FAIL assabet_voq (not signed off): 26 passed; failed: slack, electrical, record
+
+Its figures: hold +0.052 ns at ff, clock arrival 3.143 ns and skew 0.413 ns at ss, 33,374 placed cells on 280,694 um2,
+1.830 m of wire, 69.0 mW and 0.123% IR drop (both estimates, from the SRAMs' stated power), DRC and LVS clean. It is
+the first whole sign-off run of the port-1 store's RTL, and its ``gatesim`` passed on the final netlist.
+
+The setup miss is the ECO's own: its design repair on the placement estimate put a ``clkbuf_1`` (``wire15329``, 0.52 ns
+of slew, 0.60 ns of delay) behind the ``a221oi_4`` on that path after the timing repair had brought it to +0.085 ns, and
+the ECO now repairs setup once more after that repair. The 78 slew pins lie on nets that the ECO's repair does not
+change: the ``test_mode`` input buffer's net (1.206 ns at five loads; the flow's constraints hold ``test_mode`` at 0,
+so the repair reads the net as a constant and leaves it), the control clock's corner and branch nets (clock nets,
+which the repair leaves to the tree), SRAM ``din0`` pins of all six macros, and a few long nets of the placement's
+repair buffers. Each of these needs its fix before the route: the test mode's net repaired with its case analysis
+lifted during the flow, the control trunk sized in the clock tree stage, and the long nets buffered with a slew margin
+at the global route stage (``routing.rst``).
