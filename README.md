@@ -31,9 +31,11 @@ Since then:
   west end, beside the input pins, to half its area, which took the global route stage from -0.330 to +0.059 ns in a
   scratch run (`runs/routing.rst`, west end of the band).
 - A fresh-clone `make signoff` of this flow, before the west-end change, was stopped in its detailed route, which had
-  kept 7 to 9 markers for ten passes of up to 13 minutes each (pass 44, 2 h 50 min). ECO trials on an earlier run's clean wires read +0.170 ns
-  setup and a tree of 3.328 ns and 0.469 ns on the routed extraction, but their routes were still at about 200 markers
-  when stopped (`runs/routing.rst`, ECO trials).
+  kept 7 to 9 markers for ten passes of up to 13 minutes each (pass 44, 2 h 50 min). With the west-end blockage, a
+  scratch run routed clean in 14 passes and its ECO route in 8; the whole `signoff` run on it passed 26 checks (DRC,
+  LVS, antennas, IR, gate-level simulation of this RTL among them) and failed setup (-0.360 ns on bank 2's read data
+  to `out_data`, from the ECO's own design repair, since fixed) and slew (78 pins: the test-mode net, the control
+  clock's trunk, SRAM data inputs) (`runs/signoff.rst`, scratch sign-off of the west-end run).
 
 ## Targets and results
 
@@ -57,9 +59,10 @@ use the macros' typical Liberty view, derated by 10%, and are estimates.
 ## Open
 
 - No sign-off run covers the current RTL and flow, and `make signoff` has not yet ended from a clean checkout of them.
-  In the 44.3% outline the detailed route converges slowly and its last markers can stay for many passes; neither
-  form of the ECO's route has been seen to converge; the routed extraction shows 373 slew misses on 102 long nets of
-  repair buffers that met the limit on the global route's estimate (`runs/routing.rst`).
+  Before the next record run: the test-mode input's net needs its repair (the flow's constraints hold `test_mode` at
+  0, so the repair leaves the net), the control clock's trunk its sizing in the clock tree stage, and the long nets and
+  SRAM data inputs a slew margin at the global route stage; the record run must sit beside the folder where `signoff`
+  finds the lock.
 - `check-rc` misses its long-net share, and its row stands in `signoff/pending` with the best figure and the cause:
   the global route's estimate joins each pin to its gcell's centre, which makes short nets 1.89 times their extraction,
   while met1 extracts 0.205 fF/um against the fitted 0.159. No per-layer fit and no smaller gcell passed
