@@ -11,6 +11,10 @@ placement with their checks and self-tests, and ``signoff --early`` on the place
      - Wall time
      - Result
      - Conditions
+   * - 454816d
+     - 9 min 28 s
+     - passed (rc 0), with the west-end blockage in global placement
+     - fresh clone, empty ``HOME``, at lowered priority beside a 6-thread ECO and sign-off run and an 8-thread flow run
    * - 852bf32
      - 10 min 33 s
      - passed (rc 0); bench 15 of 15, coverage and mutants passed (223 s for the mutants), floor plan check passed at
