@@ -28,7 +28,7 @@ foreach port [all_inputs -no_clocks] {
 foreach port [lrange $tie_cell 1 2] {
     repair_tie_fanout -separation 5 [lindex [get_lib_pins */[lindex $tie_cell 0]/$port] 0]
 }
-repair_design
+repair_design_all
 detailed_placement
 
 # timing repair

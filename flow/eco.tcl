@@ -77,7 +77,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-repair_design
+repair_design_all
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -87,7 +87,7 @@ report_misses "after the repair on the extraction"
 # The repair reads the nets that it makes as bare pins (EST-0027), since the extraction does not hold them. On the
 # placement's estimate of every net, a second design repair sizes and buffers the new nets.
 estimate_parasitics -placement
-repair_design
+repair_design_all
 # That repair put a clkbuf_1 on the release's read data path from bank 2 (slew 0.52 ns, 0.60 ns of delay), which took
 # the path from +0.085 ns to -0.069 ns on this estimate and to -0.360 ns once routed, so setup is repaired again here.
 repair_timing -setup -setup_margin $eco_setup_margin
