@@ -11,6 +11,10 @@ placement with their checks and self-tests, and ``signoff --early`` on the place
      - Wall time
      - Result
      - Conditions
+   * - f88728c
+     - 7 min 54 s
+     - passed (rc 0), with the design repair's lifted case analysis
+     - fresh clone, empty ``HOME``, at lowered priority beside a 6-thread sign-off run
    * - 454816d
      - 9 min 28 s
      - passed (rc 0), with the west-end blockage in global placement

@@ -668,3 +668,23 @@ clocks.
      - 0 markers after 14 passes (41 minutes)
      - 58.5% after the global route stage; its west end 45.1%, against 77.5%
      - ``routing.rst``, west end of the band
+   * - west-end run through the ECO and a whole ``signoff`` run (scratch, 6 threads, ECO of 4f2aa18)
+     - 3
+     - sign-off (FAIL: slack, electrical)
+     - -0.360 at sign-off (-0.351 on the route's own extraction)
+     - -0.631
+     - +0.052 (ff)
+     - none
+     - DRC and LVS clean, no antenna net; ECO route clean in 8 passes; 78 slew pins
+     - 280,694 um2, 33,374 placed cells
+     - ``signoff.rst``, scratch sign-off of the west-end run
+   * - same, ECO repairing setup after its own design repair (875a072)
+     - 3
+     - sign-off (FAIL: slack, electrical)
+     - -0.119 at sign-off
+     - -0.119
+     - +0.052 (ff)
+     - none
+     - DRC and LVS clean, no antenna net; 78 slew pins
+     - 280,695 um2, 33,374 placed cells
+     - ``signoff.rst``, scratch sign-off of the west-end run

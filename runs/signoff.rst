@@ -720,9 +720,15 @@ Its figures: hold +0.052 ns at ff, clock arrival 3.143 ns and skew 0.413 ns at s
 1.830 m of wire, 69.0 mW and 0.123% IR drop (both estimates, from the SRAMs' stated power), DRC and LVS clean. It is
 the first whole sign-off run of the port-1 store's RTL, and its ``gatesim`` passed on the final netlist.
 
-The setup miss is the ECO's own: its design repair on the placement estimate put a ``clkbuf_1`` (``wire15329``, 0.52 ns
-of slew, 0.60 ns of delay) behind the ``a221oi_4`` on that path after the timing repair had brought it to +0.085 ns, and
-the ECO now repairs setup once more after that repair. The 78 slew pins lie on nets that the ECO's repair does not
+The setup miss came mostly from the ECO itself: its design repair on the placement estimate put a ``clkbuf_1``
+(``wire15329``, 0.52 ns of slew, 0.60 ns of delay) behind the ``a221oi_4`` on that path after the timing repair had
+brought it to +0.085 ns, and the ECO now repairs setup once more after that repair (875a072). The same ECO run again
+with that change, from the same hold round, read +0.210 ns before its route (placement estimate), routed clean in 8
+passes with antenna rounds of 5 and 1 nets, and its whole ``signoff`` run read setup -0.11935 ns on the same path (1
+of 7,949 endpoints), hold +0.052 ns, the same 78 slew pins, and passed the other 26 checks. The second repair had only
+taken ``wire15329`` to ``clkbuf_2``, and the route of the changed nets cost the path about 0.3 ns against the placement
+estimate. The path launches on the falling edge at bank 2, the west bank, whose read clock the tree delays by a
+``clkbuf_4`` (0.23 ns), and crosses the band through nine long-wire buffers (2.4 ns) to the release's ``out_data``. The 78 slew pins lie on nets that the ECO's repair does not
 change: the ``test_mode`` input buffer's net (1.206 ns at five loads; the flow's constraints hold ``test_mode`` at 0,
 so the repair reads the net as a constant and leaves it), the control clock's corner and branch nets (clock nets,
 which the repair leaves to the tree), SRAM ``din0`` pins of all six macros, and a few long nets of the placement's

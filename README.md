@@ -34,8 +34,8 @@ Since then:
   kept 7 to 9 markers for ten passes of up to 13 minutes each (pass 44, 2 h 50 min). With the west-end blockage, a
   scratch run routed clean in 14 passes and its ECO route in 8; the whole `signoff` run on it passed 26 checks (DRC,
   LVS, antennas, IR, gate-level simulation of this RTL among them) and failed setup (-0.360 ns on bank 2's read data
-  to `out_data`, from the ECO's own design repair, since fixed) and slew (78 pins: the test-mode net, the control
-  clock's trunk, SRAM data inputs) (`runs/signoff.rst`, scratch sign-off of the west-end run).
+  to `out_data`, -0.119 ns once the ECO repairs setup after its own design repair) and slew (78 pins: the test-mode
+  net, the control clock's trunk, SRAM data inputs) (`runs/signoff.rst`, scratch sign-off of the west-end run).
 
 ## Targets and results
 
@@ -59,10 +59,10 @@ use the macros' typical Liberty view, derated by 10%, and are estimates.
 ## Open
 
 - No sign-off run covers the current RTL and flow, and `make signoff` has not yet ended from a clean checkout of them.
-  Before the next record run: the test-mode input's net needs its repair (the flow's constraints hold `test_mode` at
-  0, so the repair leaves the net), the control clock's trunk its sizing in the clock tree stage, and the long nets and
-  SRAM data inputs a slew margin at the global route stage; the record run must sit beside the folder where `signoff`
-  finds the lock.
+  Before the next record run: bank 2's read data path to `out_data` (-0.119 ns after the ECO's route), the control
+  clock's trunk (0.77 to 0.81 ns of slew) in the clock tree stage, and the SRAM data inputs and long nets (slew up to
+  1.01 ns) at the global route stage; the test-mode net is now repaired with its case analysis lifted, but no route
+  has run with it. The record run must sit beside the folder where `signoff` finds the lock.
 - `check-rc` misses its long-net share, and its row stands in `signoff/pending` with the best figure and the cause:
   the global route's estimate joins each pin to its gcell's centre, which makes short nets 1.89 times their extraction,
   while met1 extracts 0.205 fF/um against the fitted 0.159. No per-layer fit and no smaller gcell passed
