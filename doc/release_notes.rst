@@ -89,8 +89,9 @@ Pending
 -------
 
 ``signoff/pending`` holds one row, the project's own ``check_rc``. The rows of ``test=same_bank`` (design review DR-15)
-are gone: the RTL with the port-1 descriptor store passes the run, coverage and mutants. The gate-level runs of that RTL
-have not been made, since no sign-off run covers it yet.
+are gone: the RTL with the port-1 descriptor store passes the run, coverage and mutants. Its gate-level runs passed
+(24 of 24) in a scratch sign-off run of a layout that did not sign off (``runs/signoff.rst``, scratch sign-off of the
+west-end run); no recorded run covers them yet.
 
 .. list-table::
    :header-rows: 1
@@ -142,9 +143,9 @@ Not run
 - The release run itself: ``make signoff`` from a clean checkout of the release commit, ``signoff run --release``, and
   ``make handoff`` and ``make handoff-readback`` on its database.
 - No sign-off run covers the current RTL (port-1 descriptor store, three contexts, DR-21) and flow (one detailed route,
-  one ECO stage, the outline sized again to 2027.22 x 1188.64 um). Its first run in the earlier outline reached the ECO
-  (``runs/routing.rst``, port-1 store); a clean-worktree run in the new outline was in its detailed route when these
-  notes were written.
+  one ECO stage, the outline sized again to 2027.22 x 1188.64 um). A scratch run with the west-end blockage reached a
+  whole ``signoff`` run, which failed setup (-0.119 ns) and slew (78 pins) and passed the other 26 checks
+  (``runs/signoff.rst``); a fresh-clone run without the blockage was stopped in its detailed route.
 - ``check-rc`` was last run on the global and detailed route databases of the recorded run.
 - Power and IR drop were analysed at tt on the testbench's sustained workload only, with activity from a simulation
   without cell delays.
