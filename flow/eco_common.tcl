@@ -3,8 +3,7 @@
 
 # settings
 # The ECO repairs setup on its own extraction to this margin. Sign-off reads setup within about 50 ps of such an
-# extraction, and the clock tree stage's worst slack less its margin (0.080 ns in the clean-worktree run) must not be
-# more optimistic than the signed-off slack.
+# extraction, and each stage's worst slack less its margin must not be more optimistic than the signed-off slack.
 set eco_setup_margin 0.1
 # Sign-off also checks hold at tt, where the crossings from clk_ctrl to clk miss by less than at ff.
 set eco_hold_margin 0.05
