@@ -104,6 +104,11 @@ max = 7.0
 figure = "bench_single_queue_cycles_per_release"
 max = 2.0
 
+# and so do two queues of different classes fed in turn with one-descriptor frames
+[[goal]]
+figure = "bench_two_class_cycles_per_release"
+max = 2.0
+
 # outline at RTL freeze: 45% starting utilization, die 2037.3 x 1262.1 um
 [[goal]]
 figure = "die_area_um2"

@@ -358,6 +358,8 @@ module assabet_voq_tb;
     int order_decoy_class = 0;
     int order_checked = 0;
     int round_robin_last [8];
+    bit record_order = 0;
+    int order_seen [$];
 
     // core reset outcome
 
@@ -433,6 +435,8 @@ module assabet_voq_tb;
 
         check_order(queue);
         round_robin_last[queue / 32] = dest;
+        if (record_order)
+            order_seen.push_back(queue);
     endfunction
 
     function automatic void note_frame_end(int edge_index);
@@ -1453,6 +1457,13 @@ module assabet_voq_tb;
         wait_run();
     endtask
 
+    // The slave is back a few control edges after the pin rises.
+    task automatic control_reset(int length);
+        ctrl_reset_length = length;
+        ctrl_reset_start = core_edge + 1;
+        wait_cycles(length + 16);
+    endtask
+
     // random state
 
     task automatic random_config(int first_class, int last_dest);
@@ -2253,6 +2264,10 @@ module assabet_voq_tb;
         // The one-bank cases start again from the allocation order after a reset.
         core_reset(4);
         test_one_bank();
+
+        // two classes in turn
+        core_reset(4);
+        test_two_class();
     endtask
 
     task automatic test_banks();
@@ -3139,6 +3154,85 @@ module assabet_voq_tb;
         check(order_checked >= frames, $sformatf("order checked on %0d of %0d frames", order_checked, frames));
     endtask
 
+    // pick order of queues that stay ready
+
+    function automatic string queue_list(int queues [$]);
+        string text = "";
+        foreach (queues[i])
+            text = {text, (i == 0) ? "" : ", ", $sformatf("%0d", queues[i])};
+        return text;
+    endfunction
+
+    function automatic void expect_order(string name, int expected [$]);
+        bit same = (order_seen.size() == expected.size());
+        foreach (expected[i])
+            if (same && order_seen[i] != expected[i])
+                same = 0;
+        $display("%s: frames of queues %s", name, queue_list(order_seen));
+        if (!same)
+            fail($sformatf("%s: frames left from queues %s, expected %s", name, queue_list(order_seen),
+                           queue_list(expected)));
+    endfunction
+
+    // Queues 14 (class 0) and 68 (class 2) hold two closed frames each behind zero limits, and a
+    // control reset gives every destination its credit in one cycle. Queue 14 is still ready after
+    // its first pick, so class priority sends both of its frames first.
+    task automatic two_closed_each();
+        int first_queue = 14;
+        int second_queue = 2 * 32 + 4;
+        int expected [$];
+
+        set_all_classes(1000, 1);
+        for (int d = 0; d < 32; d++)
+            set_limit(d, 0);
+        for (int i = 0; i < 2; i++) begin
+            push_packet(first_queue / 32, first_queue % 32);
+            push_packet(second_queue / 32, second_queue % 32);
+        end
+        wait_source_empty();
+        wait_cycles(40);
+
+        order_seen.delete();
+        record_order = 1;
+        control_reset(8);
+        wait_port_idle(40);
+        record_order = 0;
+        expected = '{first_queue, first_queue, second_queue, second_queue};
+        expect_order("two closed frames on each of classes 0 and 2", expected);
+    endtask
+
+    // Queue A (class 0) holds a closed frame and an open frame that ages 21 cycles after its packet,
+    // and queue B (highest class) two closed frames, on one destination with a zero limit. After its
+    // closed frame is picked, A is still ready with the aged frame and wins over B.
+    task automatic aged_behind_closed();
+        int dest = 9;
+        int top = model.num_classes - 1;
+        int aged_queue = dest;
+        int closed_queue = top * 32 + dest;
+        int expected [$];
+
+        write_register(ADDRESS_TICK_DIV, 0);
+        set_class(0, 20, 2);
+        set_class(top, 1000, 1);
+        set_limit(dest, 0);
+        wait_cycles(20);
+        for (int i = 0; i < 2; i++)
+            push_packet(0, dest);
+        for (int i = 0; i < 2; i++)
+            push_packet(top, dest);
+        push_packet(0, dest);
+        wait_source_empty();
+        wait_cycles(60);
+
+        order_seen.delete();
+        record_order = 1;
+        set_limit(dest, 8);
+        wait_port_idle(40);
+        record_order = 0;
+        expected = '{aged_queue, aged_queue, closed_queue, closed_queue};
+        expect_order("aged open frame behind a closed frame in class 0", expected);
+    endtask
+
     task automatic test_arbitration();
         watchdog_cycles = 40000;
         set_all_classes(1000, 1);
@@ -3179,6 +3273,124 @@ module assabet_voq_tb;
             set_class(class_index, shadow_class[class_index][11:0], random_range(0, 12));
         end
         traffic_dest_high = 31;
+        final_checks();
+
+        // picks of a queue that is still ready
+        two_closed_each();
+        aged_behind_closed();
+        final_checks();
+    endtask
+
+    // two classes in turn
+
+    // A queue of a lower and one of a higher class are fed in turn, one descriptor in every enqueue
+    // slot, at frame size 1 with every credit back a cycle or so after its frame. The window opens
+    // once any backlog has settled, and the pair must release one frame in every cell time.
+    localparam TWO_CLASS_SETTLE = 400;
+    localparam TWO_CLASS_WINDOW = 2000;
+
+    // Two queues of one class keep at most 7 descriptors waiting in this traffic, and one queue alone
+    // 16, so more than 16 means that the release is falling behind.
+    localparam TWO_CLASS_BACKLOG = 16;
+
+    // The source waits here, because near the closed-frame limit the model cannot tell which
+    // descriptor the block drops.
+    localparam TWO_CLASS_GUARD = 24;
+
+    task automatic two_class_pair(int first_queue, int second_queue, string name, output real cycles_per_release);
+        int window_start;
+        int window_end;
+        int release_first = -1;
+        int release_last = -1;
+        int releases = 0;
+        int enqueues = 0;
+        int backlog = 0;
+        int backlog_max = 0;
+        string label = $sformatf("two classes, queues %0d and %0d, %s", first_queue, second_queue, name);
+
+        set_limit(first_queue % 32, 8);
+        set_limit(second_queue % 32, 8);
+        wait_port_idle(20);
+        record_fab = 1;
+        record_enqueues = 1;
+        fab_edges.delete();
+        fab_handles.delete();
+        enqueue_edges.delete();
+        enqueue_handles.delete();
+        window_start = core_edge + TWO_CLASS_SETTLE;
+        window_end = window_start + TWO_CLASS_WINDOW;
+
+        // feed
+        for (int i = 0; core_edge < window_end; i++) begin
+            int queue = (i % 2 == 0) ? first_queue : second_queue;
+            while (model.predicted_closed(queue) >= TWO_CLASS_GUARD)
+                @(core_tick);
+            push_packet(queue / 32, queue % 32);
+            while (source_queue.size() > 1)
+                @(core_tick);
+            backlog = model.queue_length(first_queue) + model.queue_length(second_queue);
+            if (core_edge >= window_start && backlog > backlog_max)
+                backlog_max = backlog;
+        end
+        wait_source_empty();
+        wait_queue_empty(first_queue, 1000, label);
+        wait_queue_empty(second_queue, 1000, label);
+        record_fab = 0;
+        record_enqueues = 0;
+
+        // window figures
+        foreach (fab_edges[i]) begin
+            if (fab_edges[i] >= window_start && fab_edges[i] < window_end) begin
+                if (release_first < 0)
+                    release_first = fab_edges[i];
+                release_last = fab_edges[i];
+                releases++;
+            end
+        end
+        foreach (enqueue_edges[i])
+            if (enqueue_edges[i] >= window_start && enqueue_edges[i] < window_end)
+                enqueues++;
+        if (releases < 2) begin
+            fail($sformatf("%s: %0d frames in the window", label, releases));
+            cycles_per_release = TWO_CLASS_WINDOW;
+            return;
+        end
+        cycles_per_release = real'(release_last - release_first) / real'(releases - 1);
+        $display("%s: %0d enqueues and %0d frames in %0d cycles, %.3f cycles per frame, at most %0d waiting", label,
+                 enqueues, releases, TWO_CLASS_WINDOW, cycles_per_release, backlog_max);
+
+        // The limit applies to the figure as printed, to three decimals.
+        check(cycles_per_release < 2.0005, $sformatf("%s: %.3f cycles per frame", label, cycles_per_release));
+        check(backlog_max <= TWO_CLASS_BACKLOG, $sformatf("%s: %0d descriptors waiting", label, backlog_max));
+        check(model.drop_closed == 0, $sformatf("%s: %0d descriptors over the closed-frame limit", label,
+                                               model.drop_closed));
+        expect_register(ADDRESS_DROP_CLOSED, 0, $sformatf("DROP_CLOSED after %s", label));
+    endtask
+
+    task automatic test_two_class();
+        int top = model.num_classes - 1;
+        real cycles_per_release;
+        real worst = 0.0;
+
+        watchdog_cycles = 40000;
+        set_all_classes(1000, 1);
+        credit_delay_min = 0;
+        credit_delay_max = 1;
+
+        // class 0 with the highest class, then with class 1, then class 1 with the highest
+        two_class_pair(5, top * 32 + 5, "same destination", cycles_per_release);
+        if (cycles_per_release > worst)
+            worst = cycles_per_release;
+        two_class_pair(12, top * 32 + 21, "different destinations", cycles_per_release);
+        if (cycles_per_release > worst)
+            worst = cycles_per_release;
+        two_class_pair(30, 32 + 2, "different destinations", cycles_per_release);
+        if (cycles_per_release > worst)
+            worst = cycles_per_release;
+        two_class_pair(32 + 17, top * 32 + 17, "same destination", cycles_per_release);
+        if (cycles_per_release > worst)
+            worst = cycles_per_release;
+        $display("FIGURE two_class_cycles_per_release %.3f", worst);
         final_checks();
     endtask
 
@@ -3371,6 +3583,7 @@ module assabet_voq_tb;
             "reservation": test_reservation();
             "credit": test_credit();
             "arbitration": test_arbitration();
+            "two_class": test_two_class();
             "core_reset", "ctrl_reset", "both_reset": test_resets();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
