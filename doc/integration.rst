@@ -354,11 +354,11 @@ controller pulls both low, holds ``ctrl_rst_n`` low for at least 8 core cycles w
      - At the ports
    * - ``rst_n`` alone
      - From the first core edge in reset, ``enq_ready`` and ``fab_valid`` are low and a burst in progress ends without
-       ``fab_last``. Every waiting descriptor is lost, and ``crd_valid`` is ignored. After release the core initializes for
-       about 512 cycles with ``enq_ready`` low. Every destination starts again with full credit, so the destinations must
-       discard the frames that they hold and finish their credit returns before ``rst_n`` is released. The control
-       registers keep their values. Every AXI ready is low from the first control edge in the core's reset until the
-       initialization ends, and a statistics read accepted before then completes with SLVERR.
+       ``fab_last``. Every waiting descriptor is lost, and ``crd_valid`` is ignored. After release the core initializes
+       with ``enq_ready`` low. Every destination starts again with full credit, so the destinations must discard the
+       frames that they hold and finish their credit returns before ``rst_n`` is released. The control registers keep
+       their values. The interface document gives the length of the initialization and what the AXI port answers
+       meanwhile.
    * - ``ctrl_rst_n`` alone
      - The configuration registers return to their reset values and traffic goes on with them from the next core cycle.
        A transfer in progress on the AXI port is lost, so the AXI master must be reset with the control domain. Queues,

@@ -170,7 +170,8 @@ Each accepted descriptor is checked in this order, and the first rule that appli
      - Outcome
    * - class >= ``NUM_CLASSES``, or a reserved bit set
      - dropped, ``DROP_INVALID`` + 1
-   * - the destination holds ``DEST_RESERVE`` or more waiting descriptors and no shared descriptor is left
+   * - the destination holds ``DEST_RESERVE`` or more waiting descriptors and no shared descriptor is left, or no
+       descriptor is free
      - dropped, ``DROP_SHARE`` + 1
    * - the descriptor would close a 32nd closed frame on its queue
      - dropped, ``DROP_CLOSED`` + 1
@@ -178,12 +179,13 @@ Each accepted descriptor is checked in this order, and the first rule that appli
      - linked into its queue's open frame
 
 A waiting descriptor is one that has been accepted and not yet read out of its bank for sending, which happens one to three
-cycles before its transfer on the fabric port. The pool has 2,048 descriptors, of which one per queue is
-always held as that queue's tail slot, so 2,048 - 32 x ``NUM_CLASSES`` can wait (1,920 at 4 classes). Each destination has
-``DEST_RESERVE`` descriptors of the pool to itself, and the rest is shared. A descriptor for destination d is taken from its
-reserve while d has fewer than ``DEST_RESERVE`` waiting, and from the shared part otherwise. The shared part left is the free
-count less the unused reserve of every destination. So a destination that gets no credit can fill its reserve and the shared
-part, but never another destination's reserve, and ``enq_ready`` never drops because descriptors have run out.
+cycles before its transfer while ``fab_ready`` is high. While ``fab_ready`` is low, up to three descriptors already read out
+wait in the fabric stage. The pool has 2,048 descriptors, of which one per queue is always held as that queue's tail slot,
+so 2,048 - 32 x ``NUM_CLASSES`` can wait (1,920 at 4 classes). Each destination has ``DEST_RESERVE`` descriptors of the pool
+to itself, and the rest is shared. A descriptor for destination d is taken from its reserve while d has fewer than
+``DEST_RESERVE`` waiting, and from the shared part otherwise. The shared part left is the free count less the unused reserve
+of every destination. So a destination that gets no credit can fill its reserve and the shared part, but never another
+destination's reserve, and ``enq_ready`` never drops because descriptors have run out.
 
 Frames
 ------
@@ -193,17 +195,17 @@ class's ``FRAME_SIZE``, the frame closes. The descriptor that closes it is marke
 closed-frame count rises by one. A queue holds at most 31 closed frames.
 
 The first descriptor of an open frame starts the frame's age. The block keeps a 12-bit timestamp that advances once every
-``TICK_DIV`` + 1 core cycles. A new ``TICK_DIV`` applies from the next tick, or at once if it is lower than the count of
-the period in progress. When (timestamp - arrival) mod 4096 exceeds the class's ``AGE_LIMIT``, the open frame is aged:
-it stays open, so later descriptors still join it, but it may now be sent. A queue is ready to send while it has a closed
-frame or an aged open frame.
+``TICK_DIV`` + 1 core cycles. A new ``TICK_DIV`` applies from the next tick. If it is lower than the cycles left to the next
+tick, the period in progress restarts at once with the new value. When (timestamp - arrival) mod 4096 exceeds the class's
+``AGE_LIMIT``, the open frame is aged: it stays open, so later descriptors still join it, but it may now be sent. A queue is
+ready to send while it has a closed frame or an aged open frame.
 
 Fabric port and scheduling
 --------------------------
 
 A queue may be picked while it is ready and its destination has a credit. Among those, the lowest class number wins, and
-within a class the 32 destinations take turns in round robin, starting after the destination picked last in that class. One
-pick is made per cell time.
+within a class the 32 destinations take turns in round robin, starting after the destination picked last in that class.
+After a core reset each class starts at destination 0. One pick is made per cell time.
 
 A picked closed frame is sent from its first descriptor to the one marked last. A picked aged open frame is sent from its
 first descriptor to the newest one linked before the pick, and the queue's next descriptor starts a new open frame. The frame
@@ -216,9 +218,11 @@ Credit
 ~~~~~~
 
 One credit is one frame buffer at a destination. A destination has credit while its ``OUTSTANDING`` count is below its
-``CREDIT_LIMIT``. Each pick adds one to ``OUTSTANDING``. Each cycle with ``crd_valid`` high returns one credit to ``crd_dest``
-and subtracts one. A pick and a return on one destination in one cycle cancel. A return while ``OUTSTANDING`` is zero is
-ignored and counted in ``CREDIT_ERROR``. ``crd_valid`` is ignored while the core is in reset or initializing.
+``CREDIT_LIMIT``. Each pick adds one to ``OUTSTANDING``. While ``fab_ready`` is low, picks, and the frames counted in
+``OUTSTANDING`` and ``STATS``, can be up to six frames ahead of the fabric port. Each cycle with ``crd_valid`` high returns
+one credit to ``crd_dest`` and subtracts one. A pick and a return on one destination in one cycle cancel. A return while
+``OUTSTANDING`` is zero is ignored and counted in ``CREDIT_ERROR``. ``crd_valid`` is ignored while the core is in reset and
+until ``STATUS.CORE_READY`` is set.
 
 Release latency
 ~~~~~~~~~~~~~~~
@@ -251,10 +255,13 @@ Control registers
 -----------------
 
 The AXI4-Lite slave runs on ``clk_ctrl``. It accepts one write (address and data together) and one read at a time. Byte
-strobes are honoured on writes. Every ready of the slave is low while the control domain is in reset, and from the first
-control edge after the core enters reset until the core has finished initializing, which takes about 512 core cycles after
-``rst_n`` is released. The readies change only on control edges. ``STATUS.CORE_READY`` shows the end of
-initialization.
+strobes are honoured on writes. A write is accepted at a control edge and changes its register at the next control edge,
+the write's control edge.
+
+Every ready of the slave is low while the control domain is in reset, and from the first control edge after the core
+enters reset until ``STATUS.CORE_READY`` is set. The readies change only on control edges. Initialization ends 514 core
+cycles after the core leaves reset, when ``enq_ready`` first rises. ``CORE_READY`` is set two core cycles earlier, so the
+readies can rise one core cycle before ``enq_ready``.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +279,8 @@ initialization.
    * - 0x004
      - ``STATUS``
      - RO
-     - [0] ``CORE_READY``, [27:16] ``FREE_COUNT``
+     - [0] ``CORE_READY``, [27:16] ``FREE_COUNT``, descriptors neither waiting nor held as a tail slot
+       (2,048 - 32 x ``NUM_CLASSES`` when idle)
      -
    * - 0x008
      - ``TICK_DIV``
@@ -350,9 +358,9 @@ Where requests meet
      - the reserve in use steps by one per cell time toward the new value, so a change of n takes effect within 2n
        core cycles. A raised reserve takes only descriptors that are free.
    * - AXI write to ``FRAME_SIZE`` during traffic
-     - a descriptor accepted in cycle h uses the ``FRAME_SIZE`` that the control register holds in cycle h + 1. An open
-       frame whose fill already reaches the new
-       size closes with its next descriptor. A frame is never split, and its last mark always agrees with the closed count.
+     - a descriptor transferred before the write's control edge uses the old ``FRAME_SIZE``, and one transferred at that
+       edge or later uses the new one. An open frame whose fill already reaches the new size closes with its next
+       descriptor. A frame is never split, and its last mark always agrees with the closed count.
    * - AXI write to ``CREDIT_LIMIT`` while frames are outstanding
      - takes effect for the next pick. Lowering it below ``OUTSTANDING`` stops picks for the destination until enough
        credits return.
@@ -373,12 +381,12 @@ Reset outcomes
      - Outcome
    * - ``rst_n`` alone, during traffic
      - From the first core edge in reset, ``enq_ready`` and ``fab_valid`` are low and a burst in progress ends without
-       ``fab_last``. Every waiting descriptor is lost. After release the core initializes for about 512 cycles with
-       ``enq_ready`` low, then accepts descriptors. Every destination starts with full credit, so the destinations must
-       discard the frames they hold and finish every credit return before ``rst_n`` is released. The control registers keep
-       their values. All AXI readies are low from the first control edge after the core enters reset until initialization
-       ends. A statistics read accepted before then completes with SLVERR. A write accepted before it completes
-       normally.
+       ``fab_last``. Every waiting descriptor is lost. After release the core initializes with ``enq_ready`` low for the
+       time given under Control registers, then accepts descriptors. Every destination starts with full credit, so the
+       destinations must discard the frames they hold and finish every credit return before ``rst_n`` is released. The
+       control registers keep their values, and the AXI readies are low as given under Control registers. A write
+       accepted before they fall completes normally, and a statistics read in progress ends as the statistics row below
+       gives.
    * - ``ctrl_rst_n`` alone, during traffic
      - The configuration registers return to their reset values, and traffic goes on with those values from the next core
        cycle. A transfer in progress on the control port is lost, so the AXI master must be reset with the control domain.
@@ -386,8 +394,10 @@ Reset outcomes
    * - both together
      - both of the above
    * - either reset in any cycle of a statistics read
-     - the read completes with SLVERR, or is lost if the control domain was reset. The core ends its part of the read
-       when it sees the request drop.
+     - the read completes with SLVERR, unless its response was already valid at the edge at which the core entered reset
+       (including one that became valid at that edge), when it completes with OKAY and the count fetched before the
+       reset. The read is lost if the control domain was reset. The core ends its part of the read when it sees the
+       request drop.
    * - first access after a reset
      - an enqueue in the first cycle that ``enq_ready`` is high, and an AXI access in the first control cycle that the
        readies are high, are accepted and handled normally.

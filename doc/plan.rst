@@ -235,7 +235,7 @@ queues picked in turn also leave one frame per cell time, because the context ke
 see the queue's next closed frame (DR-21).
 
 The fabric stage has the port registers and two skid registers. ``fab_ready`` only loads the port registers, and the
-chase stops when the stage would overfill, so ``fab_valid`` stays high through each frame while ``fab_ready`` is high.
+chase stops when the stage would overfill, so ``fab_valid`` stays high through each frame.
 
 .. list-table:: Latency from a closing packet (measured in the testbench)
    :header-rows: 1
