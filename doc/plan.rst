@@ -94,8 +94,9 @@ list at start-up fall in different banks. Each queue owns one unwritten descript
 into that slot with its next pointer set to a newly allocated descriptor, which becomes the new tail. At 4 classes 128 tail
 slots are taken at initialization and 1,920 packets can wait at once (1,952 at 3 classes, 1,888 at 5).
 
-The frame timers stay in flops, because every queue is compared in every cycle: a 12-bit arrival timestamp and the two
-flags ``aging`` and ``ready`` per queue, 14 bits x 128 = 1,792 bits at 4 classes and 1,344 at the 3 built. The timestamp counter advances once every
+The frame timers stay in flops, because every queue is compared in every cycle: a 12-bit arrival timestamp, the flag
+``aging``, and the frames to send (a closed-frame count up to three and an aged-frame flag) per queue, 16 bits x 128 =
+2,048 bits at 4 classes and 1,536 at the 3 built. The timestamp counter advances once every
 ``TICK_DIV`` + 1 core cycles. The reset value of 74 gives 1 us ticks, so the 12-bit timestamp covers ages up to 4.095 ms.
 
 The closed-frame count has 5 bits, so a queue holds at most 31 closed frames. A descriptor that would close a 32nd frame is
@@ -182,7 +183,7 @@ taken in cycle h is checked in h + 1, its queue word is read in h + 2, and in h 
 order given in the interface document, takes the descriptor in the allocation register, and writes the packet into the queue's unwritten
 tail slot with the new descriptor as its next pointer. The end-of-frame bit and the closed count come from one compare
 against one registered copy of the frame size, so they always agree (DR-4). The first packet of an open frame stamps its
-timestamp, and a closing packet sets ``ready``.
+timestamp, and a closing packet adds to the queue's closed count in the age monitor.
 
 Each destination counts its waiting descriptors. The unused reserve of all destinations is kept as one running total,
 updated with the counts on the same edge as the free-list splice, so that an accepted packet within its reserve always
@@ -228,11 +229,16 @@ next bank's port-1 address pins within the half cycle. Frames of the same queue 
 frame of another queue starts one cycle after the previous frame's last read. The release holds one pick ahead
 of the chase, so frames leave back to back (DR-8).
 
-A picked queue is held out of the scheduler's requests until its release decision reaches the ``ready`` flag, unless its
-context shows another closed frame that no pick has taken. One queue at frame size 1 is therefore picked in every R
-cycle once three closed frames wait (review case R2-4), and a pick is never made for a frame that does not exist. Two
-queues picked in turn also leave one frame per cell time, because the context kept for a pick in flight lets the hold
-see the queue's next closed frame (DR-21).
+The age monitor keeps each queue's frames to send as its closed-frame count up to three and a flag for an aged open
+frame. A closing packet adds one to the count and clears the flag, because the open frame has just closed. The age
+compare sets the flag, and the release decision loads both from the queue word that it has just changed (its closed
+count, and an open frame that is left and not aging). These counts take in a decision at the end of the R cycle after it, so in the E cycle
+that registers the requests for the next pick they still include two picks whose frames are taken: the pick of the last
+R cycle (hold 0) and the one being decided (hold 1). A queue requests while its count exceeds its holds, that is, with
+one frame and no hold, two frames and one hold, or three frames and two holds. A picked queue therefore stays in the
+requests while it has a frame that no pick has taken, closed or aged open, and a pick is never made for a frame that
+does not exist. One queue at frame size 1 is picked in every R cycle once three of its frames wait (review case R2-4),
+and queues of different classes picked in turn keep one frame per cell time.
 
 The fabric stage has the port registers and two skid registers. ``fab_ready`` only loads the port registers, and the
 chase stops when the stage would overfill, so ``fab_valid`` stays high through each frame.
@@ -390,7 +396,7 @@ edge in their typical view, so data used in the cycle of the read has about half
    * - Queue-state output to register
      - about 4.5 ns
      - 2.5 ns
-   * - Timestamp compare into ``ready``
+   * - Timestamp compare into the aged-frame flag
      - 12.3 ns
      - 4 ns
    * - Request vector to pick register

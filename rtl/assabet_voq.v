@@ -104,9 +104,11 @@ module assabet_voq #(
     wire [7:0] age_close_queue;
     wire       age_release_valid;
     wire [7:0] age_release_queue;
-    wire       age_release_more;
+    wire [1:0] age_release_closed;
     wire       age_release_open;
     wire [NUM_QUEUES-1:0] queue_ready;
+    wire [NUM_QUEUES-1:0] queue_two_frames;
+    wire [NUM_QUEUES-1:0] queue_three_frames;
 
     // picks
     wire       pick_enable;
@@ -162,83 +164,87 @@ module assabet_voq #(
     voq_age_monitor #(
         .NUM_CLASSES (NUM_CLASSES)
     ) u_age_monitor (
-        .clk               (clk),
-        .core_rst          (core_rst),
-        .scan_en           (scan_en),
-        .cfg_tick_div      (cfg_tick_div),
-        .cfg_age_limit     (cfg_age_limit),
-        .age_stamp_valid   (age_stamp_valid),
-        .age_stamp_queue   (age_stamp_queue),
-        .age_close_valid   (age_close_valid),
-        .age_close_queue   (age_close_queue),
-        .age_release_valid (age_release_valid),
-        .age_release_queue (age_release_queue),
-        .age_release_more  (age_release_more),
-        .age_release_open  (age_release_open),
-        .queue_ready       (queue_ready)
+        .clk                (clk),
+        .core_rst           (core_rst),
+        .scan_en            (scan_en),
+        .cfg_tick_div       (cfg_tick_div),
+        .cfg_age_limit      (cfg_age_limit),
+        .age_stamp_valid    (age_stamp_valid),
+        .age_stamp_queue    (age_stamp_queue),
+        .age_close_valid    (age_close_valid),
+        .age_close_queue    (age_close_queue),
+        .age_release_valid  (age_release_valid),
+        .age_release_queue  (age_release_queue),
+        .age_release_closed (age_release_closed),
+        .age_release_open   (age_release_open),
+        .queue_ready        (queue_ready),
+        .queue_two_frames   (queue_two_frames),
+        .queue_three_frames (queue_three_frames)
     );
 
     voq_scheduler #(
         .NUM_CLASSES (NUM_CLASSES)
     ) u_scheduler (
-        .clk              (clk),
-        .core_rst         (core_rst),
-        .core_ready       (core_ready),
-        .crd_valid        (crd_valid),
-        .crd_dest         (crd_dest),
-        .cfg_credit_limit (cfg_credit_limit),
-        .queue_ready      (queue_ready),
-        .hold0_valid      (hold0_valid),
-        .hold0_queue      (hold0_queue),
-        .hold1_valid      (hold1_valid),
-        .hold1_queue      (hold1_queue),
-        .pick_enable      (pick_enable),
-        .pick_valid       (pick_valid),
-        .pick_queue       (pick_queue),
-        .sts_outstanding  (sts_outstanding),
-        .sts_credit_error (sts_credit_error)
+        .clk                (clk),
+        .core_rst           (core_rst),
+        .core_ready         (core_ready),
+        .crd_valid          (crd_valid),
+        .crd_dest           (crd_dest),
+        .cfg_credit_limit   (cfg_credit_limit),
+        .queue_ready        (queue_ready),
+        .queue_two_frames   (queue_two_frames),
+        .queue_three_frames (queue_three_frames),
+        .hold0_valid        (hold0_valid),
+        .hold0_queue        (hold0_queue),
+        .hold1_valid        (hold1_valid),
+        .hold1_queue        (hold1_queue),
+        .pick_enable        (pick_enable),
+        .pick_valid         (pick_valid),
+        .pick_queue         (pick_queue),
+        .sts_outstanding    (sts_outstanding),
+        .sts_credit_error   (sts_credit_error)
     );
 
     // queue core: enqueue, queue state, descriptor store, free list, release
     voq_core #(
         .NUM_CLASSES (NUM_CLASSES)
     ) u_core (
-        .clk               (clk),
-        .core_rst_early    (core_rst_early),
-        .core_rst          (core_rst),
-        .enq_valid         (enq_valid),
-        .enq_ready         (enq_ready),
-        .enq_desc          (enq_desc),
-        .fab_valid         (fab_valid),
-        .fab_ready         (fab_ready),
-        .fab_last          (fab_last),
-        .fab_data          (fab_data),
-        .cfg_frame_size    (cfg_frame_size),
-        .cfg_dest_reserve  (cfg_dest_reserve),
-        .core_ready        (core_ready),
-        .sts_free_count    (sts_free_count),
-        .sts_drop_invalid  (sts_drop_invalid),
-        .sts_drop_closed   (sts_drop_closed),
-        .sts_drop_share    (sts_drop_share),
-        .stat_req          (stat_req),
-        .stat_queue        (stat_queue),
-        .stat_ack          (stat_ack),
-        .stat_data         (stat_data),
-        .age_stamp_valid   (age_stamp_valid),
-        .age_stamp_queue   (age_stamp_queue),
-        .age_close_valid   (age_close_valid),
-        .age_close_queue   (age_close_queue),
-        .age_release_valid (age_release_valid),
-        .age_release_queue (age_release_queue),
-        .age_release_more  (age_release_more),
-        .age_release_open  (age_release_open),
-        .pick_enable       (pick_enable),
-        .pick_valid        (pick_valid),
-        .pick_queue        (pick_queue),
-        .hold0_valid       (hold0_valid),
-        .hold0_queue       (hold0_queue),
-        .hold1_valid       (hold1_valid),
-        .hold1_queue       (hold1_queue)
+        .clk                (clk),
+        .core_rst_early     (core_rst_early),
+        .core_rst           (core_rst),
+        .enq_valid          (enq_valid),
+        .enq_ready          (enq_ready),
+        .enq_desc           (enq_desc),
+        .fab_valid          (fab_valid),
+        .fab_ready          (fab_ready),
+        .fab_last           (fab_last),
+        .fab_data           (fab_data),
+        .cfg_frame_size     (cfg_frame_size),
+        .cfg_dest_reserve   (cfg_dest_reserve),
+        .core_ready         (core_ready),
+        .sts_free_count     (sts_free_count),
+        .sts_drop_invalid   (sts_drop_invalid),
+        .sts_drop_closed    (sts_drop_closed),
+        .sts_drop_share     (sts_drop_share),
+        .stat_req           (stat_req),
+        .stat_queue         (stat_queue),
+        .stat_ack           (stat_ack),
+        .stat_data          (stat_data),
+        .age_stamp_valid    (age_stamp_valid),
+        .age_stamp_queue    (age_stamp_queue),
+        .age_close_valid    (age_close_valid),
+        .age_close_queue    (age_close_queue),
+        .age_release_valid  (age_release_valid),
+        .age_release_queue  (age_release_queue),
+        .age_release_closed (age_release_closed),
+        .age_release_open   (age_release_open),
+        .pick_enable        (pick_enable),
+        .pick_valid         (pick_valid),
+        .pick_queue         (pick_queue),
+        .hold0_valid        (hold0_valid),
+        .hold0_queue        (hold0_queue),
+        .hold1_valid        (hold1_valid),
+        .hold1_queue        (hold1_queue)
     );
 
 endmodule

@@ -1,8 +1,9 @@
-// Each queue keeps the 12-bit timestamp of its open frame's first packet and two flags, aging (the
-// open frame waits for its age limit) and ready (the queue has a frame to send). A frame has aged
-// once its stamp lies outside the window of the last AGE_LIMIT+1 ticks, so we register the window
-// start (now - limit, modulo 4096) once per class and give each queue two carry chains instead of a
-// subtractor and a compare. A set of ready by a close or by the compare wins over a release's clear.
+// Each queue keeps the 12-bit timestamp of its open frame's first packet, an aging flag (the open
+// frame waits for its age limit) and the frames it has to send: its closed frames counted up to
+// three, and a flag for an aged open frame. A frame has aged once its stamp lies outside the window
+// of the last AGE_LIMIT+1 ticks, so we register the window start (now - limit, modulo 4096) once per
+// class and give each queue two carry chains instead of a subtractor and a compare. A release
+// decision loads the counts from the queue word that it has just changed.
 module voq_age_monitor #(
     parameter NUM_CLASSES = 4
 ) (
@@ -17,9 +18,11 @@ module voq_age_monitor #(
     input  wire [7:0]                age_close_queue,
     input  wire                      age_release_valid,
     input  wire [7:0]                age_release_queue,
-    input  wire                      age_release_more,
+    input  wire [1:0]                age_release_closed,
     input  wire                      age_release_open,
-    output wire [32*NUM_CLASSES-1:0] queue_ready
+    output wire [32*NUM_CLASSES-1:0] queue_ready,
+    output wire [32*NUM_CLASSES-1:0] queue_two_frames,
+    output wire [32*NUM_CLASSES-1:0] queue_three_frames
 );
 
     localparam NUM_QUEUES = 32 * NUM_CLASSES;
@@ -93,10 +96,9 @@ module voq_age_monitor #(
         end
     endgenerate
 
-    // queue stamps and flags
+    // queue stamps and frame counts
     wire [11:0]           now_inverse = ~now;
     reg  [NUM_QUEUES-1:0] aging;
-    reg  [NUM_QUEUES-1:0] ready;
 
     genvar q;
     generate
@@ -137,34 +139,44 @@ module voq_age_monitor #(
             wire in_window = window_wraps[q/32] ? (after_start | ~after_now) : (after_start & ~after_now);
             wire aged = aging[q] & ~in_window;
 
-            // flag update
-            // A stamp in the release's own cycle counts as aging, because the open frame that the
-            // release reports is then the one just started.
-            wire set_ready = close_hit | aged;
-            wire release_ready = age_release_more | (age_release_open & ~(aging[q] | stamp_hit));
-
             always @(posedge clk) begin
                 if (core_rst) begin
                     aging[q] <= 1'b0;
-                end else if (set_ready) begin
+                end else if (close_hit | aged) begin
                     aging[q] <= 1'b0;
                 end else if (stamp_hit) begin
                     aging[q] <= 1'b1;
                 end
             end
 
+            // frame counts
+            // The release word holds every close whose event comes before the release, since closes
+            // reach us in E cycles and releases in R cycles. A stamp in the release's own cycle counts
+            // as aging, because the open frame that the release reports is then the one just started.
+            reg  [1:0] closed_frames;
+            reg        aged_frame;
+            wire [1:0] closed_base = release_hit ? age_release_closed : closed_frames;
+            wire [1:0] closed_next = (close_hit & (closed_base != 2'd3)) ? closed_base + 2'd1 : closed_base;
+
             always @(posedge clk) begin
                 if (core_rst) begin
-                    ready[q] <= 1'b0;
-                end else if (set_ready) begin
-                    ready[q] <= 1'b1;
-                end else if (release_hit) begin
-                    ready[q] <= release_ready;
+                    closed_frames <= 2'd0;
+                    aged_frame <= 1'b0;
+                end else begin
+                    closed_frames <= closed_next;
+                    if (close_hit)
+                        aged_frame <= 1'b0;
+                    else if (aged)
+                        aged_frame <= 1'b1;
+                    else if (release_hit)
+                        aged_frame <= age_release_open & ~(aging[q] | stamp_hit);
                 end
             end
+
+            assign queue_ready[q] = closed_frames[1] | closed_frames[0] | aged_frame;
+            assign queue_two_frames[q] = closed_frames[1] | (closed_frames[0] & aged_frame);
+            assign queue_three_frames[q] = closed_frames[1] & (closed_frames[0] | aged_frame);
         end
     endgenerate
-
-    assign queue_ready = ready;
 
 endmodule

@@ -33,13 +33,12 @@ module voq_queue_state (
     output wire [1:0]   pm_ctx,
     output wire         pm_merge,
     output wire [10:0]  pm_start,
-    output wire         pm_more,
+    output wire [1:0]   pm_closed,
     output wire         pm_open,
 
     // release contexts
     output reg  [2:0]   ctx_valid,
     output wire [23:0]  ctx_queues,
-    output wire [14:0]  ctx_closed,
     output wire [32:0]  ctx_positions,
     input  wire         pos_valid,
     input  wire [1:0]   pos_ctx,
@@ -57,7 +56,6 @@ module voq_queue_state (
     generate
         for (c = 0; c < 3; c = c + 1) begin : g_ctx_out
             assign ctx_queues[8*c +: 8] = ctx_queue[c];
-            assign ctx_closed[5*c +: 5] = ctx_word[c][31:27];
             assign ctx_positions[11*c +: 11] = ctx_pos[c];
         end
     endgenerate
@@ -118,7 +116,7 @@ module voq_queue_state (
     assign pm_merge = |pick_hit;
     assign pm_ctx = pm_merge ? pick_hit_ctx : free_ctx;
     assign pm_start = pm_merge ? ctx_pos[pick_hit_ctx] : rd_word[10:0];
-    assign pm_more = pick_word[31:27] != 5'd0;
+    assign pm_closed = (pick_word[31:29] != 3'd0) ? 2'd3 : pick_word[28:27];
     assign pm_open = pick_word[26:22] != 5'd0;
 
     // word modified in this cycle, by the enqueue in R cycles and the pick in E cycles

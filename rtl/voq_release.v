@@ -31,7 +31,7 @@ module voq_release (
     // release decision to the age monitor
     output reg          age_release_valid,
     output reg  [7:0]   age_release_queue,
-    output reg          age_release_more,
+    output reg  [1:0]   age_release_closed,
     output reg          age_release_open,
 
     // pick decision and contexts from the queue state
@@ -43,11 +43,10 @@ module voq_release (
     input  wire [1:0]   pm_ctx,
     input  wire         pm_merge,
     input  wire [10:0]  pm_start,
-    input  wire         pm_more,
+    input  wire [1:0]   pm_closed,
     input  wire         pm_open,
     input  wire [2:0]   ctx_valid,
     input  wire [23:0]  ctx_queues,
-    input  wire [14:0]  ctx_closed,
     input  wire [32:0]  ctx_positions,
     output wire         pos_valid,
     output wire [1:0]   pos_ctx,
@@ -114,69 +113,30 @@ module voq_release (
 
     always @(posedge clk) begin
         age_release_queue <= pm_queue;
-        age_release_more <= pm_more;
+        age_release_closed <= pm_closed;
         age_release_open <= pm_open;
     end
 
     // contexts
     wire [7:0]  ctx_queue [0:2];
-    wire [4:0]  ctx_closed_count [0:2];
     wire [10:0] ctx_pos [0:2];
 
     genvar c;
     generate
         for (c = 0; c < 3; c = c + 1) begin : g_ctx
             assign ctx_queue[c] = ctx_queues[8*c +: 8];
-            assign ctx_closed_count[c] = ctx_closed[5*c +: 5];
             assign ctx_pos[c] = ctx_positions[11*c +: 11];
         end
     endgenerate
 
-    // Holds. A pick's queue is held from pick_valid until its release decision is visible in
-    // queue_ready, unless its context still counts a closed frame that no pick has taken.
-    wire       hold0_candidate = slot ? rd_pick_valid : pick_valid;
-    wire [7:0] hold0_pick = slot ? rd_pick_queue : pick_queue;
-    wire       hold1_candidate = slot ? age_release_valid : mod_pick_valid;
-    wire [7:0] hold1_pick = slot ? age_release_queue : mod_pick_queue;
-
-    function [1:0] picks_in_flight;
-        input [7:0] queue;
-        input       first_valid;
-        input [7:0] first_queue;
-        input       second_valid;
-        input [7:0] second_queue;
-        input       third_valid;
-        input [7:0] third_queue;
-        begin
-            picks_in_flight = {1'b0, first_valid & (first_queue == queue)} + {1'b0, second_valid & (second_queue == queue)} + {1'b0, third_valid & (third_queue == queue)};
-        end
-    endfunction
-
-    reg       hold0_free;
-    reg       hold1_free;
-    reg [1:0] hold0_flight;
-    reg [1:0] hold1_flight;
-    reg [2:0] hold0_match;
-
-    always @(*) begin : find_free_holds
-        integer index;
-        hold0_flight = picks_in_flight(hold0_pick, pick_valid, pick_queue, rd_pick_valid, rd_pick_queue, mod_pick_valid, mod_pick_queue);
-        hold1_flight = picks_in_flight(hold1_pick, pick_valid, pick_queue, rd_pick_valid, rd_pick_queue, mod_pick_valid, mod_pick_queue);
-        hold0_free = 1'b0;
-        hold1_free = 1'b0;
-        for (index = 0; index < 3; index = index + 1) begin
-            hold0_match[index] = ctx_queue[index] == hold0_pick;
-            if (ctx_valid[index] & hold0_match[index] & (ctx_closed_count[index] > {3'd0, hold0_flight}))
-                hold0_free = 1'b1;
-            if (ctx_valid[index] & (ctx_queue[index] == hold1_pick) & (ctx_closed_count[index] > {3'd0, hold1_flight}))
-                hold1_free = 1'b1;
-        end
-    end
-
-    assign hold0_valid = hold0_candidate & ~hold0_free;
-    assign hold0_queue = hold0_pick;
-    assign hold1_valid = hold1_candidate & ~hold1_free;
-    assign hold1_queue = hold1_pick;
+    // Holds. The age monitor takes in a release decision at the end of the R cycle after it, so in
+    // an E cycle its frame counts still include the frames of the pick registered at the start of
+    // the cycle and of the pick being decided. Requests are only used from E cycles, since picks are
+    // made in R cycles.
+    assign hold0_valid = pick_valid;
+    assign hold0_queue = pick_queue;
+    assign hold1_valid = mod_pick_valid;
+    assign hold1_queue = mod_pick_queue;
 
     // frames in flight, oldest first
     reg [2:0]  frame_valid;
@@ -235,16 +195,15 @@ module voq_release (
     assign pos_ctx = last_ctx;
     assign pos_value = read_next;
 
-    // A context is also kept while a pick of its queue waits for its decision. Written back in the
-    // pick's read cycle, it would be reopened by the decision, and its queue would stay held for the
-    // next pick, which costs a release slot when two queues alternate. Write-backs happen only in E
-    // cycles, where hold 0 is the pick in its first stage, so its compare is reused.
+    // A context is also kept while a pick of its queue waits for its decision, so that the decision
+    // merges into it instead of reopening it after a write-back. Write-backs happen only in E cycles,
+    // where a pick is in its first stage.
     always @(*) begin : find_busy
         integer index;
         integer frame;
         for (index = 0; index < 3; index = index + 1) begin
             ctx_busy[index] = (last_read & (last_ctx == index[1:0])) | (pick_takes & (pm_ctx == index[1:0]));
-            if (hold0_candidate & hold0_match[index])
+            if (pick_valid & (ctx_queue[index] == pick_queue))
                 ctx_busy[index] = 1'b1;
             for (frame = 0; frame < 3; frame = frame + 1) begin
                 if (frame_valid[frame] & (frame_ctx[2*frame +: 2] == index[1:0]))

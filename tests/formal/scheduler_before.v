@@ -1,7 +1,7 @@
 // Scheduler as it was before the request register stopped looking at the pick of the same cycle,
 // kept under another name as the reference of scheduler_equivalence.sby.
-// Each cycle we register the request vector from the ready flags, the destination credit and the
-// release's holds. In a cycle with pick_enable we pick the lowest class that has a request and,
+// Each cycle we register the request vector from the queues' frame counts, the destination credit
+// and the release's holds. In a cycle with pick_enable we pick the lowest class that has a request and,
 // within it, the first requesting destination at or after that class's round-robin pointer. The
 // pick and its credit are registered at the same edge, and a credit return that meets a pick on
 // the same destination cancels it.
@@ -15,6 +15,8 @@ module voq_scheduler_before #(
     input  wire [4:0]                crd_dest,
     input  wire [6*32-1:0]           cfg_credit_limit,
     input  wire [32*NUM_CLASSES-1:0] queue_ready,
+    input  wire [32*NUM_CLASSES-1:0] queue_two_frames,
+    input  wire [32*NUM_CLASSES-1:0] queue_three_frames,
     input  wire                      hold0_valid,
     input  wire [7:0]                hold0_queue,
     input  wire                      hold1_valid,
@@ -195,14 +197,17 @@ module voq_scheduler_before #(
     genvar q;
     generate
         for (q = 0; q < NUM_QUEUES; q = q + 1) begin : g_request
-            wire held = (hold0_valid & (hold0_queue == q)) | (hold1_valid & (hold1_queue == q));
+            wire first_held = hold0_valid & (hold0_queue == q);
+            wire second_held = hold1_valid & (hold1_queue == q);
+            wire frame_left = (first_held & second_held) ? queue_three_frames[q] :
+                              ((first_held | second_held) ? queue_two_frames[q] : queue_ready[q]);
             wire picked = take & class_select[q/32] & class_grant[q];
 
             always @(posedge clk) begin
                 if (core_rst) begin
                     request[q] <= 1'b0;
                 end else begin
-                    request[q] <= queue_ready[q] & credit_ok[q % 32] & ~held & ~picked;
+                    request[q] <= frame_left & credit_ok[q % 32] & ~picked;
                 end
             end
         end

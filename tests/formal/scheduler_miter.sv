@@ -9,6 +9,8 @@ module scheduler_miter #(
     input  wire [4:0]                crd_dest,
     input  wire [6*32-1:0]           cfg_credit_limit,
     input  wire [32*NUM_CLASSES-1:0] queue_ready,
+    input  wire [32*NUM_CLASSES-1:0] queue_two_frames,
+    input  wire [32*NUM_CLASSES-1:0] queue_three_frames,
     input  wire                      hold0_valid,
     input  wire [7:0]                hold0_queue_before,
     input  wire [7:0]                hold0_queue_after,
@@ -30,43 +32,47 @@ module scheduler_miter #(
     voq_scheduler_before #(
         .NUM_CLASSES (NUM_CLASSES)
     ) reference (
-        .clk              (clk),
-        .core_rst         (core_rst),
-        .core_ready       (core_ready),
-        .crd_valid        (crd_valid),
-        .crd_dest         (crd_dest),
-        .cfg_credit_limit (cfg_credit_limit),
-        .queue_ready      (queue_ready),
-        .hold0_valid      (hold0_valid),
-        .hold0_queue      (hold0_queue_before),
-        .hold1_valid      (hold1_valid),
-        .hold1_queue      (hold1_queue_before),
-        .pick_enable      (pick_enable),
-        .pick_valid       (pick_valid_before),
-        .pick_queue       (pick_queue_before),
-        .sts_outstanding  (outstanding_before),
-        .sts_credit_error (credit_error_before)
+        .clk                (clk),
+        .core_rst           (core_rst),
+        .core_ready         (core_ready),
+        .crd_valid          (crd_valid),
+        .crd_dest           (crd_dest),
+        .cfg_credit_limit   (cfg_credit_limit),
+        .queue_ready        (queue_ready),
+        .queue_two_frames   (queue_two_frames),
+        .queue_three_frames (queue_three_frames),
+        .hold0_valid        (hold0_valid),
+        .hold0_queue        (hold0_queue_before),
+        .hold1_valid        (hold1_valid),
+        .hold1_queue        (hold1_queue_before),
+        .pick_enable        (pick_enable),
+        .pick_valid         (pick_valid_before),
+        .pick_queue         (pick_queue_before),
+        .sts_outstanding    (outstanding_before),
+        .sts_credit_error   (credit_error_before)
     );
 
     voq_scheduler #(
         .NUM_CLASSES (NUM_CLASSES)
     ) revised (
-        .clk              (clk),
-        .core_rst         (core_rst),
-        .core_ready       (core_ready),
-        .crd_valid        (crd_valid),
-        .crd_dest         (crd_dest),
-        .cfg_credit_limit (cfg_credit_limit),
-        .queue_ready      (queue_ready),
-        .hold0_valid      (hold0_valid),
-        .hold0_queue      (hold0_queue_after),
-        .hold1_valid      (hold1_valid),
-        .hold1_queue      (hold1_queue_after),
-        .pick_enable      (pick_enable),
-        .pick_valid       (pick_valid_after),
-        .pick_queue       (pick_queue_after),
-        .sts_outstanding  (outstanding_after),
-        .sts_credit_error (credit_error_after)
+        .clk                (clk),
+        .core_rst           (core_rst),
+        .core_ready         (core_ready),
+        .crd_valid          (crd_valid),
+        .crd_dest           (crd_dest),
+        .cfg_credit_limit   (cfg_credit_limit),
+        .queue_ready        (queue_ready),
+        .queue_two_frames   (queue_two_frames),
+        .queue_three_frames (queue_three_frames),
+        .hold0_valid        (hold0_valid),
+        .hold0_queue        (hold0_queue_after),
+        .hold1_valid        (hold1_valid),
+        .hold1_queue        (hold1_queue_after),
+        .pick_enable        (pick_enable),
+        .pick_valid         (pick_valid_after),
+        .pick_queue         (pick_queue_after),
+        .sts_outstanding    (outstanding_after),
+        .sts_credit_error   (credit_error_after)
     );
 
     // cycles since the first reset cycle, up to 2
