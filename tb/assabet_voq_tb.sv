@@ -3233,6 +3233,59 @@ module assabet_voq_tb;
         expect_order("aged open frame behind a closed frame in class 0", expected);
     endtask
 
+    // Every queue in turn holds a closed frame and an aged open frame behind a zero limit, with no
+    // other queue waiting, so it is picked in two R cycles in a row and then holds no frame. A third
+    // pick would send nothing but keep its credit, so OUTSTANDING is read once the credits are back.
+    localparam SWEEP_AGE_LIMIT = 16;
+
+    task automatic aged_behind_closed_sweep();
+        logic [31:0] saved_class [8];
+        int saved_tick_div = shadow_tick_div;
+
+        for (int c = 0; c < model.num_classes; c++)
+            saved_class[c] = shadow_class[c];
+        write_register(ADDRESS_TICK_DIV, 0);
+
+        for (int c = 0; c < model.num_classes; c++) begin
+            set_class(c, SWEEP_AGE_LIMIT, 2);
+            wait_cycles(10);
+            for (int dest = 0; dest < 32; dest++) begin
+                int queue = c * 32 + dest;
+                int saved_limit = shadow_limit[dest];
+                int full_before = model.stat_full[queue];
+                int aged_before = model.stat_aged[queue];
+                string name = $sformatf("aged open frame behind a closed frame on queue %0d", queue);
+                int expected [$];
+
+                set_limit(dest, 0);
+                for (int i = 0; i < 3; i++)
+                    push_packet(c, dest);
+                wait_source_empty();
+                wait_cycles(SWEEP_AGE_LIMIT + 16);
+
+                order_seen.delete();
+                record_order = 1;
+                set_limit(dest, saved_limit);
+                wait_port_idle(24);
+                record_order = 0;
+                expected = '{queue, queue};
+                expect_order(name, expected);
+                check(model.stat_full[queue] == full_before + 1 && model.stat_aged[queue] == aged_before + 1,
+                      $sformatf("%s: %0d closed and %0d aged frames left, expected one of each", name,
+                                model.stat_full[queue] - full_before, model.stat_aged[queue] - aged_before));
+
+                // credit back
+                while (returns_pending() > 0)
+                    @(core_tick);
+                wait_cycles(4);
+                expect_register(ADDRESS_CREDIT + 4 * dest, saved_limit,
+                                $sformatf("CREDIT[%0d] after the frames of queue %0d", dest, queue));
+            end
+            set_class(c, saved_class[c][11:0], saved_class[c][20:16]);
+        end
+        write_register(ADDRESS_TICK_DIV, saved_tick_div);
+    endtask
+
     task automatic test_arbitration();
         watchdog_cycles = 40000;
         set_all_classes(1000, 1);
@@ -3278,6 +3331,7 @@ module assabet_voq_tb;
         // picks of a queue that is still ready
         two_closed_each();
         aged_behind_closed();
+        aged_behind_closed_sweep();
         final_checks();
     endtask
 
