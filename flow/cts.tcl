@@ -163,11 +163,11 @@ set gates_trunk [add_clock_buffer clock_gates_corner $clock_trunk_buffer $west_c
 connect_sinks [lmap term $sinks {expr {[$term getInst] eq $control_gate ? [continue] : $term}}] $taps $gates_trunk
 
 # control clock gate
-# The control domain spans the band, from the AXI pins at the west edge to its registers in the east. Its gate sits
-# at the clock pin beside the root buffer and drives a buffer of its own at the head of a second trunk and spine.
-# Its registers and gates go to that spine's taps as the core clock's do. When the gates moved up the control tree
-# instead, 29 of them ended on one branch buffer (0.317 pF, 0.84 ns at ss), which made the control domain the
-# latest.
+# The control gate sits at the clock pin beside the root buffer and drives a buffer of its own at the head of a second
+# trunk and spine. Its registers and gates go to that spine's taps as the core clock's do, and the twins of its taps
+# hang on a trunk of their own. When the gates moved up the control tree instead, 29 of them ended on one branch buffer
+# (0.317 pF, 0.84 ns at ss), which made the control domain the latest. With the twins on the corner net beside the four
+# branch buffers (eight loads), that net's routed slew was 0.77 to 0.81 ns at ss in the west-end run.
 set control_net [[$control_gate findITerm GCLK] getNet]
 set control_sinks [lmap term [$control_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
 foreach term $control_sinks {
@@ -180,7 +180,31 @@ set control_root [add_clock_buffer clock_control_root $clock_root_buffer $pin_x 
 set control_trunk [add_clock_buffer clock_control_corner $clock_trunk_buffer $west_channel \
     [expr {$band_middle + round(2 * $row_height * $dbu)}] $control_root]
 set control_taps [build_spine clock_control $control_trunk 0]
-connect_sinks $control_sinks $control_taps
+set control_gates_trunk [add_clock_buffer clock_control_gates_corner $clock_trunk_buffer $west_channel \
+    [expr {$band_middle + round(4 * $row_height * $dbu)}] $control_root]
+connect_sinks $control_sinks $control_taps $control_gates_trunk
+
+# empty control taps
+# The control registers and gates sit at the band's west end by the AXI pins, so most control taps get no register
+# (13 of 16 in the first run of the frame-count RTL). Such a tap goes, and so does a branch left without taps, since the
+# corner net would otherwise carry wires and branch buffers along the whole band for nothing.
+set kept_taps {}
+foreach {x y net branch} $control_taps {
+    if {[llength [$net getITerms]] > 1} {
+        lappend kept_taps $x $y $net $branch
+        continue
+    }
+    set tap [[$net getFirstOutput] getInst]
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $net
+    if {[llength [$branch getITerms]] == 1} {
+        set buffer [[$branch getFirstOutput] getInst]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $branch
+    }
+}
+puts "control taps: [expr {[llength $kept_taps] / 4}] of [expr {[llength $control_taps] / 4}] kept"
+set control_taps $kept_taps
 
 # clock gates
 # The kit's weakest gate takes over a nanosecond at ss to drive its registers, so every gate gets the strongest.
@@ -488,9 +512,15 @@ dict for {branch_name group} $macro_groups {
 estimate_parasitics -placement
 
 # SRAM branch balance
-# A branch whose pin runs early by more than the step gets one more buffer at the band's edge.
+# A branch whose pin runs early by more than the step gets one more buffer at the band's edge. The read ports are
+# left early: each launches its data on the falling edge for the next rising one, and bank 2's read clock, delayed
+# this way, ran 0.17 to 0.23 ns behind the registers and bank address pins that take its data, on the worst paths at
+# the global route stage.
 for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
     foreach {term name x y} $branches {
+        if {[[$term getMTerm] getName] eq "clk1"} {
+            continue
+        }
         set arrival [pin_clock_arrival [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]]
         if {$arrival ne "" && $arrival < $target - $clock_balance_step} {
             set input [[$block findInst $name] findITerm A]

@@ -90,7 +90,7 @@ estimate_parasitics -placement
 repair_design_all
 # That repair put a clkbuf_1 on the release's read data path from bank 2 (slew 0.52 ns, 0.60 ns of delay), which took
 # the path from +0.085 ns to -0.069 ns on this estimate and to -0.360 ns once routed, so setup is repaired again here.
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_estimate_setup_margin
 eco_place_and_guide $masters
 report_misses "after the ECO, before the route (new nets on the placement estimate)"
 

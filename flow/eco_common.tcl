@@ -5,6 +5,9 @@
 # The ECO repairs setup on its own extraction to this margin. Sign-off reads setup within about 50 ps of such an
 # extraction, and each stage's worst slack less its margin must not be more optimistic than the signed-off slack.
 set eco_setup_margin 0.1
+# The second setup repair reads the nets that the ECO makes on the placement estimate, and their route cost bank 2's
+# read data path about 0.3 ns against it in the west-end run, so that repair keeps this margin.
+set eco_estimate_setup_margin 0.4
 # Sign-off also checks hold at tt, where the crossings from clk_ctrl to clk miss by less than at ff.
 set eco_hold_margin 0.05
 # Antenna rounds after the ECO's route, for what its new wires break, and the ratio margin (per cent) of every diode

@@ -39,8 +39,22 @@ if {[regexp {\[(WARNING|ERROR) GRT-\d+\][^\n]*congestion[^\n]*} [utl::teeStringE
 # antennas
 # Jumpers and diodes go in on the global route's wires with a margin, so that the detailed route lays them with the
 # rest. Repaired only on the detailed wires, 491 nets took 1,688 diodes there, and the route that followed started
-# again from 44,019 markers.
+# again from 44,019 markers. The repair routes its nets again within an incremental route that keeps the overflow
+# left by the timing repair. On its own, the repair's last route met one such gcell and left the block without a
+# global route.
+global_route -start_incremental -allow_congestion
 repair_antennas ${cell_prefix}diode_2 -iterations 3 -ratio_margin $global_route_antenna_margin
+global_route -end_incremental -allow_congestion
+
+# setup again
+# The antenna repair's diodes and routes took bank 2's read data path from +0.136 ns to -0.354 ns on this estimate, so
+# setup is repaired once more on its routes.
+estimate_parasitics -global_routing
+set existing [placed_masters]
+global_route -start_incremental -allow_congestion
+repair_timing -setup -setup_margin $global_route_setup_margin
+legalize_outside_channels $existing
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 global_connect
 
