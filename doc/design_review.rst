@@ -265,17 +265,34 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
        them took 40 cycles, against 2.01 and 34. One queue alone is not affected, because a decision of its own in every
        E cycle keeps its context busy.
      - high
-     - A context also stays busy in an E cycle in which a pick of its queue is valid, so the decision merges into it and
-       the hold sees the remaining closed count. In E cycles hold 0 is that pick, so the term reuses hold 0's compare
-       of its queue with each context's queue and adds an AND and an OR per context. It lies in parallel with the busy
-       terms that come from the pick decision, which are longer, and drives only the write-back select and the port-0
-       pins of ``u_qstate``. It adds nothing to the scheduler's compare and pick or to the chase's half-cycle path,
-       and only one gate load to each compare on the hold path into the request register. A context now lasts at
-       most two cycles longer, and only for a queue whose decision then reuses it. Synthesis at 3 classes goes from
-       26,082 to 26,147 cells (185,789 to 186,023 um2 of standard cells).
+     - A context also stays busy in an E cycle in which a pick of its queue is valid, so the decision merges into it
+       instead of reopening it after a write-back. The term compares the pick's queue with each context's queue and
+       adds an AND and an OR per context. It drives only the write-back select and the port-0 pins of ``u_qstate``. A
+       context lasts at most two cycles longer, and only for a queue whose decision then reuses it. The holds no longer
+       read the contexts (DR-22).
      - ``test=same_bank`` (2.000 cycles per frame, 16 frames in 32 cycles); ``make prove-contexts`` with the second
-       claim of DR-14 stated for the contexts of other queues. The pipeline model still writes a context back two
-       cycles after the queue's last read.
+       claim of DR-14 stated for the contexts of other queues.
+   * - DR-22
+     - A picked queue is held out of the pick while it still has a frame. The hold of a pick is lifted only by a valid
+       context that counts more closed frames than the queue's picks in flight. A context exists only from the pick's
+       decision, three cycles after the pick, and counts only closed frames. Take queues 14 (class 0) and 68 (class 2)
+       with two closed frames each, and credit back for every destination in one cycle. Queue 14 is picked in R cycle
+       p with no context, so in E cycle p + 1 it is held and the pick of p + 2 goes to queue 68 against class
+       priority. In p + 3 hold 1 is queue 14, whose context opens only at the end of that cycle, and hold 0 is queue
+       68, so the pick slot of p + 4 stays empty. A queue whose next frame is an aged open frame is held alike. Two
+       queues of different classes fed in turn at frame size 1 left three frames in four cell times, and the lower
+       class filled to 31 closed frames and dropped descriptors.
+     - high
+     - The age monitor keeps each queue's frames to send in place of its ready flag: the closed-frame count up to
+       three and an aged-frame flag. A close adds one and clears the flag, the age compare sets it, and each release
+       decision loads both from the queue word that it has just changed. In the E cycle that registers the requests,
+       the counts still include the pick of the last R cycle (hold 0) and the pick being decided (hold 1), and a queue
+       requests while its frames exceed its holds. Synthesis at 3 classes goes from 26,147 to 27,126 cells.
+     - ``test=arbitration`` (queues 14 and 68 leave as 14, 14, 68, 68; a closed frame and an aged frame in class 0
+       ahead of class 2; the closed-then-aged pattern on every queue with ``OUTSTANDING`` read back at 0);
+       ``test=same_bank`` (four pairs of two classes in turn, ``FIGURE two_class_cycles_per_release`` 2.000, at most
+       6 descriptors waiting); ``make prove-scheduler`` with the reference form on the same request rule; the cases
+       under "Review of the frame-count holds"
 
 Review of the candidate burst fix
 ---------------------------------

@@ -5,9 +5,9 @@ The queue protocol of Assabet-VOQ is checked with two small Murphi models before
 release is written. The message model (``model/voq_messages.m``) treats enqueue, close, pick, credit and release as messages
 between the units and checks the rules that tie them together. The pipeline model (``model/voq_pipeline.m``) steps the
 queue core one core cycle at a time, with the queue-state macro and its forwarding, the descriptor banks and their write
-buffer, the free list, the release contexts and chase, the age flags and the scheduler's request register. Both are checked
-exhaustively with rumur, at sizes small enough for that and large enough for the requests to collide. ``make model`` builds and runs them, and fails on
-any error or on a cover that is never hit.
+buffer, the free list, the release contexts and chase, the age monitor's frame counts and the scheduler's request
+register. Both are checked exhaustively with rumur, at sizes small enough for that and large enough for the requests to
+collide. ``make model`` builds and runs them, and fails on any error or on a cover that is never hit.
 
 The pipeline model still describes the descriptor store as it was before the chase moved to port 1: a bank write buffer,
 a port-1 prefetch and the bank avoidance. The RTL now has no write buffer and allocates from a register that the chase
@@ -19,14 +19,16 @@ Message model
 
 The model has two queues, one per destination, in one class. Each unit keeps its own state and reacts to messages. The
 enqueue checks the reservation and the closed-frame limit, allocates a descriptor and writes the packet into the queue's tail
-slot. The age monitor keeps ``aging`` and ``ready`` per queue and applies stamp, close and release events in order from a
-queue of depth two, so it may lag the core by up to two events. The scheduler picks by round robin among queues that are
-ready, have credit and are not held. The release keeps the frame in progress and one pick ahead, sends its decision
-(``more``, ``open``) to the age monitor, sends the descriptors and splices the frame onto the free list at its end. A
-destination checks each burst and returns credits.
+slot. The age monitor keeps ``aging``, the closed-frame count and the aged-frame flag per queue and applies stamp, close
+and release events in order from a queue of depth two, so it may lag the core by up to two events. A close adds one to
+the count and clears the flag, an age limit sets the flag, and a release decision loads both. Each pick holds its queue
+until the age monitor has applied the pick's release decision, and the scheduler picks by round robin among queues that
+have credit and more frames than holds. The release keeps the frame in progress and one pick ahead, sends its decision
+(the closed frames left after its own pick, and ``open``) to the age monitor, sends the descriptors and splices the frame
+onto the free list at its end. A destination checks each burst and returns credits.
 
 A message that a state does not expect is an error: a stamp for a queue that is already aging, a release decision for a queue
-that is not ready, a pick when both release slots are busy, a pick of a queue with no frame, a pick of an open frame that has
+with no frame, a pick when both release slots are busy, a pick of a queue with no frame, a pick of an open frame that has
 not aged, and a credit return with nothing outstanding.
 
 .. list-table:: Size of the message model
@@ -59,7 +61,8 @@ The model checks the following.
   frame, holds only that frame, and ``fab_last`` falls on its last packet.
 * Credit: every frame finds a free buffer at its destination, and the scheduler's outstanding count equals the picks in
   flight plus the frames held by the destination.
-* Flags: while no event is in flight for a queue, ``ready`` and ``aging`` agree with its word.
+* Frame counts: while no event is in flight for a queue, its closed-frame count, aged-frame flag and ``aging`` agree with
+  its word.
 * Deadlock: once arrivals stop, everything can drain from every reachable state. With destination 0 stuck, destination 1
   can still drain and an arrival for it is still accepted.
 
@@ -97,12 +100,15 @@ The model holds every table that the pipeline reads and writes:
      - contexts (word and position per queue), the release FIFO of frames, the chase pointer, the next-pointer register,
        the resume pointer and the three-entry fab output stage
    * - Age monitor and scheduler
-     - ``aging``, ``ready``, registered requests, outstanding credit, the credit return register and the round-robin pointer
+     - ``aging``, the closed-frame count and aged-frame flag, registered requests, outstanding credit, the credit return
+       register and the round-robin pointer
 
 Only the stalls and bypasses of the design are modeled: the chase throttle on the fab stage and the write buffer, the
 write that waits while the chase uses its bank, the forwarding of buffered writes to chase reads and to the prefetch, the
-free list's head pointer taken straight from a splice, the context write-back two cycles after a queue's last read, and the
-holds with their early release while another closed frame remains.
+free list's head pointer taken straight from a splice, and the context write-back two cycles after a queue's last read.
+The scheduler registers its requests in every cycle as the core does. A queue requests while it has credit and its frame
+count exceeds its holds, which are the pick in its first stage and the pick being decided. Both are valid in enqueue cycles
+only, and only the requests registered there reach a pick.
 
 A reference state runs alongside: the owner of each descriptor (free, tail slot, waiting, read), its successor, and the
 first and last packet of each frame. The model checks the following.
@@ -116,8 +122,11 @@ first and last packet of each frame. The model checks the following.
   unread descriptor. A context is written back with the right head.
 * Order: the chase reads each queue's descriptors in order, each frame starts with its first packet and ends with the
   packet that closed it, and bursts never interleave.
-* Flags and credit: no pick is made without credit, a pick always finds a frame, an aged frame is picked only after it has
-  aged, and a set of ``ready`` wins over a release clear.
+* Frame counts and credit: no pick is made without credit, a pick always finds a frame, and an aged frame is picked only
+  after it has aged. At the start of every enqueue cycle each queue's closed-frame count and aged-frame flag equal the
+  closed frames (up to three) and the aged open frame of its word after every pick decided so far. A close from the
+  previous release cycle is the only event still on its way, and the frame that it closed is then counted as it stood
+  before the close.
 * Limits: the write buffer, the fab stage and the release FIFO never overflow.
 * Deadlock: once arrivals stop, everything can drain from every reachable state.
 
@@ -147,8 +156,11 @@ Both models had to settle points that the block plan leaves open.
 
 * A destination's reservation count falls only when its descriptors are back on the free list. The core lowers the count
   and splices the read descriptors at the same edge.
-* A queue stays held from its pick until ``queue_ready`` shows the release decision for that pick, so a request never uses
-  the old flag. Decisions reach the age monitor in pick order.
+* A pick counts as a hold from the pick until the age monitor has applied its release decision, and decisions reach the
+  age monitor in pick order. Each decision carries the closed frames left after its own pick, so a later pick of the
+  same queue still counts as a hold. For the requests registered at the end of an enqueue cycle, the picks in that span
+  are exactly the pick in its first stage and the pick being decided. Requests registered in release cycles see no
+  holds, but no pick uses them.
 * A frame of size 1 closes at once and is never stamped. An aged frame stays open until its pick, and packets that arrive
   before the pick's read join it.
 * When the chase cannot issue its next read because of the throttle, it resumes from a held copy of the next pointer,
@@ -157,7 +169,7 @@ Both models had to settle points that the block plan leaves open.
   in which writes to one bank land, and every waiting write is forwarded until it lands.
 * Two contexts, one per queue, are enough at this size. A write-back goes to the lowest queue first.
 * A frame-size write is used from the next enqueue decision. Credit returns come in enqueue cycles and age limits pass in
-  release cycles. Neither changes the cycle of a pick, and an age limit still meets every release clear.
+  release cycles. Neither changes the cycle of a pick, and an age limit still meets every release decision.
 
 What they found
 ---------------
@@ -185,35 +197,71 @@ Each counterexample below has a testbench case in ``tests/cases`` that replays i
        queue's last frame. The pipeline model checks aged frames picked behind frames of their queue.
    * - ``model_hold_after_decision``
      - A one-packet frame ends and the release drops its hold before the age monitor has applied the decision. The
-       scheduler sees the old ``ready`` and picks the queue again with nothing in it.
-     - The hold lasts until ``queue_ready`` shows the decision.
+       scheduler sees the age monitor's state from before the decision and picks the queue again with nothing in it.
+     - A pick counts as a hold until the age monitor has applied its decision.
    * - ``model_decision_before_repick``
      - Two closed frames of one queue, the second closed after a frame-size write. The second is picked ahead before the
        decision for the first is issued, so the decisions arrive out of step with the picks.
-     - A queue's decision is issued before its hold can drop, so decisions follow the picks in order.
+     - Each decision carries the closed frames left after its own pick, and the later pick stays a hold until its own
+       decision is applied.
    * - ``model_head_after_writeback``
      - An enqueue reads its queue's context in the cycle of the context write-back. Its word is written two cycles later,
        after the write-back, so its head stays in the macro. With that head left undefined, the next frame of the queue
        starts from a wrong descriptor.
      - The enqueue keeps the context's chase position as head, as the forwarding table says.
 
-We also made sure that the checks catch faults that are known to matter. Each of these changes makes a model fail:
-no reservation (destination 1 blocked behind a stuck destination), no credit check at the pick (frame without a free
-buffer), a release clear that wins over a set (the drain check), a context write-back one cycle early (stale head), no head
-pointer from the splice (allocation before the prefetch returns), and the early hold release counting one frame too many
-(pick of a queue with no frame). Dropping the hold in the ``age_release`` cycle itself passes, because requests registered
-in that release cycle are registered again before the next pick.
+We also made sure that the checks catch faults that are known to matter. Each change below was made to a copy of the
+current model and run in the same way, and each makes the model fail with the result given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - Change
+     - Model
+     - Result
+   * - Requests count only the pick in its first stage, not the pick being decided
+     - pipeline
+     - ``pick of a queue with no frame`` after 1,590 states. A queue with one closed frame is picked again while its
+       first pick is being decided.
+   * - A release decision wins over an age limit in the same cycle
+     - pipeline
+     - ``frame counts match the queue word in enqueue cycles`` fails after 9,730 states
+   * - A context is written back one cycle early
+     - pipeline
+     - ``context written back with a stale head`` after 10,380 states
+   * - No head next pointer from the splice
+     - pipeline
+     - ``allocation before the prefetch returned`` after 1,432 states
+   * - A burst leaves its release slot, and so its hold, when its frame ends, before its decision is applied
+     - message
+     - ``pick of a queue with no frame`` after 33,422 states
+   * - A decision reports the closed frames left after every pick of its queue, not only its own
+     - message
+     - ``release decision for a queue with no frame`` after 163,266 states
+   * - No credit check in the request
+     - message
+     - ``frame sent to a destination without a free buffer`` after 61,573 states
+   * - No reservation
+     - message
+     - Liveness fails: destination 1 cannot drain and accept beside a stuck destination 0 (full search, 3,189,976
+       states).
+
+The frame counts also remove the pick slots that the earlier holds lost. The pipeline model now covers a queue picked in
+two cell times in a row, which it hits 60,480 times (3,456 times in the drain copy). The same cover added to the model with
+the earlier holds is never hit, in 17,877,108 states and in the 879,288 states of its drain copy.
 
 What they leave out
 -------------------
 
 The message model has one class, so class priority is not exercised. It has no timing: the age monitor may lag by up to two
-events and messages are otherwise taken in any order. Age limits pass at any time. Statistics, invalid descriptors, AXI
-writes other than the frame size, and resets are not modeled.
+events and messages are otherwise taken in any order. Age limits pass at any time. Its holds are the picks whose decisions
+the age monitor has not applied, not the two pick stages of the core. Statistics, invalid descriptors, AXI writes other than
+the frame size, and resets are not modeled.
 
-The pipeline model had to be cut to run in five minutes. At six descriptors it passed 96 million states without finishing,
-so it runs with four, and the reservation is then 0 and the closed-frame limit 1. Credit returns come in the first enqueue
-cycle after each frame, lowest destination first, and ``fab_ready`` is chosen once per cell time. The drain check runs on a
+The pipeline model had to be cut to run in a few minutes. An earlier version passed 96 million states at six descriptors
+without finishing, so it runs with four, and the reservation is then 0 and the closed-frame limit 1. Credit returns come
+in the first enqueue cycle after each frame, lowest destination first, and ``fab_ready`` is chosen once per cell time. The drain check runs on a
 copy of the model in which ``fab_ready`` stays high and the credit limit is 2, because rumur's liveness pass is too slow on
 the full state space. The model starts after initialization and leaves out resets, the statistics macro and its AXI reads,
 invalid descriptors and changes of ``DEST_RESERVE``.
@@ -225,30 +273,72 @@ the chase runs, and four descriptors leave at most two free.
 The write-buffer throttle (more than four entries) is not reached either. Review case 5.2 itself, a splice write waiting
 while its descriptor is allocated, does happen, and the head's next pointer then comes from the splice.
 
+Neither model reaches a request beside two holds of one queue (``queue_three_frames`` in the core). In the pipeline model
+three frames of one queue would need five descriptors with the two tail slots, and the message model picks only while a
+release slot is free, so at most one other pick of the queue is held. The closed-frame count never saturates at three
+either, because the closed-frame limits are 2 and 1.
+
+The pipeline model may write a queue's context back while a pick of the queue is in its first stage, which the release
+avoids so that the decision merges into the context. The pick then reads the written-back word and opens a new context,
+and the model checks both. The model also writes a context back in the cycle in which a pick of its queue is decided and
+keeps it open, where the release writes nothing.
+
 Runs
 ----
 
-``make model`` runs the three checkers one after another, and each takes every hardware thread. The figures below are
-from the last run on a 15-thread machine shared with other jobs. Earlier runs of the same files took up to 146 s, 143 s
-and 62 s. The whole target took 6 minutes with rumur and the compiler.
+``make model`` runs the three checkers one after another. Without ``--threads`` rumur builds each checker for every
+hardware thread, so the figures below come from the commands of ``model/Makefile`` with ``--threads 4`` added to rumur, run
+by hand into a separate build directory. The machine has 15 hardware threads and was shared with other jobs. We ran rumur
+2025.02.02 on the models with the earlier holds and on the current ones, in the same way. Every run ended with
+``No error found`` and every cover hit. Check time is the one that the checker reports, and compile time covers rumur and
+the C compiler.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 22 18 16 16 14 14
 
    * - Checker
+     - Model
      - States
+     - Rules fired
      - Check time
      - Compile time
    * - ``voq_messages``
+     - earlier holds
      - 3,210,884
-     - 138 s
-     - 3 s
+     - 15,204,968
+     - 198 s
+     - 4 s
+   * - ``voq_messages``
+     - frame counts
+     - 3,013,016
+     - 14,302,720
+     - 186 s
+     - 5 s
    * - ``voq_pipeline``
+     - earlier holds
      - 17,877,108
-     - 103 s
-     - 36 to 51 s
+     - 50,471,478
+     - 338 s
+     - 55 s
+   * - ``voq_pipeline``
+     - frame counts
+     - 18,434,172
+     - 55,124,982
+     - 376 s
+     - 47 s
    * - ``voq_pipeline_drain``
+     - earlier holds
      - 879,288
-     - 58 s
-     - 36 to 51 s
+     - 2,058,342
+     - 66 s
+     - 56 s
+   * - ``voq_pipeline_drain``
+     - frame counts
+     - 909,240
+     - 2,134,950
+     - 70 s
+     - 51 s
+
+The pipeline checker needs about 2 GB of memory. The message checker spends most of its time in the liveness pass, after
+its search has ended in under a minute.

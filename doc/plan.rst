@@ -70,8 +70,8 @@ nearest the planned 35,000 instances.
 The first syntheses ran on the RTL while its last units were being finished. The second column is the same RTL at each
 value. Taps, clock buffers and repair buffers come on top at placement. Since the descriptor store lost its write buffer
 and the release its fourth context (burst study), the block synthesizes to 26,082 cells at 3 classes, 29,463 at 4 and
-32,920 at 5. The context kept for a waiting pick (DR-21) brings 3 classes to 26,147 cells. The class choice and the
-outline have not been revisited for that.
+32,920 at 5. The context kept for a waiting pick (DR-21) brings 3 classes to 26,147 cells, and the frame counts of
+DR-22 to 27,126. The class choice and the outline have not been revisited for that.
 
 .. list-table:: Memory words
    :header-rows: 1
@@ -96,7 +96,9 @@ slots are taken at initialization and 1,920 packets can wait at once (1,952 at 3
 
 The frame timers stay in flops, because every queue is compared in every cycle: a 12-bit arrival timestamp, the flag
 ``aging``, and the frames to send (a closed-frame count up to three and an aged-frame flag) per queue, 16 bits x 128 =
-2,048 bits at 4 classes and 1,536 at the 3 built. The timestamp counter advances once every
+2,048 bits at 4 classes and 1,536 at the 3 built. The requirements give two flags per queue (1,792 bits at 4 classes).
+The release needs a queue's second and third frames at the pick, before its word is read, so two more bits per queue
+stay in flops (DR-22). The timestamp counter advances once every
 ``TICK_DIV`` + 1 core cycles. The reset value of 74 gives 1 us ticks, so the 12-bit timestamp covers ages up to 4.095 ms.
 
 The closed-frame count has 5 bits, so a queue holds at most 31 closed frames. A descriptor that would close a 32nd frame is
@@ -232,13 +234,16 @@ of the chase, so frames leave back to back (DR-8).
 The age monitor keeps each queue's frames to send as its closed-frame count up to three and a flag for an aged open
 frame. A closing packet adds one to the count and clears the flag, because the open frame has just closed. The age
 compare sets the flag, and the release decision loads both from the queue word that it has just changed (its closed
-count, and an open frame that is left and not aging). These counts take in a decision at the end of the R cycle after it, so in the E cycle
-that registers the requests for the next pick they still include two picks whose frames are taken: the pick of the last
-R cycle (hold 0) and the one being decided (hold 1). A queue requests while its count exceeds its holds, that is, with
-one frame and no hold, two frames and one hold, or three frames and two holds. A picked queue therefore stays in the
-requests while it has a frame that no pick has taken, closed or aged open, and a pick is never made for a frame that
-does not exist. One queue at frame size 1 is picked in every R cycle once three of its frames wait (review case R2-4),
-and queues of different classes picked in turn keep one frame per cell time.
+count, and an open frame that is left and not aging). Closes arrive in E cycles and releases in R cycles, so they never
+meet, and the compare wins over a release in the same cycle. A close counts from the end of the E cycle after its
+packet's write, so its frame is first requested in the next cell time, as the latency table below gives. These counts
+take in a decision at the end of the R cycle after it, so in the E cycle that registers the requests for the next pick
+they still include two picks whose frames are taken: the pick of the last R cycle (hold 0) and the one being decided
+(hold 1). A queue requests while its count exceeds its holds, that is, with one frame and no hold, two frames and one
+hold, or three frames and two holds. A picked queue therefore stays in the requests while it has a frame that no pick
+has taken, closed or aged open, and a pick is never made for a frame that does not exist. One queue at frame size 1 is
+picked in every R cycle once three of its frames wait (review case R2-4), and queues of different classes picked in turn
+keep one frame per cell time.
 
 The fabric stage has the port registers and two skid registers. ``fab_ready`` only loads the port registers, and the
 chase stops when the stage would overfill, so ``fab_valid`` stays high through each frame.

@@ -8,12 +8,14 @@ const
   MAX_FRAME_SIZE: 2;
   MAX_CREDIT: 2;
   AGE_DEPTH: 2;
+  FRAME_LIMIT: 3;
 
 type
   Queue: 0..QUEUE_COUNT-1;
   Desc: scalarset(DESC_COUNT);
   Amount: 0..DESC_COUNT;
   Slot: 0..1;
+  Frames: 0..FRAME_LIMIT;
   FrameKind: enum { FULL, AGED };
   EventKind: enum { STAMP, CLOSE, RELEASE };
 
@@ -49,7 +51,7 @@ type
   AgeEvent: record
     kind: EventKind;
     queue: Queue;
-    more: boolean;
+    closed: Frames;
     open: boolean;
   end;
 
@@ -65,7 +67,8 @@ var
 
   -- age monitor
   aging: array [Queue] of boolean;
-  ready: array [Queue] of boolean;
+  closed_frames: array [Queue] of Frames;
+  aged_frame: array [Queue] of boolean;
   events: array [0..AGE_DEPTH-1] of AgeEvent;
   event_count: 0..AGE_DEPTH;
 
@@ -124,17 +127,34 @@ begin
   return exists s: Slot do burst[s].valid & burst[s].queue = q end;
 end;
 
--- An aged open frame is not picked ahead on its own queue. Its pick moves head to the tail, and the
--- end of the frame in flight would then write head back into the aged frame. A queue also stays held
--- until the decision of its latest pick has been sent, so decisions follow the picks in order.
-function held(q: Queue): boolean;
+function saturated(k: Amount): Frames;
 begin
-  return in_flight(q) & (unpicked(q) = 0 | exists s: Slot do burst[s].valid & burst[s].queue = q & !burst[s].decided end);
+  return k > FRAME_LIMIT ? FRAME_LIMIT : k;
 end;
 
+function frames(q: Queue): 0..FRAME_LIMIT+1;
+begin
+  return closed_frames[q] + (aged_frame[q] ? 1 : 0);
+end;
+
+-- picks whose frames the age monitor still counts
+function holds(q: Queue): Amount;
+var n: Amount;
+begin
+  n := (pick_valid & pick_queue = q) ? 1 : 0;
+  for s: Slot do
+    if burst[s].valid & burst[s].queue = q & !burst[s].applied then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- An aged open frame is not picked ahead on its own queue. Its pick moves head to the tail, and the
+-- end of the frame in flight would then write head back into the aged frame.
 function eligible(q: Queue): boolean;
 begin
-  return ready[q] & outstanding[q] < credit_limit[q] & !held(q) & !(pick_valid & pick_queue = q);
+  return frames(q) > holds(q) & outstanding[q] < credit_limit[q] & !(in_flight(q) & unpicked(q) = 0);
 end;
 
 function busy_slots(): Amount;
@@ -174,12 +194,12 @@ begin
   return waiting[q] < RESERVE | free_count > unused;
 end;
 
-procedure post(kind: EventKind; q: Queue; more: boolean; open: boolean);
+procedure post(kind: EventKind; q: Queue; closed: Frames; open: boolean);
 begin
   assert event_count < AGE_DEPTH "age event queue overflow";
   events[event_count].kind := kind;
   events[event_count].queue := q;
-  events[event_count].more := more;
+  events[event_count].closed := closed;
   events[event_count].open := open;
   event_count := event_count + 1;
 end;
@@ -297,10 +317,11 @@ invariant "queue word matches its chain"
 invariant "credit conserved"
   forall d: Queue do outstanding[d] = credits_in_use(d) end;
 
-invariant "flags match the queue when quiet"
+invariant "frame counts match the queue when quiet"
   forall q: Queue do
     quiet(q) ->
-      (ready[q] = (word[q].closed > 0 | (word[q].fill > 0 & !aging[q]))
+      (closed_frames[q] = saturated(word[q].closed)
+       & aged_frame[q] = (word[q].fill > 0 & !aging[q])
        & (aging[q] -> word[q].fill > 0))
   end;
 
@@ -349,7 +370,8 @@ ruleset limit0: 1..MAX_CREDIT; limit1: 1..MAX_CREDIT; blocked: boolean do
     for q: Queue do
       waiting[q] := 0;
       aging[q] := false;
-      ready[q] := false;
+      closed_frames[q] := 0;
+      aged_frame[q] := false;
       outstanding[q] := 0;
       pending[q] := 0;
       buffered[q] := 0;
@@ -421,10 +443,10 @@ ruleset q: Queue do
       if closes then
         word[q].fill := 0;
         word[q].closed := word[q].closed + 1;
-        post(CLOSE, q, false, false);
+        post(CLOSE, q, 0, false);
       else
         if word[q].fill = 0 then
-          post(STAMP, q, false, false);
+          post(STAMP, q, 0, false);
         end;
         word[q].fill := word[q].fill + 1;
       end;
@@ -440,7 +462,7 @@ ruleset q: Queue do
   ==>
   begin
     aging[q] := false;
-    ready[q] := true;
+    aged_frame[q] := true;
   end;
 end;
 
@@ -459,12 +481,14 @@ begin
     aging[q] := true;
   case CLOSE:
     aging[q] := false;
-    ready[q] := true;
+    closed_frames[q] := saturated(closed_frames[q] + 1);
+    aged_frame[q] := false;
   case RELEASE:
-    if !ready[q] then
-      error "release decision for a queue that is not ready";
+    if frames(q) = 0 then
+      error "release decision for a queue with no frame";
     end;
-    ready[q] := events[0].more | (events[0].open & !aging[q]);
+    closed_frames[q] := events[0].closed;
+    aged_frame[q] := events[0].open & !aging[q];
     marked := false;
     for s: Slot do
       if !marked & burst[s].valid & burst[s].queue = q & burst[s].decided & !burst[s].applied then
@@ -492,6 +516,8 @@ begin
   if !eligible(q) then
     q := (robin + 1) % QUEUE_COUNT;
   end;
+  cover "pick beside a held pick of its queue"
+    exists s: Slot do burst[s].valid & burst[s].queue = q & !burst[s].applied end;
   outstanding[q] := outstanding[q] + 1;
   pick_valid := true;
   pick_queue := q;
@@ -559,13 +585,22 @@ begin
   end;
 end;
 
+-- A decision counts the closed frames left after its own pick. A later pick of the queue is still
+-- held, so it is not taken off here.
 ruleset s: Slot do
   rule "release decision"
     burst[s].valid & !burst[s].decided & (s = 0 | burst[0].decided) & event_count < AGE_DEPTH
   ==>
+  var q: Queue;
+  var closed: Amount;
   begin
+    q := burst[s].queue;
+    closed := word[q].closed - (burst[0].queue = q & burst[0].kind = FULL ? 1 : 0);
+    if s = 1 & burst[1].kind = FULL then
+      closed := closed - 1;
+    end;
     burst[s].decided := true;
-    post(RELEASE, burst[s].queue, unpicked(burst[s].queue) > 0, word[burst[s].queue].fill > 0);
+    post(RELEASE, q, saturated(closed), word[q].fill > 0);
   end;
 end;
 
@@ -640,8 +675,8 @@ ruleset s: Slot do
   end;
 end;
 
--- The hold of a queue must outlast its release decision, or the scheduler sees the old ready flag and
--- picks a queue that has nothing left.
+-- A burst holds its queue until the age monitor has applied its decision, or the scheduler sees the
+-- old frame count and picks a queue that has nothing left.
 rule "frame end"
   burst[0].valid & burst[0].sent & burst[0].applied
 ==>

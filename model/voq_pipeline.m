@@ -13,6 +13,7 @@ const
   BUFFER_THROTTLE: 4;
   STAGE_SIZE: 3;
   FIFO_SIZE: 3;
+  FRAME_LIMIT: 3;
   NO_QUEUE: QUEUE_COUNT;
 
   -- The drain check is too slow with fab_ready low in any cycle, so make builds a copy with this set,
@@ -31,6 +32,7 @@ type
   Amount: 0..DESC_COUNT;
   Fill: 0..MAX_FRAME_SIZE;
   Closed: 0..CLOSED_LIMIT;
+  Frames: 0..FRAME_LIMIT;
   BufferIndex: 0..BUFFER_SIZE-1;
   StageIndex: 0..STAGE_SIZE-1;
   FifoIndex: 0..FIFO_SIZE-1;
@@ -97,7 +99,7 @@ type
   AgeRelease: record
     valid: boolean;
     queue: Queue;
-    more: boolean;
+    closed: Frames;
     open: boolean;
   end;
 
@@ -175,7 +177,8 @@ type
 
     -- age monitor and scheduler
     aging: array [Queue] of boolean;
-    ready: array [Queue] of boolean;
+    closed_frames: array [Queue] of Frames;
+    aged_frame: array [Queue] of boolean;
     request: array [Queue] of boolean;
     outstanding: array [Queue] of 0..MAX_CREDIT;
     credit_return: Pulse;
@@ -197,6 +200,7 @@ type
     ghost_closed: array [Queue] of Closed;
     ghost_open_first: array [Queue] of Pointer;
     ghost_open_aged: array [Queue] of boolean;
+    ghost_close_aged: boolean;
     ghost_read_next: array [Queue] of Pointer;
   end;
 
@@ -251,14 +255,17 @@ begin
   return word.next;
 end;
 
-function picks_in_flight(q: Queue): 0..3;
-var n: 0..3;
+function saturated(k: Closed): Frames;
+begin
+  return k > FRAME_LIMIT ? FRAME_LIMIT : k;
+end;
+
+-- Picks whose frames the age monitor still counts. Both stages are valid in enqueue cycles only.
+function holds(q: Queue): 0..2;
+var n: 0..2;
 begin
   n := 0;
   if s.pick_valid & s.pick_queue = q then
-    n := n + 1;
-  end;
-  if s.pick_read.valid & s.pick_read.queue = q then
     n := n + 1;
   end;
   if s.pick_modify.valid & s.pick_modify.queue = q then
@@ -267,16 +274,31 @@ begin
   return n;
 end;
 
--- a pick's hold is left down while its queue has another closed frame that no pick has taken
-function hold_raised(q: Queue): boolean;
+-- frames that the age monitor reports, as in queue_ready, queue_two_frames and queue_three_frames
+function monitor_frames(q: Queue): 0..FRAME_LIMIT+1;
 begin
-  return !(s.context[q].valid & s.context[q].word.closed >= picks_in_flight(q) + 1);
+  return s.closed_frames[q] + (s.aged_frame[q] ? 1 : 0);
 end;
 
-function held(q: Queue): boolean;
+-- In an enqueue cycle the age monitor has taken every release decision, and only a close of the
+-- last release cycle is still on its way.
+function counts_match(q: Queue): boolean;
+var closing: boolean;
+var closed: 0..CLOSED_LIMIT;
+var aged: boolean;
 begin
-  return hold_raised(q)
-    & (picks_in_flight(q) > 0 | (s.age_release.valid & s.age_release.queue = q));
+  closing := s.age_close.valid & s.age_close.queue = q;
+  if closing then
+    if s.ghost_closed[q] = 0 then
+      return false;
+    end;
+    closed := s.ghost_closed[q] - 1;
+    aged := s.ghost_close_aged;
+  else
+    closed := s.ghost_closed[q];
+    aged := s.ghost_fill[q] > 0 & s.ghost_open_aged[q];
+  end;
+  return s.closed_frames[q] = saturated(closed) & s.aged_frame[q] = aged;
 end;
 
 function frames_of(q: Queue): boolean;
@@ -364,6 +386,9 @@ invariant "free list matches its descriptors"
 invariant "one tail slot per queue"
   tails_match();
 
+invariant "frame counts match the queue word in enqueue cycles"
+  s.release_cycle | forall q: Queue do counts_match(q) end;
+
 invariant "release holds at most three frames"
   s.fifo_count + (s.pick_valid ? 1 : 0) + (s.pick_read.valid ? 1 : 0) + (s.pick_modify.valid ? 1 : 0) <= 3;
 
@@ -422,7 +447,8 @@ startstate "initialized"
       s.count[q] := 0;
       s.context[q].valid := false;
       s.aging[q] := false;
-      s.ready[q] := false;
+      s.closed_frames[q] := 0;
+      s.aged_frame[q] := false;
       s.request[q] := false;
       s.outstanding[q] := 0;
       s.buffered[q] := 0;
@@ -436,6 +462,7 @@ startstate "initialized"
     s.enq_write.valid := false;
     s.age_stamp.valid := false;
     s.age_close.valid := false;
+    undefine s.ghost_close_aged;
     for i: BufferIndex do
       s.buffer[i].valid := false;
     end;
@@ -667,7 +694,7 @@ ruleset arrival: 0..QUEUE_COUNT; fab_ready: boolean; credit: 0..QUEUE_COUNT; fir
         -- frame into the release FIFO after the chase below has popped
         n.age_release.valid := true;
         n.age_release.queue := q;
-        n.age_release.more := result.closed > 0;
+        n.age_release.closed := saturated(result.closed);
         n.age_release.open := result.fill > 0;
         undefine n.pick_modify;
         n.pick_modify.valid := false;
@@ -829,6 +856,7 @@ ruleset arrival: 0..QUEUE_COUNT; fab_ready: boolean; credit: 0..QUEUE_COUNT; fir
             result.closed := w.closed + 1;
             n.age_close.valid := true;
             n.age_close.queue := q;
+            n.ghost_close_aged := n.ghost_fill[q] > 0 & n.ghost_open_aged[q];
             n.ghost_fill[q] := 0;
             n.ghost_closed[q] := n.ghost_closed[q] + 1;
             undefine n.ghost_open_first[q];
@@ -1172,12 +1200,22 @@ ruleset arrival: 0..QUEUE_COUNT; fab_ready: boolean; credit: 0..QUEUE_COUNT; fir
       end;
       n.aging[i] := (s.age_stamp.valid & s.age_stamp.queue = i)
         | (s.aging[i] & !(s.age_close.valid & s.age_close.queue = i) & !fire[i]);
-      if (s.age_close.valid & s.age_close.queue = i) | fire[i] then
-        cover "set wins over a release clear" s.age_release.valid & s.age_release.queue = i
-          & !s.age_release.more & !(s.age_release.open & !s.aging[i]);
-        n.ready[i] := true;
+
+      -- frame counts, a release decision loads them and a close adds to them
+      if s.age_release.valid & s.age_release.queue = i then
+        n.closed_frames[i] := s.age_release.closed;
+      end;
+      if s.age_close.valid & s.age_close.queue = i & n.closed_frames[i] < FRAME_LIMIT then
+        n.closed_frames[i] := n.closed_frames[i] + 1;
+      end;
+      if s.age_close.valid & s.age_close.queue = i then
+        n.aged_frame[i] := false;
+      elsif fire[i] then
+        cover "age compare meets a release decision with an open frame"
+          s.age_release.valid & s.age_release.queue = i & s.age_release.open;
+        n.aged_frame[i] := true;
       elsif s.age_release.valid & s.age_release.queue = i then
-        n.ready[i] := s.age_release.more | (s.age_release.open & !s.aging[i]);
+        n.aged_frame[i] := s.age_release.open & !(s.aging[i] | (s.age_stamp.valid & s.age_stamp.queue = i));
       end;
     end;
     if !s.release_cycle then
@@ -1185,6 +1223,7 @@ ruleset arrival: 0..QUEUE_COUNT; fab_ready: boolean; credit: 0..QUEUE_COUNT; fir
       n.age_stamp.valid := false;
       undefine n.age_close;
       n.age_close.valid := false;
+      undefine n.ghost_close_aged;
     else
       undefine n.age_release;
       n.age_release.valid := false;
@@ -1202,6 +1241,7 @@ ruleset arrival: 0..QUEUE_COUNT; fab_ready: boolean; credit: 0..QUEUE_COUNT; fir
       end;
       if picked != NO_QUEUE then
         cover "pick while the queue has a frame in the release" s.context[picked].valid;
+        cover "queue picked in two cell times in a row" s.pick_read.valid & s.pick_read.queue = picked;
         if s.outstanding[picked] >= s.credit_limit then
           error "pick without credit";
         end;
@@ -1225,8 +1265,10 @@ ruleset arrival: 0..QUEUE_COUNT; fab_ready: boolean; credit: 0..QUEUE_COUNT; fir
       undefine n.credit_return;
       n.credit_return.valid := false;
     end;
+    -- Only the requests registered in enqueue cycles reach a pick, and there both holds are exact.
     for i: Queue do
-      n.request[i] := s.ready[i] & s.outstanding[i] < s.credit_limit & !held(i) & picked != i;
+      n.request[i] := s.outstanding[i] < s.credit_limit & monitor_frames(i) > holds(i);
+      cover "request beside a pick of its queue" !s.release_cycle & holds(i) > 0 & n.request[i];
     end;
 
     compact_buffer(n);

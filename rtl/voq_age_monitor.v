@@ -151,8 +151,8 @@ module voq_age_monitor #(
 
             // frame counts
             // The release word holds every close whose event comes before the release, since closes
-            // reach us in E cycles and releases in R cycles. A stamp in the release's own cycle counts
-            // as aging, because the open frame that the release reports is then the one just started.
+            // reach us in E cycles and releases in R cycles. An open frame that ages in the release's
+            // own cycle keeps its flag, so the compare wins over the release.
             reg  [1:0] closed_frames;
             reg        aged_frame;
             wire [1:0] closed_base = release_hit ? age_release_closed : closed_frames;
@@ -169,7 +169,7 @@ module voq_age_monitor #(
                     else if (aged)
                         aged_frame <= 1'b1;
                     else if (release_hit)
-                        aged_frame <= age_release_open & ~(aging[q] | stamp_hit);
+                        aged_frame <= age_release_open & ~aging[q];
                 end
             end
 
