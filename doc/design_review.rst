@@ -72,7 +72,8 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
      - The release's clear of ``ready`` can erase the compare's set in the same cycle, leaving an aged open frame that never
        leaves.
      - high
-     - A set wins over a clear, and the release decides from the ``aging`` flag of the cycle in which it writes.
+     - A set wins over a clear, and the release decides from the ``aging`` flag of the cycle in which it writes. With
+       the frame counts of DR-22, the age compare wins over a release decision in the same cycle.
      - ``test=aging`` (aging swept over 20 offsets of the previous frame's end); pipeline model
    * - DR-10
      - Utilization came to 62%, not 45%, because the outline counted the macro channels as placeable.
@@ -125,8 +126,8 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
      - A single queue with frame size 1 cannot be picked again until its ready flag is updated after the queue-state read,
        so it releases one frame per 4 cycles or worse, and its closed count climbs to the limit.
      - high
-     - The release keeps the in-flight queue's remaining closed count, updated by new closes, and lets the queue be picked
-       again while it has an unpicked frame.
+     - The queue may be picked again while it has an unpicked frame. The age monitor's frame counts (DR-22) give that
+       frame at the pick.
      - ``test=credit`` (one queue at frame size 1: 2.000 cycles per frame)
    * - R2-5
      - After a core reset with frames held at a destination, the credit state is undefined. Full credit overruns buffers
@@ -348,7 +349,7 @@ Cases checked without a fault
      - checked, no fault. ``make prove-contexts`` passes on the candidate with the enqueue, the free list, the
        SRAM data, ``core_ready`` and ``fab_ready`` free in every cycle, and its self-test finds all three contexts in
        use at frame 10. ``free_ctx`` falls back to context 0 when none is free, so the proof is what keeps an allocation
-       from overwriting a context. The holds count picks in flight over the three contexts as before. The proof
+       from overwriting a context. The proof
        includes ``voq_desc_store``, so it must be run again after the store is restructured.
    * - The scheduler change (DR-13) against the credit limit
      - checked, no fault. A pick in R cycle p takes the last credit of its destination at p's edge. A request of
@@ -447,4 +448,53 @@ inside its burst. The findings are test gaps, a macro behaviour the design relie
      - The plan's text corrected. The discarded reads cost power only; gating them with the E cycle's ``read_now`` is
        left as it is.
      - document
+
+Review of the frame-count holds
+-------------------------------
+
+The frame counts of DR-22 were worked through the RTL cycle by cycle, against a pick in R cycle p (read in p + 2,
+decision in E cycle p + 3, counts loaded at the end of p + 4), and then run in a scratch copy of the testbench with a
+checker that is not committed. The checker kept a shadow of every queue word and of the age monitor's view, and checked
+in every cycle that a decision finds a frame, that an aged decision takes an open frame that has aged, that the counts
+equal the closed frames (up to three) and the aged open frame that have reached the monitor, and that each request
+registered in an E cycle equals the queue's frames less its holds, with credit. It ran on the 12 testbench runs at 8
+seeds each and on a directed run of nine phases at 60 seeds, 1,144,305 decisions in all, with no error. It failed as
+it should on two broken copies of the RTL (hold 1 removed, and the aged flag loaded without ``aging``). Only 3 classes
+were run, and no proof covers the counts, since they depend on the queue-state macro's contents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Result
+   * - A close in each cycle around a decision of its queue
+     - checked, no fault. A packet written before the decision's read is in the word. One written in the read cycle is
+       forwarded into the read, and its close reaches the monitor in the decision's E cycle, before the load. One
+       written in the release's R cycle is not in the word, and its close adds one after the load. Closes and releases
+       never meet.
+   * - An open frame that ages in each cycle around a decision
+     - checked, no fault. Aged before the load, ``aging`` is clear, so the load keeps the flag after a full pick and
+       clears it after an aged one. Aged in the release's own cycle, the compare wins over the load.
+   * - A stamp just after an aged pick
+     - checked, no fault. The new frame's first packet is written in the release's R cycle at the earliest, and its
+       stamp comes after the load has cleared the flag.
+   * - ``FRAME_SIZE`` lowered or raised while a frame is open, and the 31-frame limit
+     - checked, no fault. The counts see only closes, which come from one registered size, and a dropped 32nd close
+       makes no close event. 680,913 closes arrived with the count already at three.
+   * - One queue picked in two and in three consecutive R cycles
+     - checked, no fault (180,633 and 46,280 times). One queue at frame size 1 holds three frames and both holds, and is
+       picked in every R cycle.
+   * - Two and three queues of different classes or destinations at frame size 1, credit limits taken to 0 and back,
+       core resets in mid-traffic, ``fab_ready`` low for up to 700 cycles
+     - checked, no fault. 2.000 cycles per frame in every two- and three-queue case.
+   * - A queue with an untaken frame left out of the requests
+     - Only in the E cycle in which the close of the packet written in the R cycle before reaches the monitor. The
+       request rises in the next E cycle. This is the step from h + 4 to h + 6 in the plan's latency table.
+   * - The testbench's own reference
+     - Two weaknesses, not faults of the design. The reference model keeps only one earlier ``CREDIT_LIMIT`` per
+       destination, so a frame picked under a limit that was then written twice before the frame reached the port is
+       reported as a credit violation (seen once in 200 seeds of the directed run's random phase). It also predicts
+       closed-limit drops from its own pending list, so packets that arrive at the limit while a release brings the
+       count below 31 are reported as wrong drops. The committed runs avoid both. Neither is fixed.
 
