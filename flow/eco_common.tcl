@@ -16,10 +16,11 @@ set eco_antenna_rounds 2
 set eco_antenna_margin 10
 # Passes of each detailed route of the ECO's changed nets, and attempts, each of which tears up the nets of the markers
 # left; the last attempt runs up to the router's full count. Torn up after ten passes, the nets round 199 markers took
-# 2,252 in the next pass, while the router's own schedule of passes had brought 2,986 down to 199: one attempt runs the
-# full schedule.
+# 2,252 in the next pass, while the router's own schedule of passes had brought 2,986 down to 199: the first attempt
+# runs the full schedule. On the first frame-count run it ended on one short between a control net and a clock leaf
+# net whose wire the ECO keeps, so a second attempt tears up the nets round what is left.
 set eco_route_passes 64
-set eco_route_attempts 1
+set eco_route_attempts 2
 set eco_route_last_passes 64
 # Nets whose guides reach within this many um of a marker left by an attempt are torn up for the next one.
 set eco_tear_margin 2.0
