@@ -22,6 +22,8 @@ set eco_antenna_margin 10
 set eco_route_passes 64
 set eco_route_attempts 2
 set eco_route_last_passes 64
+# Rounds that move the cells under markers left after the routes.
+set eco_mend_rounds 2
 # Nets whose guides reach within this many um of a marker left by an attempt are torn up for the next one.
 set eco_tear_margin 2.0
 
@@ -164,6 +166,7 @@ proc eco_route_changed {before} {
         puts "antenna round $round: $violations nets over the ratio, $changed nets take diodes and are routed again"
         route_until_clean $guides
     }
+    mend_markers $guides
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
@@ -181,6 +184,7 @@ proc eco_route_changed {before} {
     }
     puts "after detailed route: markers on $markers nets, $unrouted unrouted nets, [check_antennas] antenna misses"
     if {$markers || $unrouted} {
+        write_db $run/6_final_failed.odb
         utl::error FLW 3 "The ECO's route left markers on $markers nets and $unrouted unrouted nets."
     }
 }
@@ -207,6 +211,62 @@ proc net_guides {} {
 }
 
 # The nets named in a detailed-route marker report.
+# Markers that the routes leave on a pin that the router cannot reach mend by moving the cells under them: each such
+# cell moves one row and is legalized with every other cell fixed, and the nets whose pins moved are routed again.
+# On the first frame-count run a short between cfg_frame_size[10] and a clock leaf net stayed on a hold buffer's pin
+# through both attempts of the route.
+proc mend_markers {guides} {
+    global run eco_mend_rounds
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
+        set channel [open $run/reports/eco_route_drc.rpt]
+        set text [read $channel]
+        close $channel
+        set boxes {}
+        foreach {all x1 y1 x2 y2} [regexp -all -inline \
+                {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text] {
+            lappend boxes [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] \
+                [expr {round($y2 * $dbu)}]]
+        }
+        if {![llength $boxes]} {
+            return
+        }
+        set moved {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$inst getPlacementStatus] ne "FIRM" || [$master getType] ne "CORE"
+                    || [regexp {tapvpwrvgnd|fill|decap} [$master getName]]} {
+                continue
+            }
+            set box [$inst getBBox]
+            foreach marker $boxes {
+                lassign $marker x1 y1 x2 y2
+                if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+                    lappend moved $inst
+                    break
+                }
+            }
+        }
+        if {![llength $moved]} {
+            return
+        }
+        set before [net_connections]
+        foreach inst $moved {
+            lassign [$inst getLocation] x y
+            $inst setPlacementStatus PLACED
+            $inst setLocation $x [expr {$y + [[$inst getMaster] getHeight]}]
+        }
+        detailed_placement
+        foreach inst $moved {
+            $inst setPlacementStatus FIRM
+        }
+        set changed [route_changed_nets $before]
+        puts "mend round $round: [llength $boxes] markers, [llength $moved] cells under them moved, $changed nets routed again"
+        route_until_clean $guides
+    }
+}
+
 proc marker_nets {report} {
     if {![file exists $report]} {
         utl::error FLW 4 "$report is missing"
