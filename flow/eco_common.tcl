@@ -251,17 +251,24 @@ proc mend_markers {guides} {
         if {![llength $moved]} {
             return
         }
-        set before [net_connections]
         foreach inst $moved {
             lassign [$inst getLocation] x y
             $inst setPlacementStatus PLACED
             $inst setLocation $x [expr {$y + [[$inst getMaster] getHeight]}]
         }
         detailed_placement
+        set changed 0
         foreach inst $moved {
             $inst setPlacementStatus FIRM
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    $net clearGuides
+                    reroute_net $net
+                    incr changed
+                }
+            }
         }
-        set changed [route_changed_nets $before]
         puts "mend round $round: [llength $boxes] markers, [llength $moved] cells under them moved, $changed nets routed again"
         route_until_clean $guides
     }
