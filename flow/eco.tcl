@@ -77,7 +77,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-repair_design_all
+# The design repair on the extraction keeps a margin (per cent) on slew and capacitance, since the antenna round after
+# the route can add a diode to a net that it leaves just under the limit: on the first frame-count record run such a
+# diode took the input of place13459 to 0.766 ns at sign-off, against 0.75 ns.
+set eco_design_margin 10
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
