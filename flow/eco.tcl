@@ -84,6 +84,48 @@ set eco_design_margin 10
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 set_case_analysis 0 [get_ports test_mode]
+
+# long nets
+# The repair leaves a long net whose far pin reads more than the margin above on the extraction, where resizing its
+# driver cannot help (place9787 to stat_data[6]: 788 um of wire behind a buf_8, 0.727 ns, which the route of the
+# changed nets then took to 0.757 ns at sign-off). Each such cell pin takes a buffer halfway along the straight line
+# from its driver.
+set_max_transition [expr {0.75 * (100 - $eco_design_margin) / 100}] [current_design]
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set report [utl::teeStringEnd]
+set_max_transition 0.75 [current_design]
+set long_nets 0
+set seen [dict create]
+foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name slew] || [dict exists $seen $name]} {
+        continue
+    }
+    dict set seen $name 1
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        continue
+    }
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    lassign [$inst getLocation] x1 y1
+    lassign [$driver_inst getLocation] x2 y2
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell ${cell_prefix}buf_8 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location $location -buffer_name long_net -net_name long_net_net
+    puts [format "long net to %s: %.3f ns, buffered at (%.1f, %.1f)" $name $slew {*}$location]
+    incr long_nets
+}
+puts "$long_nets long nets buffered"
+
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
