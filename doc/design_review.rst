@@ -288,7 +288,7 @@ plan or the reason for none, and the testbench run or flow run that covers it. R
        three and an aged-frame flag. A close adds one and clears the flag, the age compare sets it, and each release
        decision loads both from the queue word that it has just changed. In the E cycle that registers the requests,
        the counts still include the pick of the last R cycle (hold 0) and the pick being decided (hold 1), and a queue
-       requests while its frames exceed its holds. Synthesis at 3 classes goes from 26,147 to 27,126 cells.
+       requests while its frames exceed its holds. Synthesis at 3 classes goes from 26,147 to 27,181 cells.
      - ``test=arbitration`` (queues 14 and 68 leave as 14, 14, 68, 68; a closed frame and an aged frame in class 0
        ahead of class 2; the closed-then-aged pattern on every queue with ``OUTSTANDING`` read back at 0);
        ``test=same_bank`` (four pairs of two classes in turn, ``FIGURE two_class_cycles_per_release`` 2.000, at most

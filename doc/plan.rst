@@ -71,7 +71,7 @@ The first syntheses ran on the RTL while its last units were being finished. The
 value. Taps, clock buffers and repair buffers come on top at placement. Since the descriptor store lost its write buffer
 and the release its fourth context (burst study), the block synthesizes to 26,082 cells at 3 classes, 29,463 at 4 and
 32,920 at 5. The context kept for a waiting pick (DR-21) brings 3 classes to 26,147 cells, and the frame counts of
-DR-22 to 27,126. The class choice and the outline have not been revisited for that.
+DR-22 to 27,181. The class choice and the outline have not been revisited for that.
 
 .. list-table:: Memory words
    :header-rows: 1

@@ -44,43 +44,46 @@ at ss and ff. ``make handoff-readback`` reads them back. The integration notes d
 Figures of the last recorded run
 --------------------------------
 
-The figures below are those of the fourteenth sign-off run (``runs/signoff.rst``), made at commit d28453b and recorded
-at commit 115a0bf, whose verdict was SIGNOFF PASS with 29 checks passed in both modes at every corner. Figures that rest
-on the SRAMs use their typical view derated by 10% and are estimates.
+The recorded run is still the fourteenth (commit 115a0bf, SIGNOFF PASS on the RTL and outline of that time). The figures
+below are those of the whole ``make signoff`` run of the current RTL and flow at commit 5528339 (``runs/signoff.rst``,
+fifteenth run), which passed 28 checks and failed ``electrical`` on one net; later commits change only the ECO. Figures
+that rest on the SRAMs use their typical view derated by 10% and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Specification
-     - Fourteenth sign-off run
+     - Run of 5528339
    * - core clock, setup and hold
      - 75 MHz at ss, 1.60 V, 100 C; hold at every corner
-     - setup +0.053 ns at ss, hold +0.050 ns at ff, both modes, every corner
+     - setup +0.147 ns at ss, hold +0.046 ns at ff, both modes, every corner
    * - cycles per enqueue and per release, sustained
      - at most 2.0 each
-     - 2.000 and 1.997
+     - 2.000 and 2.000; 2.000 cycles per frame at frame size 1 for one queue, two queues of one class and two queues
+       of different classes in turn
    * - release latency from eligibility
      - at most 7 cycles
      - 6
    * - clock insertion delay and skew at ss
      - at most 3.5 ns and 0.6 ns
-     - 3.481 ns and 0.540 ns (``check-clock``)
+     - 3.269 ns and 0.467 ns (``check-clock``)
    * - static IR drop, SRAMs at 4 mW
      - at most 2% per rail
-     - 0.115% on ``VPWR``, 0.122% on ``VGND`` at 73.3 mW
+     - 0.117% on ``VPWR``, 0.124% on ``VGND`` at 70.4 mW
    * - starting utilization and outline
      - 45%, about 1.6:1
-     - 45.4%, 2037.3 x 1262.1 um (1.61:1)
+     - 46.2%, 2037.34 x 1199.52 um (1.70:1)
    * - net capacitance at global route against extraction
      - within 5% per layer; within 15% for 90% of nets over 100 um
-     - every layer within 2.9%; 71.8% (ss) and 74.8% (ff) within 15%, missed
+     - met3 6.2% over at ss, the other layers within 4.9%; 72.7% (ss) and 74.2% (ff) within 15%, missed
    * - DRC, LVS, antennas, slew, capacitance
      - clean
-     - clean
+     - DRC, LVS, antennas and capacitance clean; slew: one net over (0.7664 ns against 0.75 ns), and at 070b10d another
+       (0.7567 ns)
    * - stage margins
      - each stage less its margin no more optimistic than sign-off
-     - met, the clock tree stage closest by 0.028 ns (``check-margins``)
+     - met, the global route stage closest by 0.127 ns (``check-margins``)
 
 The project's own checks on that database: ``scan-shift``, ``xcheck``, ``check-clock`` and ``check-margins`` passed, and
 ``check-rc`` failed.
@@ -88,10 +91,8 @@ The project's own checks on that database: ``scan-shift``, ``xcheck``, ``check-c
 Pending
 -------
 
-``signoff/pending`` holds one row, the project's own ``check_rc``. The rows of ``test=same_bank`` (design review DR-15)
-are gone: the RTL with the port-1 descriptor store passes the run, coverage and mutants. Its gate-level runs passed
-(24 of 24) in a scratch sign-off run of a layout that did not sign off (``runs/signoff.rst``, scratch sign-off of the
-west-end run); no recorded run covers them yet.
+``signoff/pending`` holds two rows: the slew miss of the last whole runs (``electrical``) and the project's own
+``check_rc``.
 
 .. list-table::
    :header-rows: 1
@@ -100,37 +101,41 @@ west-end run); no recorded run covers them yet.
      - Figure
      - Cause
    * - ``check_rc``
-     - every layer within 2.9% of extraction at ss and ff; 71.8% of the 6,061 nets over 100 um within 15% at ss and
-       74.8% at ff, against 90% (fourteenth run)
-     - The global route reads nets under 10 um of routed wire at 1.89 times their extraction and nets over 100 um at
-       0.93 to 1.00 times, with a tenth of the long nets under 0.79 and a tenth over 1.09. A per-layer fit balances the
-       two and leaves the long nets about 6% low, and one more factor on every layer brings at most 77.3% of them within
-       15%. No per-layer fit passes both parts of the target on this block (``runs/rc_correlation.txt``). Of two more
-       attempts, smaller global-route cells reached 68.5% and 70.9% against a control of 63.5% and 66.0%, and a fit
-       on the long nets alone 86.1% and 87.9% with met1 15% over (``runs/rc_attempts.rst``).
+     - met3's estimate 6.2% above its extraction at ss, every other layer within 4.9%; 72.7% of the 4,648 nets over
+       100 um within 15% at ss and 74.2% at ff, against 90% (fifteenth run)
+     - The global route reads nets under 10 um of routed wire at 1.95 times their extraction and nets over 100 um at
+       0.97 to 1.00 times, with a tenth of the long nets under 0.81 and a tenth over 1.14, and nets held mostly on
+       met1 at a median of 0.89. A per-layer fit balances the two, and one more factor on every layer brings at most
+       73.1% of the long nets within 15%. No per-layer fit passes both parts of the target on this block
+       (``runs/rc_correlation.txt``). Of two more attempts on the fourteenth run, smaller global-route cells reached
+       68.5% and 70.9% against a control of 63.5% and 66.0%, and a fit on the long nets alone 86.1% and 87.9% with
+       met1 15% over (``runs/rc_attempts.rst``).
 
 Known weaknesses
 ----------------
 
-- The thinnest margins of the recorded run (the fourteenth, on the earlier RTL) were setup at +0.053 ns, hold at
-  +0.050 ns, the clock insertion delay at 3.481 ns against 3.5 ns, the worst slew at 0.7316 ns against 0.75 ns and the
-  worst SRAM output load at 26.82 fF against 27.56 fF. The current RTL and flow have no sign-off figures yet.
-- SRAM timing rests on the macros' typical view, derated by 10%. The half-cycle descriptor chase now reads on port 1,
-  and two of its address bits lie on the macro's far edge, so each chase hop routes them up a side channel (R3-4).
+- The thinnest margins of the run of 5528339: hold at +0.046 ns, the worst slew at 0.7664 ns against 0.75 ns (a miss),
+  setup at +0.147 ns and the clock insertion delay at 3.269 ns against 3.5 ns.
+- SRAM timing rests on the macros' typical view, derated by 10%. The half-cycle descriptor chase reads on port 1, and
+  two of its address bits lie on the macro's far edge, so each chase hop routes them up a side channel (R3-4). Port 0
+  faces away from the band, and each of its inputs driven by logic passes two fixed buffers on the way (218 inputs).
 - The design relies on a bank's port-0 write completing while port 1 reads the same word: a read past a closed frame's
   end reads the queue's tail slot in the cycle in which the next packet is written there. The read is discarded. The
   macro's Liberty view has no rule between the ports, and a reduced SPICE deck of the kit's cell, without mismatch or
   layout parasitics, wrote correctly at every corner tried (R3-3). Monte Carlo was not run.
+- The age monitor keeps two bits per queue beyond the requirements' two flags (a closed-frame count up to three and an
+  aged-frame flag in place of ``ready``), 2,048 bits at 4 classes against 1,792 (DR-22).
 - Two mutants survive, and a third change cannot be caught. The survivors change the reset of ``stat_ack``, which no
   port shows while ``ctrl_phase`` runs, as the interface requires, and set the release's ``rd_pick_valid`` during
   reset, whose readers are ignored while the core initializes. The chase term of ``list_read_done`` never decides
   anything, since ``splice_valid`` already blocks those cycles (R3-2).
 - The pipeline model (``make model``) still describes the bank write buffer, the port-1 prefetch and the bank
-  avoidance, so it no longer checks the pipeline that the RTL has (R3-6). The allocation register is covered by a PDR
-  proof instead (``make prove-allocation``).
-- The context proof's second claim was restated for the two-queue rate fix (DR-21): ``pick_enable`` never admits a pick
-  while all three contexts are in use by queues other than that of the pick in its read stage. The main claim, a free
-  context at every decision that needs one, is unchanged.
+  avoidance (R3-6), and neither Murphi model reaches two holds on one queue, so the three-frame count is covered by
+  the testbench alone. The allocation register is covered by a PDR proof (``make prove-allocation``).
+- The testbench's reference model keeps one earlier ``CREDIT_LIMIT`` per destination and predicts closed-limit drops
+  from its own pending list, so some traffic that the committed runs avoid would be reported as a fault of the design.
+- The context proof's second claim holds for the contexts of other queues (DR-21): ``pick_enable`` never admits a pick
+  while all three contexts are in use by queues other than that of the pick in its read stage.
 - Most free-list reads are thrown away, one per allocation in the review's runs, which costs power but no timing (R3-7).
 - The locked size bar of 70,050 cells (1.5 times the planned 46,700) is twice the specification's 35,000 instances.
 - The timing models carry no on-chip-variation derate, their setup and hold values do not depend on slew, and the
@@ -140,15 +145,11 @@ Known weaknesses
 Not run
 -------
 
-- The release run itself: ``make signoff`` from a clean checkout of the release commit, ``signoff run --release``, and
-  ``make handoff`` and ``make handoff-readback`` on its database.
-- No sign-off run covers the current RTL (port-1 descriptor store, three contexts, DR-21) and flow (one detailed route,
-  one ECO stage, the outline sized again to 2027.22 x 1188.64 um). A scratch run with the west-end blockage reached a
-  whole ``signoff`` run, which failed setup (-0.119 ns) and slew (78 pins) and passed the other 26 checks
-  (``runs/signoff.rst``); a fresh-clone run without the blockage was stopped in its detailed route.
-- ``check-rc`` was last run on the global and detailed route databases of the recorded run.
+- The release run itself: ``make signoff`` from a clean checkout of the release commit and ``signoff run --release``.
+- No run of the current commit has ended, and ``make handoff`` and ``make handoff-readback`` were not run on a database
+  of the current RTL: the views on record are the fourteenth run's, whose outline and RTL are not the current ones.
 - Power and IR drop were analysed at tt on the testbench's sustained workload only, with activity from a simulation
   without cell delays.
 - The read-back of the hand-off views reads the abstract, the timing models and the netlists' ports. It does not read the
   GDS, the SPEF, the SDC views or the netlists' cells, and no chip-level timing, LVS or DRC with the block in place was
-  run. The views were built from the fourteenth run's database, whose outline and RTL are not the current ones.
+  run.

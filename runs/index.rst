@@ -688,3 +688,53 @@ clocks.
      - DRC and LVS clean, no antenna net; 78 slew pins
      - 280,695 um2, 33,374 placed cells
      - ``signoff.rst``, scratch sign-off of the west-end run
+   * - flow of 5cafd59 on the port-1 store RTL, through the ECO, with ``signoff``'s slack, electrical and clock checks (scratch, 8 threads)
+     - 3
+     - sign-off checks (FAIL: slack, electrical)
+     - -0.071 at sign-off
+     -
+     - +0.062
+     - none
+     - route clean; 73 slew pins, 43 of them SRAM ``din0``
+     -
+     - ``routing.rst``, SRAM inputs on the far side
+   * - frame-count RTL, first fresh clone (a041b19)
+     - 3
+     - ECO (stopped: one short left by its route)
+     - +0.161 at global route; +0.002 before the ECO
+     - 0.000
+     - +0.090 before the ECO
+     - none
+     - route clean in 10 passes (35 minutes)
+     - 60.2% after the global route stage
+     - ``routing.rst``, ECO route on the frame-count runs
+   * - frame-count RTL with the far-side SRAM input buffers, from the same floorplan (scratch, 6 threads)
+     - 3
+     - global route
+     - +0.191 at global route
+     - 0.000
+     -
+     - none
+     -
+     - 60.6% after the global route stage
+     - ``routing.rst``, SRAM inputs on the far side
+   * - frame-count RTL with the far-side buffers, fresh clone of 5528339, whole ``make signoff``
+     - 3
+     - sign-off (FAIL: electrical, 2 pins)
+     - +0.147 at sign-off
+     - 0.000
+     - +0.046 (ff)
+     - none
+     - DRC and LVS clean, no antenna net; route clean in 13 passes, ECO route clean
+     - 290,698 um2, 34,438 placed cells
+     - ``signoff.rst``, fifteenth run
+   * - same clone, ECO with a 10% design-repair margin (070b10d)
+     - 3
+     - sign-off (FAIL: electrical, 1 pin; stopped in DRC)
+     - met (slack check passed)
+     -
+     - met
+     - none
+     - LVS clean, no antenna net; ECO route clean after two antenna rounds
+     -
+     - ``signoff.rst``, fifteenth run

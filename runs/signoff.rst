@@ -735,3 +735,61 @@ which the repair leaves to the tree), SRAM ``din0`` pins of all six macros, and 
 repair buffers. Each of these needs its fix before the route: the test mode's net repaired with its case analysis
 lifted during the flow, the control trunk sized in the clock tree stage, and the long nets buffered with a slew margin
 at the global route stage (``routing.rst``).
+
+Fifteenth run, the frame-count RTL (not yet signed off)
+------------------------------------------------------
+
+The frame-count RTL (DR-22) with the flow of this round went through three whole ``make signoff SIGNOFF_FLAGS=--record``
+runs in one fresh clone under the folder beside which ``signoff`` finds the lock, at 8 threads. The first (commit
+5528339) built everything after the floorplan, which it took from an earlier fresh clone of the same RTL and floorplan
+inputs, and each later run pulled one ECO commit and rebuilt only the ECO, the GDS and the checks:
+
+.. code-block:: text
+
+   5528339  route clean in 13 passes, ECO route clean   28 passed, electrical FAIL: place13459/A 0.7664 ns (one net)
+   070b10d  ECO design repair with a 10% margin         28 passed, electrical FAIL: stat_data[6]/D 0.7567 ns (one net)
+   69dc901  buffer halfway on each long net over that   not ended when this was written
+
+The first run's figures (``report.json`` of that run; its ``runs/signoff.csv`` was not committed, so the recorded run
+stays the fourteenth):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourteenth run (recorded)
+     - Run of 5528339
+   * - setup at ss, ``func`` (ns)
+     - +0.053
+     - +0.147 (bank 2's ``dout1[28]`` to bank 0's ``addr1[6]``, the chase)
+   * - hold, worst (ns)
+     - +0.050 at ff
+     - +0.046 at ff
+   * - clock insertion and skew at ss, ``check-clock`` (ns)
+     - 3.481 and 0.540
+     - 3.269 and 0.467 (1.215 and 0.217 at ff)
+   * - slew misses at ss
+     - none
+     - 2 pins on one net: ``place13459/A`` and its diode at 0.7664 ns
+   * - power, IR drop
+     - 73.3 mW, 0.12% on VPWR and VGND
+     - 70.4 mW, 0.117% on VPWR (2.1 mV), 0.124% on VGND (2.23 mV)
+   * - cell area (um2), placed cells
+     - 374,216, 45,680
+     - 290,698, 34,438
+   * - wire length (m)
+     - 2.503
+     - 1.807
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+
+Its own checks: ``xcheck`` passed (4 runs), ``scan-shift`` passed (8 chains of 470 to 471 flops, 2,049 bits),
+``check-clock`` passed, ``check-margins`` passed (every stage less its margin at or below the signed-off +0.147 ns, the
+closest the global route stage by 0.127 ns), and ``check-rc`` failed (met3's estimate 6.2% above its extraction at ss;
+72.7% and 74.2% of long nets within 15%). The second run's ECO (design repair with a 10% margin) mended that net, and
+its sign-off passed every check up to LVS, failed electrical on ``stat_data[6]``'s D (0.7567 ns, 788 um behind a
+``buf_8``, 0.727 ns on the route's own extraction, which the repair with the margin did not change), and was stopped
+in DRC to start the third. The third run's ECO buffers each such net halfway (15 nets on the same hold round in a
+scratch session); its route left one metal spacing marker between ``u_age_monitor.g_queue[22].stamp[8]`` and the
+clock leaf net of that queue's stamp gate after both attempts, and it had not ended when this record was written.

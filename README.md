@@ -10,65 +10,66 @@ is one flat sky130hd block at 75 MHz with six OpenRAM macros, built with our own
 ## Status
 
 The recorded sign-off run is still the fourteenth (`runs/signoff.rst`), made at commit d28453b and recorded at commit
-115a0bf: SIGNOFF PASS, 29 checks passed in both modes at every corner. It signed off the RTL and flow of that time, and
-its database was assembled from ECO rounds run in scratch folders. The block at this commit has not been signed off.
+115a0bf: SIGNOFF PASS on the RTL and outline of that time. No run of the current commit has ended.
 
-Since then:
+The frame-count RTL (DR-22) and the flow of this round went through whole `make signoff SIGNOFF_FLAGS=--record` runs
+in one fresh clone (`runs/signoff.rst`, fifteenth run). The run of commit 5528339 passed 28 checks (setup +0.147 ns,
+hold +0.046 ns, DRC, LVS, antennas, IR, gate-level simulation, equivalence, crossings and the goals among them) and
+failed `electrical` on one net (0.7664 ns of slew against 0.75 ns); the run of 070b10d, with the ECO's design repair
+at a 10% margin, failed `electrical` on another (0.7567 ns) and was stopped in DRC; the run of 69dc901, which buffers
+such nets halfway, had not ended when this was written. The miss stands in `signoff/pending` with its figure.
+
+Since the fourteenth run (commit 115a0bf, the RTL and outline of that time):
 
 - The descriptor store reads the chase and the free list on each bank's port 1 and writes on port 0 alone, with no
-  write buffer (`doc/burst_study.rst`), which fixes the broken burst of `test=same_bank` (DR-15) and shrinks the block
-  from 34,980 to 26,147 synthesized cells. The release has three contexts (DR-14), and a context now stays busy while a
-  pick of its queue waits for its decision, which restores one frame per cell time for two queues in turn (DR-21).
-  The change was reviewed by reviewers who had no part in it (R3-1 to R3-7 in `doc/design_review.rst`). The testbench
-  passes 15 of 15 runs with coverage and mutants, and the context, scheduler and allocation proofs pass.
-- The floorplan turns the banks so that port 1 faces the band, and the core is sized again for the smaller block:
-  2027.22 x 1188.64 um (die 2037.34 x 1199.52 um, 1.70:1), 44.3% at the floorplan.
-- The flow has one whole-block detailed route and one ECO stage at 8 threads, with the route split into the detailed
-  route and fill and the ECO's settings in a file of its own, so that a change after the route rebuilds only what
-  follows it. Antennas are repaired on the global route's wires with a margin; what the detailed wires still break is
-  repaired by the ECO, which also buffers SRAM outputs over 25 fF and SRAM inputs whose long met4 wires no diode can
-  protect, and routes its changes in one route of the router's full schedule. Global placement keeps the band's
-  west end, beside the input pins, to half its area, which took the global route stage from -0.330 to +0.059 ns in a
-  scratch run (`runs/routing.rst`, west end of the band).
-- A fresh-clone `make signoff` of this flow, before the west-end change, was stopped in its detailed route, which had
-  kept 7 to 9 markers for ten passes of up to 13 minutes each (pass 44, 2 h 50 min). With the west-end blockage, a
-  scratch run routed clean in 14 passes and its ECO route in 8; the whole `signoff` run on it passed 26 checks (DRC,
-  LVS, antennas, IR, gate-level simulation of this RTL among them) and failed setup (-0.360 ns on bank 2's read data
-  to `out_data`, -0.119 ns once the ECO repairs setup after its own design repair) and slew (78 pins: the test-mode
-  net, the control clock's trunk, SRAM data inputs) (`runs/signoff.rst`, scratch sign-off of the west-end run).
+  write buffer (`doc/burst_study.rst`), and the release keeps three contexts. The outline was sized again for the
+  smaller block: die 2037.34 x 1199.52 um (1.70:1).
+- A picked queue stays in the scheduler's requests while it has a frame that no pick has taken (DR-22): the age
+  monitor counts each queue's closed frames up to three and flags an aged open frame, in place of its ready flag.
+  Two queues of different classes fed in turn at frame size 1 now release one frame per cell time, and class
+  priority and round robin hold after a pick. This takes two bits per queue beyond the requirements' two flags
+  (`doc/plan.rst`, memories).
+- The flow keeps the band's west end to half its area in global placement, puts two fixed buffers on the way to each
+  SRAM input on its macro's far side, hangs the control clock's twins on a trunk of their own and drops its empty taps,
+  leaves the SRAM read clocks early, repairs antennas inside an incremental global route and setup again after them,
+  and has one ECO stage (`runs/routing.rst`).
+
+The ECO rounds that assembled the fourteenth run's database are kept in `eco/fourteenth_run/`, outside the build and
+CI. They ran from a checkout of commit 115a0bf, whose Makefile names them under `flow/`, and the current layout does
+not need them.
 
 ## Targets and results
 
-Results are those of the fourteenth run (commit 115a0bf, the RTL and outline of that time) unless the row says otherwise. Figures that rest on the SRAMs
+Results are those of the whole run of commit 5528339 (`runs/signoff.rst`, fifteenth run), which did not sign off, unless the row says otherwise. Figures that rest on the SRAMs
 use the macros' typical Liberty view, derated by 10%, and are estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 75 MHz at ss, 1.60 V, 100 C; hold also at ff | setup +0.053 ns (ss, `func`), hold +0.050 ns (ff) | fourteenth run, 115a0bf |
-| Port budgets | descriptor in 5.3 ns, fabric out 6.7 ns, credit in 7.3 ns, AXI 40% | met in `func` and `shift` at every corner | fourteenth run, 115a0bf |
-| Sustained rate | one descriptor in and one out per cell time | 2.000 cycles per enqueue, 1.997 per release, one busy queue 2.000 | testbench `workload`, fourteenth run |
-| Release latency | at most 7 cycles from eligibility | 6 | every testbench run, fourteenth run |
-| Clock insertion delay, skew | at most 3.5 ns and 0.6 ns at ss | 3.481 ns, 0.540 ns | `check-clock`, fourteenth run |
-| Starting utilization, outline | 45%, about 1.6:1 | 45.4%, die 2037.3 x 1262.1 um (2,571,290 um2); at this commit 44.3%, die 2037.34 x 1199.52 um (2,443,830 um2, 1.70:1) | floorplan of the fourteenth run; floorplan of the clean-worktree run of this commit's flow |
-| Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.12% on VPWR, 0.12% on VGND at 73.3 mW | fourteenth run, 115a0bf |
-| Net capacitance, global route against extraction | within 5% per layer, and 15% for 90% of nets over 100 um | layers within 2.9%; 71.8% (ss) and 74.8% (ff) of long nets within 15%: missed | `check-rc`, fourteenth run; three attempts in `runs/rc_attempts.rst` |
-| Instances | about 35,000 | 35,552 synthesized cells; 45,680 placed cells; at this commit 26,147 synthesized | fourteenth run, 115a0bf; synthesis of the clean-worktree run |
-| DRC, LVS, antennas | clean | clean, no antenna net | fourteenth run, 115a0bf |
-| Scan | full scan, 8 chains | 8 chains of 520 to 521 flops shift through | `scan-shift`, fourteenth run |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C; hold also at ff | setup +0.147 ns (ss, `func`), hold +0.046 ns (ff) | run of 5528339 |
+| Port budgets | descriptor in 5.3 ns, fabric out 6.7 ns, credit in 7.3 ns, AXI 40% | met in `func` and `shift` at every corner | run of 5528339 |
+| Sustained rate | one descriptor in and one out per cell time | 2.000 cycles per enqueue and 2.000 per released descriptor (`workload`, about four descriptors a frame); at frame size 1, 2.000 cycles per frame for one queue (`credit`), two queues of one class in turn on one bank (`same_bank`) and two queues of different classes in turn (`same_bank`, four pairs, at most 6 descriptors waiting) | testbench in the run of 5528339 (and of every later commit) |
+| Release latency | at most 7 cycles from eligibility | 6 | every testbench run, run of 5528339 |
+| Clock insertion delay, skew | at most 3.5 ns and 0.6 ns at ss | 3.269 ns, 0.467 ns | `check-clock`, run of 5528339 |
+| Starting utilization, outline | 45%, about 1.6:1 | 46.2%, die 2037.34 x 1199.52 um (2,443,830 um2, 1.70:1) | floorplan of the run of 5528339 |
+| Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.117% on VPWR, 0.124% on VGND at 70.4 mW | run of 5528339 |
+| Net capacitance, global route against extraction | within 5% per layer, and 15% for 90% of nets over 100 um | met3 6.2% over at ss (other layers within 4.9%); 72.7% (ss) and 74.2% (ff) of long nets within 15%: missed | `check-rc`, run of 5528339; three attempts in `runs/rc_attempts.rst` |
+| Instances | about 35,000 | 27,175 synthesized cells; 34,438 placed cells | run of 5528339 |
+| DRC, LVS, antennas, slew | clean | DRC and LVS clean, no antenna net; slew: one net over (0.7664 ns), then another (0.7567 ns) at 070b10d | run of 5528339; run of 070b10d |
+| Scan | full scan, 8 chains | 8 chains of 470 to 471 flops shift through | `scan-shift`, run of 5528339 |
 
 ## Open
 
-- No sign-off run covers the current RTL and flow, and `make signoff` has not yet ended from a clean checkout of them.
-  Before the next record run: bank 2's read data path to `out_data` (-0.119 ns after the ECO's route), the control
-  clock's trunk (0.77 to 0.81 ns of slew) in the clock tree stage, and the SRAM data inputs and long nets (slew up to
-  1.01 ns) at the global route stage; the test-mode net is now repaired with its case analysis lifted, but no route
-  has run with it. The record run must sit beside the folder where `signoff` finds the lock.
-- `check-rc` misses its long-net share, and its row stands in `signoff/pending` with the best figure and the cause:
-  the global route's estimate joins each pin to its gcell's centre, which makes short nets 1.89 times their extraction,
-  while met1 extracts 0.205 fF/um against the fitted 0.159. No per-layer fit and no smaller gcell passed
-  (`runs/rc_attempts.rst`).
-- The design relies on a port-0 write completing while port 1 reads the same word (R3-3), and the pipeline model still
-  describes the write buffer (R3-6).
+- The slew miss of the last whole runs (`signoff/pending`, `electrical`): the run of 69dc901, whose ECO buffers long nets
+  over its margin halfway, has to end with SIGNOFF PASS and be recorded. The hand-off views were not built again.
+- `check-rc` misses both of its parts, and its row stands in `signoff/pending` with the figures and the cause: the
+  global route's estimate joins each pin to its gcell's centre, which makes short nets 1.95 times their extraction,
+  and no per-layer fit and no smaller gcell passed (`runs/rc_attempts.rst`).
+- The design relies on a port-0 write completing while port 1 reads the same word (R3-3). The pipeline model still
+  describes the write buffer (R3-6), and neither model reaches two holds on one queue (`doc/models.rst`).
+- The testbench's reference model keeps only one earlier `CREDIT_LIMIT` per destination and predicts closed-limit
+  drops from its own pending list, so traffic that writes a limit twice while a frame is in flight, or that arrives at
+  the closed-frame limit while a release lowers the count, can be reported as a fault of the design
+  (`doc/design_review.rst`, review of the frame-count holds).
 - Two mutants survive that no port shows: the reset of `stat_ack`, which no port reads while `ctrl_phase` runs, and
   the reset value of the release's `rd_pick_valid`, whose readers are ignored while the core initializes. SRAM timing
   rests on the typical view, derated.
