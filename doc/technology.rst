@@ -220,10 +220,10 @@ Correlation with extraction
 
 ``make check-rc`` runs ``scripts/rc_correlation.tcl``, which compares each net's wire capacitance at global route
 (``5_1_grt.odb``, with the set-up's values) with OpenRCX's extraction of the detailed route (``5_route.odb``, with the
-kit's rules) at ss and ff. The report of the fourteenth sign-off run is ``runs/rc_correlation.txt``. Its header names
-the set-up as ``voq-tech 1.1``, which is this set-up under its development number (see Versions below).
+kit's rules) at ss and ff. The report of the frame-count layout (the whole run of commit 5528339) is
+``runs/rc_correlation.txt``.
 
-.. list-table:: Correlation on the recorded run's global and detailed route (runs/rc_correlation.txt)
+.. list-table:: Correlation on the frame-count layout's global and detailed route (runs/rc_correlation.txt)
    :header-rows: 1
 
    * - Target (specification)
@@ -231,24 +231,26 @@ the set-up as ``voq-tech 1.1``, which is this set-up under its development numbe
      - ff
      - Result
    * - estimate over extraction, average per layer, within 5%
-     - met1 1.027, met2 1.011, met3 1.013, met4 0.994
-     - met1 1.029, met2 1.021, met3 1.007, met4 0.986
-     - met
+     - met1 1.048, met2 1.022, met3 1.062, met4 1.049
+     - met1 1.043, met2 1.020, met3 1.038, met4 1.009
+     - missed on met3 at ss
    * - nets over 100 um within 15%, for 90% of them
-     - 71.8% of 6,061
-     - 74.8% of 6,061
+     - 72.7% of 4,648
+     - 74.2% of 4,648
      - missed
 
-The per-layer part is met. The second part is missed, and it stands as the only row in ``signoff/pending``. The report's
-breakdown by routed length shows why a per-layer fit cannot pass it. The global route reads the nets under 10 um of
-routed wire at 1.89 times their extraction (1.93 at ff), and the nets over 100 um at 0.93 to 1.00 times. Among the long
-nets a tenth lie under 0.79 and a tenth over 1.09 (ss). The fit balances the short nets against the long ones, so it
-leaves the long nets about 6% low, and one more factor on every layer brings at most 77.3% of them within 15% at ss (at
-1.07, which puts every layer 6 to 10% over) and 79.5% at ff. The spread of single long nets comes from where the
-detailed router puts a net against its guides, which no per-layer value follows (``runs/fitted_rc.rst``).
+On the fourteenth run's layout every layer was within 2.9% (met1 1.027, met3 1.013 at ss) and 71.8% and 74.8% of the
+long nets within 15%. On the frame-count layout met3's estimate is 6.2% above its extraction at ss, and both parts stand
+in ``signoff/pending``. The report's breakdown by routed length shows why a per-layer fit cannot pass the second part.
+The global route reads the nets under 10 um of routed wire at 1.95 times their extraction (1.99 at ff), and the nets
+over 100 um at 0.97 to 1.00 times. Among the long nets a tenth lie under 0.81 and a tenth over 1.14 (ss), and those
+held mostly on met1 sit at a median of 0.89. One factor on every layer brings at most 73.1% of them within 15% at ss
+and 75.7% at ff. The spread of single long nets comes from where the detailed router puts a net against its guides,
+which no per-layer value follows (``runs/fitted_rc.rst``).
 
-The report's ``factor`` column proposes a further per-layer correction (met1 0.964 at ss, for example). It is not taken
-into this version: every layer is already within 5%, and no per-layer factor changes the spread of the long nets.
+The report's ``factor`` column proposes a further per-layer correction (met3 0.936 at ss, for example). It is not taken
+into this version of the set-up: it would bring met3 within 5%, but it does not change the spread of the long nets, and
+a new set-up version means a new run from synthesis.
 
 Stage margins
 -------------
