@@ -43,4 +43,4 @@ derated by 10%), four buffers along the macro's edge, seven gates of bank select
 
 Open after this run: utilization grows from 45.5% to 57.2% in placement repair, before scan and the clock tree. The
 half-cycle chase path rests on the SRAM's typical view, so its slack is an estimate. Hold was not checked at this stage.
-The picture of the 3-class placement is ``place.png``.
+The picture of the 3-class placement is ``place.png``, now that of the frame-count layout (``signoff.rst``, fifteenth run).

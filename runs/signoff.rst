@@ -793,3 +793,6 @@ its sign-off passed every check up to LVS, failed electrical on ``stat_data[6]``
 in DRC to start the third. The third run's ECO buffers each such net halfway (15 nets on the same hold round in a
 scratch session); its route left one metal spacing marker between ``u_age_monitor.g_queue[22].stamp[8]`` and the
 clock leaf net of that queue's stamp gate after both attempts, and it had not ended when this record was written.
+
+``runs/route.png`` is the metal of the second run's GDS (``flow/route_picture.py``), and ``runs/place.png`` the
+placement of the same clone (``flow/picture.py`` on ``3_place``), with the far-side buffers in the channels.
