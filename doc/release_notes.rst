@@ -125,9 +125,10 @@ Known weaknesses
   layout parasitics, wrote correctly at every corner tried (R3-3). Monte Carlo was not run.
 - The age monitor keeps two bits per queue beyond the requirements' two flags (a closed-frame count up to three and an
   aged-frame flag in place of ``ready``), 2,048 bits at 4 classes against 1,792 (DR-22).
-- Two mutants survive, and a third change cannot be caught. The survivors change the reset of ``stat_ack``, which no
-  port shows while ``ctrl_phase`` runs, as the interface requires, and set the release's ``rd_pick_valid`` during
-  reset, whose readers are ignored while the core initializes. The chase term of ``list_read_done`` never decides
+- One mutant of the current draw survives (29 of 30 caught in the run of 5528339), and a change outside the draw cannot
+  be caught. The survivor changes the reset of ``stat_ack``, which no port shows while ``ctrl_phase`` runs, as the
+  interface requires. An earlier draw also left one that sets the release's ``rd_pick_valid`` during reset, whose
+  readers are ignored while the core initializes. The chase term of ``list_read_done`` never decides
   anything, since ``splice_valid`` already blocks those cycles (R3-2).
 - The pipeline model (``make model``) still describes the bank write buffer, the port-1 prefetch and the bank
   avoidance (R3-6), and neither Murphi model reaches two holds on one queue, so the three-frame count is covered by

@@ -70,9 +70,9 @@ use the macros' typical Liberty view, derated by 10%, and are estimates.
   drops from its own pending list, so traffic that writes a limit twice while a frame is in flight, or that arrives at
   the closed-frame limit while a release lowers the count, can be reported as a fault of the design
   (`doc/design_review.rst`, review of the frame-count holds).
-- Two mutants survive that no port shows: the reset of `stat_ack`, which no port reads while `ctrl_phase` runs, and
-  the reset value of the release's `rd_pick_valid`, whose readers are ignored while the core initializes. SRAM timing
-  rests on the typical view, derated.
+- One mutant of the current draw survives (29 of 30 caught in the run of 5528339): the reset of `stat_ack`, which no
+  port reads while `ctrl_phase` runs. An earlier draw also left the reset value of the release's `rd_pick_valid`, whose
+  readers are ignored while the core initializes. SRAM timing rests on the typical view, derated.
 - The release run of version 1.0 has not been made (`doc/release_notes.rst`).
 
 ## Using it
