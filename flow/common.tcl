@@ -165,9 +165,10 @@ proc legalize_outside_channels {existing} {
 # The constraints hold test_mode at 0, and the design repair leaves a net that it reads as constant, so each design
 # repair runs with that case analysis lifted. Without it, the test-mode input's net (301 fF behind a buf_2) read 1.2 to
 # 2.4 ns of slew once routed, against 0.75 ns.
-proc repair_design_all {} {
+# A margin, in per cent, tightens the slew and capacitance limits that the repair aims for.
+proc repair_design_all {{margin 0}} {
     unset_case_analysis [get_ports test_mode]
-    repair_design
+    repair_design -slew_margin $margin -cap_margin $margin
     set_case_analysis 0 [get_ports test_mode]
 }
 

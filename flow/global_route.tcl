@@ -24,7 +24,7 @@ if {[regexp {\[(WARNING|ERROR) GRT-\d+\][^\n]*congestion[^\n]*} [utl::teeStringE
 estimate_parasitics -global_routing
 set existing [placed_masters]
 global_route -start_incremental -allow_congestion
-repair_design_all
+repair_design_all $global_route_design_margin
 repair_timing -setup -setup_margin $global_route_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -127,6 +127,11 @@ set global_route_adjustments {met1 0.25 met2 0.35 met3 0.05 met4 0.1}
 
 # Global route estimates the wires within 5% of extraction, about 0.15 ns on the longest paths.
 set global_route_setup_margin 0.15
+# The design repair at global route aims this far (per cent) below the slew and capacitance limits. The estimate reads
+# a tenth of the nets over 100 um at 0.81 times their extraction or less (at ss, on the route shared by the runs of
+# 5528339 and 070b10d), and that routed block read 75 slew and 3 capacitance misses on its extraction before the ECO,
+# among them 788 um of wire behind a buf_8, which no resizing in the ECO mends.
+set global_route_design_margin 20
 
 # detailed route
 # A net that the global route led more than this far beyond its pins' box takes that box as its guides, where its pins

@@ -1,6 +1,6 @@
 # Technology set-up from the installed sky130A kit, written into the folder given as the only argument
 
-set tech_version "1.0"
+set tech_version "1.1"
 set output [lindex $argv 0]
 file mkdir $output
 
@@ -110,11 +110,13 @@ proc interpolate {rows spacing column} {
 
 # This block's extraction runs above that estimate, most on met3 and met4, whose long nets lie in its densest
 # tracks. Each layer's capacitance is scaled by the factor that the correlation report fitted to the block's routed
-# extraction at ss and ff, and typical takes their mean.
+# extraction at ss and ff, and typical takes their mean. Set-up 1.1 takes the factors of 1.0 times those that the
+# report fitted on the frame-count layout (the route shared by the runs of 5528339 and 070b10d): at ss met1 0.946,
+# met2 0.991, met3 0.936 and met4 0.954, at ff 0.951, 0.990, 0.960 and 1.001.
 set capacitance_fit {
-    ss {met1 1.002 met2 1.140 met3 1.485 met4 1.332 met5 1.0}
-    tt {met1 1.022 met2 1.179 met3 1.516 met4 1.363 met5 1.0}
-    ff {met1 1.042 met2 1.218 met3 1.546 met4 1.393 met5 1.0}
+    ss {met1 0.948 met2 1.130 met3 1.390 met4 1.271 met5 1.0}
+    tt {met1 0.969 met2 1.168 met3 1.437 met4 1.333 met5 1.0}
+    ff {met1 0.991 met2 1.206 met3 1.484 met4 1.394 met5 1.0}
 }
 
 set routing_layers {met1 met2 met3 met4 met5}
