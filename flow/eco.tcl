@@ -126,6 +126,45 @@ foreach line [split $report "\n"] {
 }
 puts "$long_nets long nets buffered"
 
+# clock leaf drivers
+# Sign-off holds every clock pin to 150 ps of slew at tt. On the extraction of the first run of set-up 1.1, the pins of
+# one leaf net (clknet_2_3__leaf_clock_tap_8, seven registers behind a clkbuf_8) read 150.8 ps at tt and 253.8 ps at
+# ss, and those of a tap's gate net behind a clkbuf_16 146.5 ps and 226.6 ps. Each clock net with a pin over
+# eco_clock_pin_slew at ss has its driver sized up one step among the tree's buffers; the route of the changed nets
+# then takes the driver's new pins.
+set clock_resized 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+        continue
+    }
+    set worst 0.0
+    set driver NULL
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+            continue
+        }
+        set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+        if {$pin ne ""} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    if {$worst <= $eco_clock_pin_slew || $driver eq "NULL"} {
+        continue
+    }
+    set step [lsearch -exact $clock_tree_buffers [[$driver getMaster] getName]]
+    if {$step < 0 || $step == [llength $clock_tree_buffers] - 1} {
+        puts [format "clock net %s: %.3f ns at ss behind %s, which has no larger size among the tree's buffers" \
+            [$net getName] $worst [[$driver getMaster] getName]]
+        continue
+    }
+    set larger [lindex $clock_tree_buffers [expr {$step + 1}]]
+    replace_cell [get_cells [$driver getName]] $larger
+    puts [format "clock net %s: %.3f ns at ss, driver %s sized up to %s" [$net getName] $worst [$driver getName] $larger]
+    incr clock_resized
+}
+puts "$clock_resized clock drivers sized up"
+
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -133,9 +172,11 @@ set_dont_use $hold_cells
 report_misses "after the repair on the extraction"
 
 # The repair reads the nets that it makes as bare pins (EST-0027), since the extraction does not hold them. On the
-# placement's estimate of every net, a second design repair sizes and buffers the new nets.
+# placement's estimate of every net, a second design repair sizes and buffers the new nets, aiming below the limits by
+# eco_estimate_design_margin: on the first run of set-up 1.1 a buffer that the ECO inserted (wire14504, a buf_6) drove
+# 715 um to four loads that read 0.768 ns at sign-off, against 0.75 ns, where this estimate had them under the limit.
 estimate_parasitics -placement
-repair_design_all
+repair_design_all $eco_estimate_design_margin
 # That repair put a clkbuf_1 on the release's read data path from bank 2 (slew 0.52 ns, 0.60 ns of delay), which took
 # the path from +0.085 ns to -0.069 ns on this estimate and to -0.360 ns once routed, so setup is repaired again here.
 repair_timing -setup -setup_margin $eco_estimate_setup_margin
