@@ -127,11 +127,11 @@ foreach line [split $report "\n"] {
 puts "$long_nets long nets buffered"
 
 # clock leaf drivers
-# Sign-off holds every clock pin to 150 ps of slew at tt. On the extraction of the first run of set-up 1.1, the pins of
-# one leaf net (clknet_2_3__leaf_clock_tap_8, seven registers behind a clkbuf_8) read 150.8 ps at tt and 253.8 ps at
-# ss, and those of a tap's gate net behind a clkbuf_16 146.5 ps and 226.6 ps. Each clock net with a pin over
-# eco_clock_pin_slew at ss has its driver sized up one step among the tree's buffers; the route of the changed nets
-# then takes the driver's new pins.
+# Sign-off holds every register's clock pin to 150 ps of slew at tt. On the extraction of the first run of set-up 1.1,
+# the pins of one leaf net (clknet_2_3__leaf_clock_tap_8, seven registers behind a clkbuf_8) read 150.8 ps at tt and
+# 253.8 ps at ss, and those of a tap's gate net behind a clkbuf_16 146.5 ps and 226.6 ps. Each clock net with a
+# register clock pin over eco_clock_pin_slew at ss has its driver sized up one step among the tree's buffers; the route
+# of the changed nets then takes the driver's new pins.
 set clock_resized 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
@@ -142,6 +142,9 @@ foreach net [[ord::get_db_block] getNets] {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
             set driver [$term getInst]
+            continue
+        }
+        if {[[$term getMTerm] getSigType] ne "CLOCK" || [[[$term getInst] getMaster] isBlock]} {
             continue
         }
         set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
@@ -164,6 +167,49 @@ foreach net [[ord::get_db_block] getNets] {
     incr clock_resized
 }
 puts "$clock_resized clock drivers sized up"
+
+# clock balance
+# check-clock holds the skew over every register and SRAM clock pin to 0.6 ns at ss. On the extraction of the first
+# run of set-up 1.1 it read 0.748 ns: the latest pins were those of the leaf net above (3.394 ns), and the earliest a
+# single control register hung on a control tap's own net (u_axi_ctrl.stat_queue[4], 2.646 ns), 0.19 ns before the
+# next. The pins of each clock net that arrive more than eco_clock_skew before the latest clock pin, on the extraction
+# at ss with the constraints' derates, take a delay buffer in front of them, beside them.
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+        continue
+    }
+    set arrival [expr {[get_property $pin arrival_max_rise] - [sta::time_sta_ui [[lindex $clocks 0] time rise]]}]
+    lappend arrivals [list $arrival $pin]
+}
+set latest [tcl::mathfunc::max {*}[lmap row $arrivals {lindex $row 0}]]
+set early [dict create]
+foreach row $arrivals {
+    lassign $row arrival pin
+    if {$arrival < $latest - $eco_clock_skew} {
+        dict lappend early [get_full_name [get_nets -of_objects $pin]] [list $pin $arrival]
+    }
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+dict for {name members} $early {
+    set pins [lmap member $members {lindex $member 0}]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+        set x [expr {$x + $px / double($dbu) / [llength $pins]}]
+        set y [expr {$y + $py / double($dbu) / [llength $pins]}]
+    }
+    insert_buffer -buffer_cell $clock_delay_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+        -location [list $x $y] \
+        -buffer_name clock_balance -net_name clock_balance_net
+    [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [lindex $pins 0]]]] setSigType CLOCK
+    puts [format "clock net %s: %d pins from %.3f ns, %.3f ns before the latest, take a delay buffer at (%.1f, %.1f)" \
+        $name [llength $pins] [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]] \
+        [expr {$latest - [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]}] $x $y]
+}
+puts "[dict size $early] clock nets take a delay buffer, against the latest clock pin at [format %.3f $latest] ns"
 
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells

@@ -14,6 +14,8 @@ set eco_hold_margin 0.05
 set eco_estimate_design_margin 20
 # Clock nets with a pin over this slew at ss on the extraction (about 140 ps at tt) get a larger driver.
 set eco_clock_pin_slew 0.225
+# Clock pins that arrive more than this before the latest, at ss on the extraction, take a delay buffer.
+set eco_clock_skew 0.55
 # Antenna rounds after the ECO's route, for what its new wires break, and the ratio margin (per cent) of every diode
 # that the ECO places.
 set eco_antenna_rounds 2
