@@ -8,6 +8,8 @@ RTL ?= $(sort $(wildcard rtl/*.v))
 CHECK_DB ?= $(RUN)/3_1_global_place.odb
 START_DB ?= $(RUN)/2_floorplan.odb
 
+# Defined before the export, which would otherwise define it empty and stop the default.
+SIGNOFF_OUT ?= $(BUILD)/signoff/assabet_voq
 export NUM_CLASSES NUM_THREADS RUN TECH RTL CHECK_DB START_DB SIGNOFF_OUT
 # Yosys's abc can hang with a long TMPDIR.
 export TMPDIR := /tmp
@@ -17,7 +19,6 @@ KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(TECH)/version.txt
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
-SIGNOFF_OUT ?= $(BUILD)/signoff/assabet_voq
 VIEWS ?= $(BUILD)/views
 PICTURE_LEFS := $(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef \
 	$(KIT_CELLS)/lef/sky130_ef_sc_hd.lef $(abspath $(TECH))/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
