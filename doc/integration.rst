@@ -9,10 +9,11 @@ ends. This document is for the engineer who places the block in the chip. The po
 specified in the interface document.
 
 The die size, pin positions and supply straps below are those of the current floorplan. The timing, IR drop and view
-figures come from the fourteenth sign-off run (``runs/signoff.rst``, fourteenth run), made at commit d28453b and
-recorded at commit 115a0bf, unless another run is named. Its verdict was SIGNOFF PASS, but it signed off the earlier RTL
-in an outline 62.56 um taller, so those figures will change with the next sign-off run. Figures that rest on the SRAMs
-use their typical view and are estimates.
+figures come from the sixteenth sign-off run (``runs/signoff.rst``, sixteenth run), a whole ``make signoff`` of commit
+50c587e, unless another run is named. The ``signoff`` command gave SIGNOFF PASS on it; the project's ``check-rc``
+missed its long-net part, so the block is not signed off under the specification's rule (README). The views were built
+from that run's database by ``make handoff`` at commit 7b078f7, which changed only the Makefile's default for
+``SIGNOFF_OUT``. Figures that rest on the SRAMs use their typical view and are estimates.
 
 Views
 -----
@@ -20,7 +21,7 @@ Views
 ``make handoff`` writes the views from the final database (``RUN``, ``build/flow``) and the sign-off run's extraction
 (``SIGNOFF_OUT``) into ``VIEWS`` (``build/views`` by default). It first checks that the database and the GDS are the
 files that the sign-off run judged, by their SHA-256 sums in its report. ``manifest.txt`` in the folder lists each view
-with the command that made it. For the recorded run, ``SIGNOFF_OUT`` is ``build/signoff/assabet_voq_s7r``.
+with the command that made it. For the recorded run, ``SIGNOFF_OUT`` is the default, ``build/signoff/assabet_voq``.
 
 .. list-table::
    :header-rows: 1
@@ -161,9 +162,9 @@ phase register, so no reset can move the control phase, and both clocks must run
 Were ``ctrl_phase`` high in the other cycle, the control registers would rise half a control period away from the AXI
 master, and static timing of the block alone cannot see that.
 
-The block's insertion delay, from the ``clk`` pin to its registers and SRAM clock pins, is 3.481 ns at the latest and its
-skew 0.540 ns at ss (``check-clock``), and 1.280 ns and 0.260 ns at ff. The timing models give it as their clock tree
-paths: 2.868 to 3.408 ns at ss and 0.995 to 1.254 ns at ff. The chip's tree must balance its registers at the block's
+The block's insertion delay, from the ``clk`` pin to its registers and SRAM clock pins, is 3.377 ns at the latest and its
+skew 0.539 ns at ss (``check-clock``), and 1.269 ns and 0.265 ns at ff. The timing models give it as their clock tree
+paths: 2.766 to 3.304 ns at ss and 0.979 to 1.243 ns at ff. The chip's tree must balance its registers at the block's
 ports to the block's registers, since every budget below counts from them.
 
 Port budgets
@@ -243,7 +244,7 @@ paths above. It does not read the GDS, the SPEF, the SDC views or the cells of t
 ``make handoff-readback-selftest`` lengthens the clock-to-output of ``fab_valid`` by 6 ns in a copy of the ss model, and
 the read-back must fail on it.
 
-.. list-table:: Read-back on the views of the fourteenth sign-off run: worst slack per interface (ns)
+.. list-table:: Read-back on the views of the sixteenth sign-off run: worst slack per interface (ns)
    :header-rows: 1
 
    * - Interface
@@ -252,35 +253,35 @@ the read-back must fail on it.
      - ff setup
      - ff hold
    * - Descriptor input (``enq_desc``, ``enq_valid``, ``enq_ready``)
-     - 5.538
-     - 1.297
-     - 7.091
-     - 0.388
+     - 5.732
+     - 1.413
+     - 7.143
+     - 0.497
    * - Fabric port
-     - 2.567 (``fab_ready``)
-     - 1.321
-     - 5.114
-     - 0.428
+     - 2.024 (``fab_ready``)
+     - 1.177
+     - 4.990
+     - 0.432
    * - Credit return
-     - 2.513 (``crd_dest[3]``)
-     - 2.276
-     - 4.713
-     - 0.792
+     - 3.651 (``crd_dest[2]``)
+     - 1.891
+     - 5.068
+     - 0.630
    * - Control (AXI4-Lite)
-     - 11.943 (``s_axi_wvalid``)
-     - 0.920 (``s_axi_arready``)
-     - 14.500 (``s_axi_wvalid``)
-     - 0.305 (``s_axi_arready``)
+     - 11.594 (``s_axi_awvalid``)
+     - 1.161 (``s_axi_bvalid``)
+     - 14.275 (``s_axi_awvalid``)
+     - 0.362 (``s_axi_bvalid``)
    * - Control phase
-     - 6.740
-     - 1.027
-     - 7.388
-     - 0.318
+     - 5.838
+     - 1.886
+     - 7.104
+     - 0.637
    * - Scan
-     - 3.536 (``scan_out[7]``)
-     - 1.007
-     - 6.163
-     - 0.310
+     - 3.421 (``scan_out[7]``)
+     - 1.153
+     - 6.171
+     - 0.399
 
 Every port passes at both corners. The write data bits above bit 20, ``s_axi_wstrb[3]``, bit 0 of both AXI responses and
 ``scan_en`` and ``test_mode`` have no arc, since nothing reads the first, the second is always low and the SDC holds the
@@ -395,10 +396,10 @@ abstract's supply pins, and the chip's ring must feed every strap at both of its
      - x = 0 to 2037.34
 
 The sign-off run's static IR drop analysis fed each net at both ends of its straps (86 points for ``VPWR``, 88 for ``VGND``) (``[power]`` in the sign-off
-configuration), at the power of the testbench's sustained workload at tt (73.3 mW, or about 41 mA at 1.8 V). It counted
+configuration), at the power of the testbench's sustained workload at tt (70.1 mW, or about 39 mA at 1.8 V). It counted
 each SRAM at 4 mW on top of its typical view's own power, as the specification asks, which put 46.5 mW in the six macros.
 
-.. list-table:: Static IR drop, fourteenth sign-off run
+.. list-table:: Static IR drop, sixteenth sign-off run
    :header-rows: 1
 
    * - Net
@@ -406,12 +407,12 @@ each SRAM at 4 mW on top of its typical view's own power, as the specification a
      - Where (um)
      - Limit
    * - ``VPWR``
-     - 0.115%, 2.07 mV
-     - clock buffer ``clock_east`` (1018.9, 628.32), the middle of the die
+     - 0.116%, 2.1 mV
+     - ``u_bank1`` (1119.87, 951.73)
      - 2%
    * - ``VGND``
-     - 0.122%, 2.19 mV
-     - ``u_bank1`` (1119.87, 1013.83)
+     - 0.124%, 2.23 mV
+     - ``u_bank1`` (1119.87, 951.73)
      - 2%
 
 The drop from the chip's pads to the strap ends adds to these figures, and the specification's 2% covers both levels
@@ -469,8 +470,9 @@ depend on them. Their timing inside rests on the macros' only view, typical at 1
      - 1.956 ns, 0.978 ns
      - 1.791 ns, 0.896 ns
 
-The descriptor chase from one bank's read data to the next bank's address has half a cycle. At ss in functional mode the
-fourteenth sign-off run read +0.077 ns on it (bank 2 to its own address) and +0.182 ns from bank 2 to bank 0, with the
-typical view derated by 10%. The plan designs these paths for read data at 1.8 times the typical figure. Were the read
-data at ss that late, about 0.4 ns later than sign-off took it at the banks' load, the chase would miss by about 0.3 ns.
-This is the block's main timing risk that no view shows.
+The descriptor chase from one bank's read data to the next bank's address has half a cycle. At ss in functional mode, a
+session with the flow's constraints on the sixteenth run's database and sign-off's ss extraction read +0.769 ns on it
+from bank 2 to its own address and +0.475 ns from bank 2 to bank 0, with the typical view derated by 10%. The plan
+designs these paths for read data at 1.8 times the typical figure. Were the read data at ss that late, about 0.4 ns
+later than sign-off took it at the banks' load, the chase from bank 2 to bank 0 would keep less than 0.1 ns. This is
+the block's main timing risk that no view shows.

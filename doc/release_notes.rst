@@ -24,7 +24,7 @@ Contents
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
    * - flow: synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO and the hand-off views
      - ``flow/``, ``Makefile``
-   * - technology set-up, version 1.0: cell list, site and tracks, fitted layer RC, run-time SRAM views
+   * - technology set-up, version 1.1: cell list, site and tracks, fitted layer RC, run-time SRAM views
      - ``flow/tech/generate.tcl``, described in the technology document
    * - stage margins
      - ``flow/settings.tcl``, derived in the technology document
@@ -44,20 +44,21 @@ at ss and ff. ``make handoff-readback`` reads them back. The integration notes d
 Figures of the last recorded run
 --------------------------------
 
-The recorded run is still the fourteenth (commit 115a0bf, SIGNOFF PASS on the RTL and outline of that time). The figures
-below are those of the whole ``make signoff`` run of the current RTL and flow at commit 5528339 (``runs/signoff.rst``,
-fifteenth run), which passed 28 checks and failed ``electrical`` on one net; later commits change only the ECO. Figures
-that rest on the SRAMs use their typical view derated by 10% and are estimates.
+The recorded run is the sixteenth (``runs/signoff.rst``): a whole ``make signoff`` of commit 50c587e in a fresh
+clone, with technology set-up 1.1. The ``signoff`` command gave SIGNOFF PASS (29 checks passed); the project's own
+checks passed but ``check-rc``, whose long-net part stands in ``signoff/pending``, so the block is not signed off under
+the specification's rule. The hand-off views were built from this run's database and read back. Figures that rest on
+the SRAMs use their typical view derated by 10% and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Specification
-     - Run of 5528339
+     - Sixteenth run (50c587e)
    * - core clock, setup and hold
      - 75 MHz at ss, 1.60 V, 100 C; hold at every corner
-     - setup +0.147 ns at ss, hold +0.046 ns at ff, both modes, every corner
+     - setup +0.106 ns at ss, hold +0.020 ns at ff, both modes, every corner
    * - cycles per enqueue and per release, sustained
      - at most 2.0 each
      - 2.000 and 2.000; 2.000 cycles per frame at frame size 1 for one queue, two queues of one class and two queues
@@ -67,32 +68,30 @@ that rest on the SRAMs use their typical view derated by 10% and are estimates.
      - 6
    * - clock insertion delay and skew at ss
      - at most 3.5 ns and 0.6 ns
-     - 3.269 ns and 0.467 ns (``check-clock``)
+     - 3.377 ns and 0.539 ns (``check-clock``); clock pin slew 138.6 ps at tt
    * - static IR drop, SRAMs at 4 mW
      - at most 2% per rail
-     - 0.117% on ``VPWR``, 0.124% on ``VGND`` at 70.4 mW
+     - 0.116% on ``VPWR``, 0.124% on ``VGND`` at 70.1 mW
    * - starting utilization and outline
      - 45%, about 1.6:1
      - 46.2%, 2037.34 x 1199.52 um (1.70:1)
    * - net capacitance at global route against extraction
      - within 5% per layer; within 15% for 90% of nets over 100 um
-     - met3 6.2% over at ss, the other layers within 4.9%; 72.7% (ss) and 74.2% (ff) within 15%, missed
+     - every layer within 0.8%, met; 70.3% (ss) and 71.6% (ff) within 15%, missed
    * - DRC, LVS, antennas, slew, capacitance
      - clean
-     - DRC, LVS, antennas and capacitance clean; slew: one net over (0.7664 ns against 0.75 ns), and at 070b10d another
-       (0.7567 ns)
+     - clean; worst slew 0.737 ns, worst capacitance 21.36 fF against 27.56 fF
    * - stage margins
      - each stage less its margin no more optimistic than sign-off
-     - met, the global route stage closest by 0.127 ns (``check-margins``)
+     - met, the global route stage closest by 0.094 ns (``check-margins``)
 
 The project's own checks on that database: ``scan-shift``, ``xcheck``, ``check-clock`` and ``check-margins`` passed, and
-``check-rc`` failed.
+``check-rc`` failed on its long-net part.
 
 Pending
 -------
 
-``signoff/pending`` holds two rows: the slew miss of the last whole runs (``electrical``) and the project's own
-``check_rc``.
+``signoff/pending`` holds one row, the project's own ``check_rc``.
 
 .. list-table::
    :header-rows: 1
@@ -101,12 +100,12 @@ Pending
      - Figure
      - Cause
    * - ``check_rc``
-     - met3's estimate 6.2% above its extraction at ss, every other layer within 4.9%; 72.7% of the 4,648 nets over
-       100 um within 15% at ss and 74.2% at ff, against 90% (fifteenth run)
-     - The global route reads nets under 10 um of routed wire at 1.95 times their extraction and nets over 100 um at
-       0.97 to 1.00 times, with a tenth of the long nets under 0.81 and a tenth over 1.14, and nets held mostly on
-       met1 at a median of 0.89. A per-layer fit balances the two, and one more factor on every layer brings at most
-       73.1% of the long nets within 15%. No per-layer fit passes both parts of the target on this block
+     - every layer within 0.8% of its extraction; 70.3% of the 4,643 nets over 100 um within 15% at ss and 71.6% at ff,
+       against 90% (the route of the sixteenth run)
+     - The global route reads nets under 10 um of routed wire at 1.82 times their extraction and nets over 100 um at
+       0.92 to 0.95 times. The per-layer fit brings each layer's average to one, which its many short nets dominate, so
+       it lowers the long nets (median 0.929, those mostly on met1 0.85); one factor on every layer would bring at most
+       76.7% of them within 15%. No per-layer fit passes both parts of the target on this block
        (``runs/rc_correlation.txt``). Of two more attempts on the fourteenth run, smaller global-route cells reached
        68.5% and 70.9% against a control of 63.5% and 66.0%, and a fit on the long nets alone 86.1% and 87.9% with
        met1 15% over (``runs/rc_attempts.rst``).
@@ -114,8 +113,9 @@ Pending
 Known weaknesses
 ----------------
 
-- The thinnest margins of the run of 5528339: hold at +0.046 ns, the worst slew at 0.7664 ns against 0.75 ns (a miss),
-  setup at +0.147 ns and the clock insertion delay at 3.269 ns against 3.5 ns.
+- The thinnest margins of the sixteenth run: hold at +0.020 ns at ff, setup at +0.106 ns, the worst slew at 0.737 ns
+  against 0.75 ns (an SRAM address pin), the clock skew at 0.539 ns against 0.6 ns and the clock pin slew at 138.6 ps
+  against 150 ps at tt.
 - SRAM timing rests on the macros' typical view, derated by 10%. The half-cycle descriptor chase reads on port 1, and
   two of its address bits lie on the macro's far edge, so each chase hop routes them up a side channel (R3-4). Port 0
   faces away from the band, and each of its inputs driven by logic passes two fixed buffers on the way (218 inputs).
@@ -125,7 +125,7 @@ Known weaknesses
   layout parasitics, wrote correctly at every corner tried (R3-3). Monte Carlo was not run.
 - The age monitor keeps two bits per queue beyond the requirements' two flags (a closed-frame count up to three and an
   aged-frame flag in place of ``ready``), 2,048 bits at 4 classes against 1,792 (DR-22).
-- One mutant of the current draw survives (29 of 30 caught in the run of 5528339), and a change outside the draw cannot
+- One mutant of the current draw survives (29 of 30 caught in the sixteenth run), and a change outside the draw cannot
   be caught. The survivor changes the reset of ``stat_ack``, which no port shows while ``ctrl_phase`` runs, as the
   interface requires. An earlier draw also left one that sets the release's ``rd_pick_valid`` during reset, whose
   readers are ignored while the core initializes. The chase term of ``list_read_done`` never decides
@@ -147,8 +147,6 @@ Not run
 -------
 
 - The release run itself: ``make signoff`` from a clean checkout of the release commit and ``signoff run --release``.
-- No run of the current commit has ended, and ``make handoff`` and ``make handoff-readback`` were not run on a database
-  of the current RTL: the views on record are the fourteenth run's, whose outline and RTL are not the current ones.
 - Power and IR drop were analysed at tt on the testbench's sustained workload only, with activity from a simulation
   without cell delays.
 - The read-back of the hand-off views reads the abstract, the timing models and the netlists' ports. It does not read the

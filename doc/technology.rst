@@ -4,10 +4,9 @@ Technology set-up
 The flow reads its technology through a small set-up that ``flow/tech/generate.tcl`` writes from the installed sky130A
 kit at build time. The set-up holds the cell list, the site and tracks, the per-layer resistance and capacitance fitted
 to this block's extraction, and run-time copies of the two SRAM views. It only removes or tightens what the kit gives,
-with one exception for the SRAMs' pin slew, given below. This document describes version 1.0, the flow's first
-release, whose version line reads::
+with one exception for the SRAMs' pin slew, given below. This document describes version 1.1, whose version line reads::
 
-    voq-tech 1.0 sky130_fd_sc_hd 2a8fc29966 rules 9d0ec0b116
+    voq-tech 1.1 sky130_fd_sc_hd 2a8fc29966 rules 9d0ec0b116
 
 The stage margins, which the specification releases with the set-up, are set in ``flow/settings.tcl`` and derived at the
 end of this document.
@@ -154,8 +153,10 @@ coupling values for a wire between its neighbour layers: a wire is taken to have
 half of its length and none along the rest, so the base value is the mean of (ground + 2 x coupling at the layer's
 minimum spacing) and (ground + 2 x coupling at the rules' widest spacing). That base ran well below this block's
 extraction on met3 and met4, whose long nets lie in the densest tracks, so each layer's capacitance is multiplied by a
-factor fitted to the block's routed extraction by the correlation report. Typical takes the mean of the ss and ff
-factors. ``set_wire_rc`` for signal nets is the mean of met2 and met3, and for clock nets the mean of met3 and met4.
+factor fitted to the block's routed extraction by the correlation report. Version 1.1 takes the factors of 1.0 times
+those that the report fitted on the frame-count layout (the route shared by the whole runs of 5528339 and 070b10d:
+met1 0.946, met2 0.991, met3 0.936 and met4 0.954 at ss, and 0.951, 0.990, 0.960 and 1.001 at ff). Typical takes the
+mean of the ss and ff factors. ``set_wire_rc`` for signal nets is the mean of met2 and met3, and for clock nets the mean of met3 and met4.
 
 .. list-table:: Fitted factors on the base capacitance
    :header-rows: 1
@@ -167,22 +168,22 @@ factors. ``set_wire_rc`` for signal nets is the mean of met2 and met3, and for c
      - met4
      - met5
    * - ss (max)
-     - 1.002
-     - 1.140
-     - 1.485
-     - 1.332
+     - 0.948
+     - 1.130
+     - 1.390
+     - 1.271
      - 1.0
    * - tt (nom)
-     - 1.022
-     - 1.179
-     - 1.516
-     - 1.363
+     - 0.969
+     - 1.168
+     - 1.437
+     - 1.333
      - 1.0
    * - ff (min)
-     - 1.042
-     - 1.218
-     - 1.546
-     - 1.393
+     - 0.991
+     - 1.206
+     - 1.484
+     - 1.394
      - 1.0
 
 .. list-table:: Resulting values at ss
@@ -193,25 +194,25 @@ factors. ``set_wire_rc`` for signal nets is the mean of met2 and met3, and for c
      - Capacitance (fF/um)
    * - met1
      - 0.832
-     - 0.159
+     - 0.150
    * - met2
      - 0.832
-     - 0.158
+     - 0.157
    * - met3
      - 0.116
-     - 0.264
+     - 0.248
    * - met4
      - 0.116
-     - 0.198
+     - 0.188
    * - met5
      - 0.0121
      - 0.191
    * - signal wire (met2, met3)
      - 0.474
-     - 0.211
+     - 0.202
    * - clock wire (met3, met4)
      - 0.116
-     - 0.231
+     - 0.218
 
 Via resistances are the technology LEF's: mcon 9.3, via 4.5, via2 and via3 3.41, via4 0.38 ohm.
 
@@ -220,10 +221,10 @@ Correlation with extraction
 
 ``make check-rc`` runs ``scripts/rc_correlation.tcl``, which compares each net's wire capacitance at global route
 (``5_1_grt.odb``, with the set-up's values) with OpenRCX's extraction of the detailed route (``5_route.odb``, with the
-kit's rules) at ss and ff. The report of the frame-count layout (the whole run of commit 5528339) is
-``runs/rc_correlation.txt``.
+kit's rules) at ss and ff. The report of set-up 1.1's layout (the global and detailed route shared by the runs of
+cc3c911 and e4575bf, ``runs/signoff.rst``, sixteenth run) is ``runs/rc_correlation.txt``.
 
-.. list-table:: Correlation on the frame-count layout's global and detailed route (runs/rc_correlation.txt)
+.. list-table:: Correlation on set-up 1.1's global and detailed route (runs/rc_correlation.txt)
    :header-rows: 1
 
    * - Target (specification)
@@ -231,26 +232,24 @@ kit's rules) at ss and ff. The report of the frame-count layout (the whole run o
      - ff
      - Result
    * - estimate over extraction, average per layer, within 5%
-     - met1 1.048, met2 1.022, met3 1.062, met4 1.049
-     - met1 1.043, met2 1.020, met3 1.038, met4 1.009
-     - missed on met3 at ss
+     - met1 0.993, met2 1.006, met3 0.992, met4 0.998
+     - met1 0.994, met2 1.005, met3 0.993, met4 0.998
+     - met
    * - nets over 100 um within 15%, for 90% of them
-     - 72.7% of 4,648
-     - 74.2% of 4,648
+     - 70.3% of 4,643
+     - 71.6% of 4,643
      - missed
 
-On the fourteenth run's layout every layer was within 2.9% (met1 1.027, met3 1.013 at ss) and 71.8% and 74.8% of the
-long nets within 15%. On the frame-count layout met3's estimate is 6.2% above its extraction at ss, and both parts stand
-in ``signoff/pending``. The report's breakdown by routed length shows why a per-layer fit cannot pass the second part.
-The global route reads the nets under 10 um of routed wire at 1.95 times their extraction (1.99 at ff), and the nets
-over 100 um at 0.97 to 1.00 times. Among the long nets a tenth lie under 0.81 and a tenth over 1.14 (ss), and those
-held mostly on met1 sit at a median of 0.89. One factor on every layer brings at most 73.1% of them within 15% at ss
-and 75.7% at ff. The spread of single long nets comes from where the detailed router puts a net against its guides,
-which no per-layer value follows (``runs/fitted_rc.rst``).
-
-The report's ``factor`` column proposes a further per-layer correction (met3 0.936 at ss, for example). It is not taken
-into this version of the set-up: it would bring met3 within 5%, but it does not change the spread of the long nets, and
-a new set-up version means a new run from synthesis.
+The per-layer part passes with every layer within 0.8%. The long-net part stands in ``signoff/pending``, lower than
+on the frame-count layout with set-up 1.0 (72.7% and 74.2%) and on the fourteenth run's layout (71.8% and 74.8%). The
+report's breakdown by routed length shows why a per-layer fit cannot pass it. The global route reads the nets under 10
+um of routed wire at 1.82 times their extraction (1.87 at ff) and the nets over 100 um at 0.92 to 0.95 times. A
+layer's ratio is dominated by its many short nets, so the fit that brings each layer's average to one lowers every
+layer's capacitance and, with it, the long nets: their median fell from 0.987 to 0.929 at ss, and those held mostly on
+met1 sit at a median of 0.85 (49% of them within 15%), against 0.97 and 91% on met3. One factor on every layer would
+bring at most 76.7% of them within 15% at ss (at 1.07) and 76.2% at ff. The spread of single long nets comes from where
+the detailed router puts a net against its guides, which no per-layer value follows (``runs/fitted_rc.rst``), and the
+estimate joins each pin to its gcell's centre, which inflates the short nets (``runs/rc_attempts.rst``).
 
 Stage margins
 -------------
@@ -285,31 +284,28 @@ the signed-off worst slack.
      - 0.15
      - Global route estimates the wires within 5% of extraction, about 0.15 ns on the longest paths.
 
-On the fourteenth run, with the clock tree margin at 0.4 ns, the check passed. The stage summaries are those that the recorded database's stages wrote in
-``build/flow/reports`` (the placement-change run's stages, ``runs/placement_density.rst``), and the signed-off slack is
-the fourteenth sign-off run's +0.053 ns. ``make check-margins SIGNOFF_REPORT=build/signoff/assabet_voq_s7r/report.json``
-prints::
+On the sixteenth sign-off run (commit 50c587e, ``runs/signoff.rst``), ``make signoff`` ran the check on that run's own
+stage summaries and its signed-off slack of +0.106 ns::
 
-    synthesis: worst slack -1.333 ns, margin 2.00 ns, less margin -3.333 ns, -3.386 ns against sign-off
-    floorplan: worst slack -97.436 ns, margin 2.00 ns, less margin -99.436 ns, -99.489 ns against sign-off
-    global_place: worst slack -2.265 ns, margin 0.80 ns, less margin -3.065 ns, -3.118 ns against sign-off
-    place: worst slack 0.678 ns, margin 0.80 ns, less margin -0.122 ns, -0.175 ns against sign-off
-    clock_tree: worst slack 0.425 ns, margin 0.40 ns, less margin 0.025 ns, -0.028 ns against sign-off
-    global_route: worst slack -0.853 ns, margin 0.15 ns, less margin -1.003 ns, -1.056 ns against sign-off
-    check_margins PASS: 6 stages less their margins lie at or below the signed-off 0.053 ns, the closest clock_tree by 0.028 ns
+    synthesis: worst slack -0.138 ns, margin 2.00 ns, less margin -2.138 ns, -2.244 ns against sign-off
+    floorplan: worst slack -88.069 ns, margin 2.00 ns, less margin -90.069 ns, -90.175 ns against sign-off
+    global_place: worst slack -0.245 ns, margin 0.80 ns, less margin -1.045 ns, -1.151 ns against sign-off
+    place: worst slack 0.743 ns, margin 0.80 ns, less margin -0.057 ns, -0.163 ns against sign-off
+    clock_tree: worst slack 0.578 ns, margin 0.60 ns, less margin -0.022 ns, -0.128 ns against sign-off
+    global_route: worst slack 0.162 ns, margin 0.15 ns, less margin 0.012 ns, -0.094 ns against sign-off
+    check_margins PASS: 6 stages less their margins lie at or below the signed-off 0.106 ns, the closest global_route by 0.094 ns
 
-The floorplan's -97.436 ns is the path from ``scan_en``, whose 4,296 loads have no buffer until placement, so that
-stage's figure says nothing about the margin. The clock tree stage comes closest, 0.028 ns below the signed-off slack.
-The ECO stages repair to margins of their own and are not part of the set-up.
+The floorplan's -88.069 ns is the path from ``scan_en``, whose thousands of loads have no buffer until placement, so
+that stage's figure says nothing about the margin. The global route stage comes closest, 0.094 ns below the signed-off
+slack. The ECO stages repair to margins of their own and are not part of the set-up.
 
 Versions
 --------
 
-The generator carried two development numbers before this release. 1.0 had no capacitance fit (commit d3a0dd3), and
-1.1 added the fitted factors above (commit d9f63ce). The released set-up takes the number 1.0 and the content of 1.1. Its
-files, written by ``tclsh flow/tech/generate.tcl build/tech_docs``, differ from the ``build/tech`` that the recorded run
-used only in their version lines. Since every stage depends on ``version.txt``, ``make`` rebuilds the set-up and every
-stage after the change of number. A database built with 1.1 was built with the same cell list, tracks and layer RC.
+Version 1.1 differs from 1.0 only in the capacitance factors, refitted on the frame-count layout as given above; 1.0
+held the factors fitted on the fourteenth run's layout, and release 1.0 of the block was drafted with it. Since every
+stage depends on ``version.txt``, ``make`` rebuilds the set-up and every stage after a change of version. Before
+release 1.0 the generator carried two development numbers (commits d3a0dd3 and d9f63ce), which name other contents.
 
 Use in the next block
 ---------------------

@@ -738,3 +738,43 @@ clocks.
      - LVS clean, no antenna net; ECO route clean after two antenna rounds
      -
      - ``signoff.rst``, fifteenth run
+   * - same clone, ECO that buffers long nets halfway (69dc901)
+     - 3
+     - ECO route (stopped: one metal spacing marker after both attempts)
+     -
+     -
+     -
+     - none
+     -
+     -
+     - ``signoff.rst``, fifteenth run
+   * - set-up 1.1 and the global route's design margin, fresh clone of cc3c911, whole ``make signoff``
+     - 3
+     - sign-off (FAIL: electrical, 5 pins on one net; clocks, 7 clock pins at 150.8 ps)
+     - +0.162 at global route; +0.094 at sign-off
+     - 0.000
+     - +0.019 (ff)
+     - none
+     - DRC and LVS clean; route clean in 14 passes (43 minutes), ECO route clean
+     - 290,838 um2, 34,197 placed cells
+     - ``signoff.rst``, sixteenth run
+   * - ECO with the estimate's design margin and clock drivers sized up (e4575bf), from the same route
+     - 3
+     - sign-off (SIGNOFF PASS; check-clock FAIL, skew 0.725 ns)
+     - +0.106 at sign-off
+     - 0.000
+     - +0.016 (ff)
+     - none
+     - DRC and LVS clean, no antenna net
+     - 291,302 um2, 34,206 placed cells
+     - ``signoff.rst``, sixteenth run
+   * - ECO with the clock balance buffer (50c587e), from the same route, the recorded run
+     - 3
+     - sign-off (SIGNOFF PASS; own checks pass but check-rc's long-net part)
+     - +0.106 at sign-off
+     - 0.000
+     - +0.020 (ff)
+     - none
+     - DRC and LVS clean, no antenna net
+     - 291,211 um2, 34,208 placed cells
+     - ``signoff.rst``, sixteenth run

@@ -2,7 +2,7 @@ Scheduler request loop
 ======================
 
 The worst setup path of the fourteenth sign-off run runs from the scheduler's request vector back into itself, at
-+0.053 ns at ss. From ``runs/worst_paths.txt``:
++0.053 ns at ss. From that run's ``runs/worst_paths.txt`` (commit 115a0bf):
 
 .. code-block:: text
 

@@ -736,7 +736,7 @@ repair buffers. Each of these needs its fix before the route: the test mode's ne
 lifted during the flow, the control trunk sized in the clock tree stage, and the long nets buffered with a slew margin
 at the global route stage (``routing.rst``).
 
-Fifteenth run, the frame-count RTL (not yet signed off)
+Fifteenth run, the frame-count RTL (not signed off)
 ------------------------------------------------------
 
 The frame-count RTL (DR-22) with the flow of this round went through three whole ``make signoff SIGNOFF_FLAGS=--record``
@@ -748,7 +748,7 @@ inputs, and each later run pulled one ECO commit and rebuilt only the ECO, the G
 
    5528339  route clean in 13 passes, ECO route clean   28 passed, electrical FAIL: place13459/A 0.7664 ns (one net)
    070b10d  ECO design repair with a 10% margin         28 passed, electrical FAIL: stat_data[6]/D 0.7567 ns (one net)
-   69dc901  buffer halfway on each long net over that   not ended when this was written
+   69dc901  buffer halfway on each long net over that   not ended: stopped in its ECO route with one marker left
 
 The first run's figures (``report.json`` of that run; its ``runs/signoff.csv`` was not committed, so the recorded run
 stays the fourteenth):
@@ -792,7 +792,102 @@ its sign-off passed every check up to LVS, failed electrical on ``stat_data[6]``
 ``buf_8``, 0.727 ns on the route's own extraction, which the repair with the margin did not change), and was stopped
 in DRC to start the third. The third run's ECO buffers each such net halfway (15 nets on the same hold round in a
 scratch session); its route left one metal spacing marker between ``u_age_monitor.g_queue[22].stamp[8]`` and the
-clock leaf net of that queue's stamp gate after both attempts, and it had not ended when this record was written.
+clock leaf net of that queue's stamp gate after both attempts, and the run was stopped in its antenna rounds, before
+the mend, when the session that ran it ended.
 
 ``runs/route.png`` is the metal of the second run's GDS (``flow/route_picture.py``), and ``runs/place.png`` the
 placement of the same clone (``flow/picture.py`` on ``3_place``), with the far-side buffers in the channels.
+
+Sixteenth run, set-up 1.1 and the ECO's clock steps, the recorded one
+-----------------------------------------------------------------------
+
+Three whole ``make signoff SIGNOFF_FLAGS=--record`` runs of the frame-count RTL with technology set-up 1.1 (layer
+capacitance refitted on the frame-count layout, ``doc/technology.rst``) and the design repair at global route aiming
+20% below the slew and capacitance limits, each in a fresh clone under the folder beside which ``signoff`` finds the
+lock, at 8 threads. The first (commit cc3c911) built everything from synthesis. The second (e4575bf) and the third
+(50c587e) change only the ECO: each started in a clone of its own commit from a copy of the first clone's stages up to
+the detailed route, with the clone's files dated before them and the changed ECO scripts after, so that ``make``
+rebuilt the hold round, the ECO, the GDS and every check, which is what it rebuilds for those commits from a clean
+checkout. The stages before the ECO repeat exactly at the pinned thread count.
+
+.. code-block:: text
+
+   stage summaries (all three): synthesis 27,175 cells; placement +0.743 ns at 56.5%; clock tree +0.578 ns at 59.2%;
+       global route +0.162 ns at 60.6% (489 slew misses found with the margin: 401 cells resized, 206 buffers);
+       detailed route clean in 14 passes (43 minutes); 51 antenna nets left to the ECO
+   ECO, before (own extraction): setup +0.027 ns, hold +0.107 ns, 30 slew, 3 capacitance misses (75 slew on the
+       frame-count layout with set-up 1.0)
+
+   cc3c911  ECO as before                        27 passed; electrical FAIL (net14500, 0.7679 ns), clocks FAIL
+                                                 (150.8 ps at tt, one leaf net); check-clock FAIL (skew 0.748 ns)
+   e4575bf  second design repair 20% below the   SIGNOFF PASS, 29 passed; check-clock FAIL (skew 0.725 ns)
+            limits; clock drivers sized up
+   50c587e  clock balance delay buffer           SIGNOFF PASS, 29 passed; every own check but check-rc passes
+
+In the first run ``net14500`` was a net that the ECO had made: ``wire14504`` (a ``buf_6``) drove 715 um to four loads,
+two of them diodes, under the limit on the placement estimate of the ECO's second design repair and 0.768 ns at
+sign-off. The clock slew miss was one leaf net of the tree builder, ``clknet_2_3__leaf_clock_tap_8`` (seven registers
+behind a ``clkbuf_8``, 150.8 ps at tt and 253.8 ps at ss), and the skew came from that net (latest, 3.394 ns) and from
+``u_axi_ctrl.stat_queue[4]``, a single control register on a control tap's own net (earliest, 2.646 ns, 0.19 ns
+before the next). The second run's ECO repairs the new nets on the placement estimate 20% below the limits and sizes
+up the driver of each clock net with a register clock pin over 0.225 ns at ss (it also sized up the four SRAM port-0
+mouth buffers and two leaves of tap 15, since it judged every pin then; the third judges register clock pins only and
+sized up the one leaf driver). The third puts a ``clkbuf_4`` in front of the clock pins that arrive more than 0.55 ns
+(derated) before the latest, which took ``stat_queue[4]`` alone.
+
+The third run, of commit 50c587e, is the recorded one (``runs/signoff.csv``)::
+
+    PASS  electrical   19 of 19 items passed, 94 s
+    PASS  slack        36 of 36 items passed, 95 s
+    PASS  clocks       13 of 13 items passed, 143 s
+    PASS  lvs          11 of 11 items passed, 453 s
+    PASS  drc          3 of 3 items passed, 701 s
+    SIGNOFF PASS assabet_voq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourteenth run (previous record)
+     - Sixteenth run
+   * - setup at ss, ``func`` (ns)
+     - +0.053
+     - +0.106 (``u_scheduler.request[8]`` to ``g_dest[7].outstanding[5]``)
+   * - hold, worst (ns)
+     - +0.050 at ff
+     - +0.020 at ff (``u_axi_ctrl.g_class[2].frame_size[1]`` to ``u_core.u_enqueue.frame_size[11]``)
+   * - clock insertion and skew at ss, ``check-clock`` (ns)
+     - 3.481 and 0.540
+     - 3.377 and 0.539 (1.269 and 0.265 at ff)
+   * - clock pin slew at tt
+     - passed
+     - 138.6 ps (at most 150)
+   * - slew and capacitance
+     - worst 0.7316 ns, 26.82 fF
+     - worst 0.737 ns (bank 2's ``addr1[0]``), 21.36 fF (bank 3's ``dout1[20]``)
+   * - power, IR drop
+     - 73.3 mW, 0.12% on VPWR and VGND
+     - 70.1 mW, 0.116% on VPWR (2.1 mV), 0.124% on VGND (2.23 mV)
+   * - cell area (um2), placed cells
+     - 374,216, 45,680
+     - 291,211, 34,208
+   * - wire length (m)
+     - 2.503
+     - 1.831
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+
+The project's own checks on this database: ``xcheck`` passed (4 runs), ``scan-shift`` passed (8 chains of 470 to 471
+flops, 2,049 bits), ``check-clock`` passed (3.377 ns at ss, latest at ``u_core.u_queue_state.ctx_word[0][22]``, and
+0.539 ns of skew, earliest at ``u_axi_ctrl.write_data[15]`` on 2.838 ns), ``check-margins`` passed (the closest the
+global route stage, 0.094 ns below the signed-off +0.106 ns), and ``check-rc`` failed on its long-net part only:
+every layer within 0.8% of its extraction, and 70.3% (ss) and 71.6% (ff) of nets over 100 um within 15% against 90%
+(``runs/rc_correlation.txt``, ``signoff/pending``). One mutant of the draw survives (29 of 30), the reset of
+``stat_ack``. ``runs/worst_paths.txt`` has the worst setup path and the worst hold paths at tt and ff,
+``runs/route.png`` is the metal of this run's GDS and ``runs/place.png`` its placement.
+
+The hand-off views were built from this run's database with ``make handoff`` at commit 7b078f7 (its Makefile change
+only lets ``SIGNOFF_OUT`` take its default), and ``make handoff-readback`` passed at ss and ff; its self-test failed as
+it must (``fab_valid`` at -1.686 ns against its budget). The figures are in ``doc/integration.rst``.
+

@@ -9,30 +9,19 @@ is one flat sky130hd block at 75 MHz with six OpenRAM macros, built with our own
 
 ## Status
 
-The recorded sign-off run is still the fourteenth (`runs/signoff.rst`), made at commit d28453b and recorded at commit
-115a0bf: SIGNOFF PASS on the RTL and outline of that time. No run of the current commit has ended.
+The recorded sign-off run is the sixteenth (`runs/signoff.rst`): a whole `make signoff SIGNOFF_FLAGS=--record` of
+commit 50c587e in a fresh clone, at 8 threads. The `signoff` command gave SIGNOFF PASS (29 checks passed, the rest not
+applicable), and the project's own `xcheck`, `scan-shift`, `check-clock` and `check-margins` passed. `check-rc` missed
+its long-net part (70.3% of nets over 100 um within 15% at ss, against 90%) after three different attempts, and stands
+in `signoff/pending` with its figure and cause. The specification signs the block off only when those scripts pass
+too, so the block is **not signed off**: the hand-off views and the release go on from this run's database.
 
-The frame-count RTL (DR-22) and the flow of this round went through whole `make signoff SIGNOFF_FLAGS=--record` runs
-in one fresh clone (`runs/signoff.rst`, fifteenth run). The run of commit 5528339 passed 28 checks (setup +0.147 ns,
-hold +0.046 ns, DRC, LVS, antennas, IR, gate-level simulation, equivalence, crossings and the goals among them) and
-failed `electrical` on one net (0.7664 ns of slew against 0.75 ns); the run of 070b10d, with the ECO's design repair
-at a 10% margin, failed `electrical` on another (0.7567 ns) and was stopped in DRC; the run of 69dc901, which buffers
-such nets halfway, had not ended when this was written. The miss stands in `signoff/pending` with its figure.
+The hand-off views (`make handoff`) were built from that database and read back (`make handoff-readback`,
+`doc/integration.rst`).
 
-Since the fourteenth run (commit 115a0bf, the RTL and outline of that time):
-
-- The descriptor store reads the chase and the free list on each bank's port 1 and writes on port 0 alone, with no
-  write buffer (`doc/burst_study.rst`), and the release keeps three contexts. The outline was sized again for the
-  smaller block: die 2037.34 x 1199.52 um (1.70:1).
-- A picked queue stays in the scheduler's requests while it has a frame that no pick has taken (DR-22): the age
-  monitor counts each queue's closed frames up to three and flags an aged open frame, in place of its ready flag.
-  Two queues of different classes fed in turn at frame size 1 now release one frame per cell time, and class
-  priority and round robin hold after a pick. This takes two bits per queue beyond the requirements' two flags
-  (`doc/plan.rst`, memories).
-- The flow keeps the band's west end to half its area in global placement, puts two fixed buffers on the way to each
-  SRAM input on its macro's far side, hangs the control clock's twins on a trunk of their own and drops its empty taps,
-  leaves the SRAM read clocks early, repairs antennas inside an incremental global route and setup again after them,
-  and has one ECO stage (`runs/routing.rst`).
+The age monitor keeps two bits per queue beyond the requirements' "two flags per queue": a closed-frame count up to
+three and an aged-frame flag, so that a picked queue stays in the scheduler's requests while it holds a frame that no
+pick has taken (DR-22, `doc/plan.rst`, memories).
 
 The ECO rounds that assembled the fourteenth run's database are kept in `eco/fourteenth_run/`, outside the build and
 CI. They ran from a checkout of commit 115a0bf, whose Makefile names them under `flow/`, and the current layout does
@@ -40,37 +29,37 @@ not need them.
 
 ## Targets and results
 
-Results are those of the whole run of commit 5528339 (`runs/signoff.rst`, fifteenth run), which did not sign off, unless the row says otherwise. Figures that rest on the SRAMs
-use the macros' typical Liberty view, derated by 10%, and are estimates.
+Results are those of the sixteenth run (commit 50c587e, `runs/signoff.rst`) unless the row says otherwise. Figures that
+rest on the SRAMs use the macros' typical Liberty view, derated by 10%, and are estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 75 MHz at ss, 1.60 V, 100 C; hold also at ff | setup +0.147 ns (ss, `func`), hold +0.046 ns (ff) | run of 5528339 |
-| Port budgets | descriptor in 5.3 ns, fabric out 6.7 ns, credit in 7.3 ns, AXI 40% | met in `func` and `shift` at every corner | run of 5528339 |
-| Sustained rate | one descriptor in and one out per cell time | 2.000 cycles per enqueue and 2.000 per released descriptor (`workload`, about four descriptors a frame); at frame size 1, 2.000 cycles per frame for one queue (`credit`), two queues of one class in turn on one bank (`same_bank`) and two queues of different classes in turn (`same_bank`, four pairs, at most 6 descriptors waiting) | testbench in the run of 5528339 (and of every later commit) |
-| Release latency | at most 7 cycles from eligibility | 6 | every testbench run, run of 5528339 |
-| Clock insertion delay, skew | at most 3.5 ns and 0.6 ns at ss | 3.269 ns, 0.467 ns | `check-clock`, run of 5528339 |
-| Starting utilization, outline | 45%, about 1.6:1 | 46.2%, die 2037.34 x 1199.52 um (2,443,830 um2, 1.70:1) | floorplan of the run of 5528339 |
-| Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.117% on VPWR, 0.124% on VGND at 70.4 mW | run of 5528339 |
-| Net capacitance, global route against extraction | within 5% per layer, and 15% for 90% of nets over 100 um | met3 6.2% over at ss (other layers within 4.9%); 72.7% (ss) and 74.2% (ff) of long nets within 15%: missed | `check-rc`, run of 5528339; three attempts in `runs/rc_attempts.rst` |
-| Instances | about 35,000 | 27,175 synthesized cells; 34,438 placed cells | run of 5528339 |
-| DRC, LVS, antennas, slew | clean | DRC and LVS clean, no antenna net; slew: one net over (0.7664 ns), then another (0.7567 ns) at 070b10d | run of 5528339; run of 070b10d |
-| Scan | full scan, 8 chains | 8 chains of 470 to 471 flops shift through | `scan-shift`, run of 5528339 |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C; hold also at ff | setup +0.106 ns (ss, `func`), hold +0.020 ns (ff) | sixteenth run, 50c587e |
+| Port budgets | descriptor in 5.3 ns, fabric out 6.7 ns, credit in 7.3 ns, AXI 40% | met in `func` and `shift` at every corner | sixteenth run, 50c587e |
+| Sustained rate | one descriptor in and one out per cell time | 2.000 cycles per enqueue and 2.000 per released descriptor (`workload`, about four descriptors a frame); at frame size 1, 2.000 cycles per frame for one queue (`credit`), two queues of one class in turn on one bank (`same_bank`) and two queues of different classes in turn (`same_bank`, four pairs, at most 6 descriptors waiting) | testbench in the sixteenth run, 50c587e |
+| Release latency | at most 7 cycles from eligibility | 6 | testbench in the sixteenth run, 50c587e |
+| Clock insertion delay, skew | at most 3.5 ns and 0.6 ns at ss | 3.377 ns, 0.539 ns (clock pin slew 138.6 ps at tt) | `check-clock`, sixteenth run, 50c587e |
+| Starting utilization, outline | 45%, about 1.6:1 | 46.2%, die 2037.34 x 1199.52 um (2,443,830 um2, 1.70:1) | floorplan of the sixteenth run, cc3c911 |
+| Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.116% on VPWR, 0.124% on VGND at 70.1 mW | sixteenth run, 50c587e |
+| Net capacitance, global route against extraction | within 5% per layer, and 15% for 90% of nets over 100 um | every layer within 0.8% (met); 70.3% (ss) and 71.6% (ff) of long nets within 15%: missed | `check-rc`, route of cc3c911 (shared by the sixteenth run); attempts in `runs/rc_attempts.rst` |
+| Instances | about 35,000 | 27,175 synthesized cells; 34,208 placed cells | sixteenth run, 50c587e |
+| DRC, LVS, antennas, slew | clean | DRC and LVS clean, no antenna net, no slew or capacitance miss (worst 0.737 ns, 21.36 fF) | sixteenth run, 50c587e |
+| Scan | full scan, 8 chains | 8 chains of 470 to 471 flops shift through | `scan-shift`, sixteenth run, 50c587e |
 
 ## Open
 
-- The slew miss of the last whole runs (`signoff/pending`, `electrical`): the run of 69dc901, whose ECO buffers long nets
-  over its margin halfway, has to end with SIGNOFF PASS and be recorded. The hand-off views were not built again.
-- `check-rc` misses both of its parts, and its row stands in `signoff/pending` with the figures and the cause: the
-  global route's estimate joins each pin to its gcell's centre, which makes short nets 1.95 times their extraction,
-  and no per-layer fit and no smaller gcell passed (`runs/rc_attempts.rst`).
+- `check-rc` misses its long-net part, and its row stands in `signoff/pending` with the figure and the cause: the
+  per-layer fit balances each layer's short nets, which the global route reads at 1.82 times their extraction, against
+  its long nets, which it reads at 0.92 to 0.95 times, and no per-layer fit and no smaller gcell passed
+  (`runs/rc_attempts.rst`). The share fell from 72.7% with set-up 1.0 to 70.3% once the per-layer part was met.
+- Hold at ff is met by 0.020 ns on the sixteenth run, the thinnest margin of the run.
 - The design relies on a port-0 write completing while port 1 reads the same word (R3-3). The pipeline model still
   describes the write buffer (R3-6), and neither model reaches two holds on one queue (`doc/models.rst`).
 - The testbench's reference model keeps only one earlier `CREDIT_LIMIT` per destination and predicts closed-limit
   drops from its own pending list, so traffic that writes a limit twice while a frame is in flight, or that arrives at
   the closed-frame limit while a release lowers the count, can be reported as a fault of the design
   (`doc/design_review.rst`, review of the frame-count holds).
-- One mutant of the current draw survives (29 of 30 caught in the run of 5528339): the reset of `stat_ack`, which no
+- One mutant of the current draw survives (29 of 30 caught in the sixteenth run): the reset of `stat_ack`, which no
   port reads while `ctrl_phase` runs. An earlier draw also left the reset value of the release's `rd_pick_valid`, whose
   readers are ignored while the core initializes. SRAM timing rests on the typical view, derated.
 - The release run of version 1.0 has not been made (`doc/release_notes.rst`).
@@ -112,6 +101,6 @@ The block has one level, so flat timing across a hierarchy does not apply.
 
 - `doc/plan.rst`: the block plan; `doc/interface.rst`: ports, registers and reset outcomes
 - `doc/design_review.rst`: the review findings with their fixes and covering tests and runs
-- `doc/integration.rst`: placing the block in the chip; `doc/technology.rst`: the technology set-up, version 1.0
+- `doc/integration.rst`: placing the block in the chip; `doc/technology.rst`: the technology set-up, version 1.1
 - `doc/release_notes.rst`: release 1.0 (draft); `doc/models.rst`: the Murphi models
 - `runs/`: the run table (`runs/index.rst`) and records, the routed picture, the worst paths and `runs/signoff.csv`
