@@ -237,9 +237,15 @@ proc clock_arrivals {{pattern *}} {
     foreach inst [get_cells -quiet u_core.*.u_sram] {
         lappend pins {*}[get_pins -quiet [get_full_name $inst]/clk*]
     }
+    # by name: the pin handles' own text holds their addresses, whose order changes from run to run
+    set named {}
+    foreach pin $pins {
+        dict set named [get_full_name $pin] $pin
+    }
     set arrivals {}
-    foreach pin [lsort -unique $pins] {
-        if {![string match $pattern [get_full_name $pin]]
+    foreach name [lsort [dict keys $named]] {
+        set pin [dict get $named $name]
+        if {![string match $pattern $name]
             || [string match *clkp* [get_name [get_lib_cells -of_objects [$pin instance]]]]} {
             continue
         }
