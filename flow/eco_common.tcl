@@ -10,6 +10,9 @@ set eco_setup_margin 0.1
 set eco_estimate_setup_margin 0.4
 # Sign-off also checks hold at tt, where the crossings from clk_ctrl to clk miss by less than at ff.
 set eco_hold_margin 0.05
+# The hold round at ff adds this to the crossings' hold uncertainty of the constraints (0.05 ns).
+set eco_crossing_uncertainty 0.05
+set eco_crossing_hold_margin 0.1
 # The second design repair, on the placement estimate, aims this far (per cent) below the slew and capacitance limits.
 set eco_estimate_design_margin 20
 # Clock nets with a pin over this slew at ss on the extraction (about 140 ps at tt) get a larger driver.

@@ -28,6 +28,14 @@ report_misses "before the hold ECO at ff"
 report_crossings "before the hold ECO at ff"
 
 # repair
+# The second round and its route cost the crossings up to 0.095 ns of hold at ff, which that round's session, with
+# both corners loaded, cannot see: on the first run of ccc6781, u_axi_ctrl.tick_div[9] to u_age_monitor.tick_count[9]
+# left this round at +0.052 ns and read -0.043 ns at sign-off. The crossings are repaired here with
+# eco_crossing_hold_margin more, as clock uncertainty between the two clocks.
+foreach {from to} {clk_ctrl clk clk clk_ctrl} {
+    set_clock_uncertainty -hold [expr {$eco_crossing_uncertainty + $eco_crossing_hold_margin}] \
+        -from [get_clocks $from] -to [get_clocks $to]
+}
 set masters [eco_begin]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
