@@ -147,6 +147,9 @@ Not run
 -------
 
 - The release run itself: ``make signoff`` from a clean checkout of the release commit and ``signoff run --release``.
+- No sign-off run of the current commit has ended. Its flow orders the clock tree stage's tap balance by pin name and
+  gives the crossings more hold margin in the ECO, so its ``make`` builds another database than the recorded one, which
+  cannot be rebuilt exactly (``signoff/pending``, ``rebuild``; ``runs/signoff.rst``, seventeenth run).
 - Power and IR drop were analysed at tt on the testbench's sustained workload only, with activity from a simulation
   without cell delays.
 - The read-back of the hand-off views reads the abstract, the timing models and the netlists' ports. It does not read the

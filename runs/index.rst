@@ -778,3 +778,34 @@ clocks.
      - DRC and LVS clean, no antenna net
      - 291,211 um2, 34,208 placed cells
      - ``signoff.rst``, sixteenth run
+   * - clean rebuild of the sixteenth run's flow (18d382a)
+     - 3
+     - detailed route (stopped: its clock tree stage differed from the sixteenth run's)
+     - +0.164 at global route
+     - 0.000
+     -
+     - none
+     -
+     -
+     - ``signoff.rst``, seventeenth run
+   * - ordered tap balance, clean checkout of ccc6781 (a second one equal through ``6_final.odb``)
+     - 3
+     - sign-off (slack FAIL: hold -0.043 at ff on crossings; stopped in DRC)
+     - met at sign-off
+     - 0.000
+     - -0.043 (ff)
+     - none
+     - LVS clean; route clean in 14 passes, ECO route clean
+     -
+     - ``signoff.rst``, seventeenth run
+   * - same clone, crossings' hold margin in the ECO's round at ff (c628c0e)
+     - 3
+     - ECO antenna round (not ended)
+     -
+     -
+     - crossings +0.066 with the margin after the round at ff
+     - none
+     -
+     -
+     - ``signoff.rst``, seventeenth run
+

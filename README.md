@@ -19,6 +19,14 @@ too, so the block is **not signed off**: the hand-off views and the release go o
 The hand-off views (`make handoff`) were built from that database and read back (`make handoff-readback`,
 `doc/integration.rst`).
 
+The recorded database cannot be rebuilt exactly. The clock tree stage of 50c587e took its taps for balancing in the
+order of the pin handles' addresses, so a clean rebuild of the same flow (18d382a) wrote another clock tree. Since
+commit ccc6781 the stage walks the pins by name, and two clean checkouts of it wrote the same databases through
+`6_final.odb`. The run of ccc6781 then missed hold on crossings between `clk_ctrl` and `clk` (-0.043 ns at ff), which
+commit c628c0e repairs with 0.1 ns more margin in the ECO's hold round at ff. The run of c628c0e had not ended when
+this was written (`runs/signoff.rst`, seventeenth run), so the current commit has no ended sign-off run, and its
+`make` builds another database than the recorded one.
+
 The age monitor keeps two bits per queue beyond the requirements' "two flags per queue": a closed-frame count up to
 three and an aged-frame flag, so that a picked queue stays in the scheduler's requests while it holds a frame that no
 pick has taken (DR-22, `doc/plan.rst`, memories).
@@ -48,6 +56,8 @@ rest on the SRAMs use the macros' typical Liberty view, derated by 10%, and are 
 
 ## Open
 
+- The current commit (c628c0e and later) has no ended sign-off run, and the recorded database of 50c587e cannot be
+  rebuilt exactly (`signoff/pending`, `rebuild`).
 - `check-rc` misses its long-net part, and its row stands in `signoff/pending` with the figure and the cause: the
   per-layer fit balances each layer's short nets, which the global route reads at 1.82 times their extraction, against
   its long nets, which it reads at 0.92 to 0.95 times, and no per-layer fit and no smaller gcell passed
