@@ -9,9 +9,10 @@ ends. This document is for the engineer who places the block in the chip. The po
 specified in the interface document.
 
 The die size, pin positions and supply straps below are those of the current floorplan. The timing, IR drop and view
-figures come from the sixteenth sign-off run (``runs/signoff.rst``, sixteenth run), a whole ``make signoff`` of commit
-50c587e, unless another run is named. The ``signoff`` command gave SIGNOFF PASS on it; the project's ``check-rc``
-missed its long-net part, so the block is not signed off under the specification's rule (README). The views were built
+figures come from the sixteenth sign-off run (``runs/signoff.rst``, sixteenth run), ``make signoff`` of commit 50c587e
+on the routed stages of the whole run of cc3c911, unless another run is named. The ``signoff`` command gave SIGNOFF PASS
+on it; the project's ``check-rc`` missed its long-net part, so the block is not signed off under the specification's
+rule (README). The views were built
 from that run's database by ``make handoff`` at commit 7b078f7, which changed only the Makefile's default for
 ``SIGNOFF_OUT``. Figures that rest on the SRAMs use their typical view and are estimates.
 
@@ -57,27 +58,28 @@ are not part of the project. The SDC views name no such pin. Each port delay the
 the corner added (inputs) or taken off (outputs), early for ``-min`` and late for ``-max``, and the file's header gives
 the figures. For ``clk_ctrl`` the arrival counts from the output of the control clock gate, where the SDC defines that
 clock. The views need neither those procedures nor any file outside the project. On the recorded database and the
-sign-off extraction, each port's worst setup and hold slack with each of the four views equals its slack with the
-committed SDC to within 0.1 ps, the rounding of the views' four decimals. That comparison was made once, when the views
-were written, and no make target repeats it.
+sign-off extraction, each port's worst setup and hold slack with each of the four views equalled its slack with the
+committed SDC to within 0.1 ps, the rounding of the views' four decimals. That comparison was made once, on the views of
+the fourteenth sign-off run when they were written; it was not repeated on the views handed off, and no make target
+repeats it.
 
-.. list-table:: Clock arrivals folded into the SDC views (early and late, ns)
+.. list-table:: Clock arrivals folded into the SDC views of the sixteenth run (early and late, ns)
    :header-rows: 1
 
    * - View
      - ``clk``
      - ``clk_ctrl``, after the gate
    * - ``func``, ss
-     - 3.1598, 3.4924
-     - 2.5790, 2.8505
+     - 3.0721, 3.3955
+     - 2.5065, 2.7704
    * - ``func``, ff
-     - 1.1567, 1.2785
-     - 0.9201, 1.0170
+     - 1.1288, 1.2476
+     - 0.8958, 0.9901
    * - ``shift``, ss
-     - 3.1383, 3.4687
+     - 3.0500, 3.3711
      -
    * - ``shift``, ff
-     - 1.1452, 1.2658
+     - 1.1164, 1.2339
      -
 
 Pins
@@ -116,8 +118,8 @@ the southwest corner, where the plan puts the chip's clock generator, and the bl
 beside it.
 
 Each signal pin in the abstract carries the gate and diffusion areas of the cells on its net inside the block, taken from
-the kit's cell LEF. Most inputs have 0.126 um2 of gate (one ``buf_2``), ``clk`` has 1.259 um2, and
-``s_axi_wdata[9]`` has the most, 2.300 um2 of gate and 2.174 um2 of diode diffusion. Every output has the 0.446 um2 of
+the kit's cell LEF. In the sixteenth run's abstract most inputs have 0.126 um2 of gate (one ``buf_2``), ``clk`` has
+the most, 1.259 um2, and ``fab_ready`` the most diode diffusion, 0.435 um2. Every output has the 0.446 um2 of
 diffusion of its output buffer, and the unread inputs have none.
 The abstract that OpenROAD writes has none, so the chip's antenna check would otherwise not see the gates behind the
 pins. The chip's router repairs the antennas of its own wires to the pins.
@@ -442,7 +444,7 @@ Scan
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - chain i runs from ``scan_in[i]`` to ``scan_out[i]``
 
-The block has 8 chains of 520 to 521 flops, stitched by placement. Shift runs at up to 25 MHz with ``test_mode`` and
+The block has 8 chains of 470 to 471 flops, stitched by placement. Shift runs at up to 25 MHz with ``test_mode`` and
 ``scan_en`` high and 40% of the 40 ns period outside the block on every port. ``scan-shift`` passed a pattern through every
 chain of the recorded run's final netlist in exactly its length. Both test inputs must be low in functional operation,
 where the functional SDC holds them at 0.

@@ -44,8 +44,8 @@ at ss and ff. ``make handoff-readback`` reads them back. The integration notes d
 Figures of the last recorded run
 --------------------------------
 
-The recorded run is the sixteenth (``runs/signoff.rst``): a whole ``make signoff`` of commit 50c587e in a fresh
-clone, with technology set-up 1.1. The ``signoff`` command gave SIGNOFF PASS (29 checks passed); the project's own
+The recorded run is the sixteenth (``runs/signoff.rst``): ``make signoff`` of commit 50c587e on the routed stages of
+the whole run of cc3c911, with technology set-up 1.1. The ``signoff`` command gave SIGNOFF PASS (29 checks passed); the project's own
 checks passed but ``check-rc``, whose long-net part stands in ``signoff/pending``, so the block is not signed off under
 the specification's rule. The hand-off views were built from this run's database and read back. Figures that rest on
 the SRAMs use their typical view derated by 10% and are estimates.
@@ -91,7 +91,7 @@ The project's own checks on that database: ``scan-shift``, ``xcheck``, ``check-c
 Pending
 -------
 
-``signoff/pending`` holds one row, the project's own ``check_rc``.
+``signoff/pending`` holds two rows: the project's own ``check_rc``, and ``rebuild``.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +109,11 @@ Pending
        (``runs/rc_correlation.txt``). Of two more attempts on the fourteenth run, smaller global-route cells reached
        68.5% and 70.9% against a control of 63.5% and 66.0%, and a fit on the long nets alone 86.1% and 87.9% with
        met1 15% over (``runs/rc_attempts.rst``).
+   * - ``rebuild``
+     - the recorded database (sixteenth run, commit 50c587e) is not rebuilt by a clean checkout of any commit
+     - That commit's clock tree stage took its taps for balancing in the order of the pin handles' addresses, so a clean
+       rebuild of the same flow wrote another clock tree. The current flow walks the pins by name, and its own run has
+       not ended (``runs/signoff.rst``, seventeenth run).
 
 Known weaknesses
 ----------------

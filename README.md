@@ -9,8 +9,8 @@ is one flat sky130hd block at 75 MHz with six OpenRAM macros, built with our own
 
 ## Status
 
-The recorded sign-off run is the sixteenth (`runs/signoff.rst`): a whole `make signoff SIGNOFF_FLAGS=--record` of
-commit 50c587e in a fresh clone, at 8 threads. The `signoff` command gave SIGNOFF PASS (29 checks passed, the rest not
+The recorded sign-off run is the sixteenth (`runs/signoff.rst`): `make signoff SIGNOFF_FLAGS=--record` of commit
+50c587e on the routed stages of the whole run of cc3c911, at 8 threads. The `signoff` command gave SIGNOFF PASS (29 checks passed, the rest not
 applicable), and the project's own `xcheck`, `scan-shift`, `check-clock` and `check-margins` passed. `check-rc` missed
 its long-net part (70.3% of nets over 100 um within 15% at ss, against 90%) after three different attempts, and stands
 in `signoff/pending` with its figure and cause. The specification signs the block off only when those scripts pass
