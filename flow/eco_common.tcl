@@ -31,8 +31,14 @@ set eco_antenna_margin 10
 set eco_route_passes 64
 set eco_route_attempts 2
 set eco_route_last_passes 64
-# Rounds that move the cells under markers left after the routes.
+# Routes run again after a detailed route that left a net's wire in pieces (DRT-0206), each time without the wires of
+# the nets that it named.
+set eco_route_breaks 3
+# Rounds that move the cells under markers left after the routes, and how far (um) beyond a marker such a cell may
+# reach. In the first antenna round of the ECO of commit c628c0e a met2 short between two signal nets stayed over a tap
+# cell, 0.16 um from the cells on either side, through both attempts of the route.
 set eco_mend_rounds 2
+set eco_mend_margin 0.5
 # Nets whose guides reach within this many um of a marker left by an attempt are torn up for the next one.
 set eco_tear_margin 2.0
 
@@ -225,7 +231,7 @@ proc net_guides {} {
 # On the first frame-count run a short between cfg_frame_size[10] and a clock leaf net stayed on a hold buffer's pin
 # through both attempts of the route.
 proc mend_markers {guides} {
-    global run eco_mend_rounds
+    global run eco_mend_rounds eco_mend_margin
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
@@ -235,8 +241,9 @@ proc mend_markers {guides} {
         set boxes {}
         foreach {all x1 y1 x2 y2} [regexp -all -inline \
                 {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text] {
-            lappend boxes [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] \
-                [expr {round($y2 * $dbu)}]]
+            lappend boxes [list [expr {round(($x1 - $eco_mend_margin) * $dbu)}] \
+                [expr {round(($y1 - $eco_mend_margin) * $dbu)}] [expr {round(($x2 + $eco_mend_margin) * $dbu)}] \
+                [expr {round(($y2 + $eco_mend_margin) * $dbu)}]]
         }
         if {![llength $boxes]} {
             return
@@ -300,6 +307,43 @@ proc marker_nets {report} {
     return [dict keys $nets]
 }
 
+# A detailed route that ends on a net whose wire it left in pieces stops with DRT-0206, after writing its wires to the
+# database. In the first antenna round of the ECO of commit c628c0e it broke scan_in[0], which that round had not
+# changed, in its fourth pass. The router names such nets only on its standard output, which the flow writes to the
+# stage's log: each net named there loses its wire and keeps its guides, and the route runs again, up to
+# eco_route_breaks times. Where the output is no file, or names no net, the error stands.
+proc eco_detailed_route {report passes} {
+    global eco_route_breaks
+    set block [ord::get_db_block]
+    set log ""
+    catch {set log [file normalize [file readlink /proc/self/fd/1]]}
+    for {set break 0} {1} {incr break} {
+        set offset [expr {$log ne "" && [file isfile $log] ? [file size $log] : -1}]
+        if {![catch {detailed_route -output_drc $report -droute_end_iter $passes -verbose 1} message options]} {
+            return
+        }
+        if {![string match *DRT-0206* $message] || $offset < 0 || $break >= $eco_route_breaks} {
+            return -options $options $message
+        }
+        flush stdout
+        set channel [open $log]
+        seek $channel $offset
+        set text [read $channel]
+        close $channel
+        set names [lsort -unique [lmap {all name} [regexp -all -inline -line {checkConnectivity break, net (\S+)$} $text] \
+            {set name}]]
+        set nets [lmap name $names {$block findNet $name}]
+        if {![llength $nets] || "NULL" in $nets} {
+            return -options $options $message
+        }
+        foreach net $nets {
+            reroute_net $net
+        }
+        puts "detailed route stopped on the broken wire of [join $names {, }]: those nets lose their wires and the\
+            route runs again"
+    }
+}
+
 # Each attempt runs a set of passes. Where markers are left, every net whose guides from before the round reach within
 # a margin of a marker loses its wire, so that the next attempt routes the spot afresh; torn-up nets without guides
 # take back their guides, or their pins' box. The last attempt runs up to the full count of passes.
@@ -311,7 +355,7 @@ proc route_until_clean {guides} {
     set report $run/reports/eco_route_drc.rpt
     for {set attempt 1} {1} {incr attempt} {
         set passes [expr {$attempt == $eco_route_attempts ? $eco_route_last_passes : $eco_route_passes}]
-        detailed_route -output_drc $report -droute_end_iter $passes -verbose 1
+        eco_detailed_route $report $passes
         set names [marker_nets $report]
         if {![llength $names] || $attempt == $eco_route_attempts} {
             break
