@@ -800,7 +800,7 @@ clocks.
      - ``signoff.rst``, seventeenth run
    * - same clone, crossings' hold margin in the ECO's round at ff (c628c0e)
      - 3
-     - ECO antenna round (not ended)
+     - ECO antenna round (stopped: DRT-0206, the route broke ``scan_in[0]``)
      -
      -
      - crossings +0.066 with the margin after the round at ff
