@@ -99,9 +99,14 @@ $(RUN)/6_1_eco.odb: $(RUN)/5_route.odb $(RUN)/parasitics/5_route/ss.spef flow/ec
 		$(FLOW_COMMON)
 	$(OPENROAD) flow/eco_hold.tcl > $(RUN)/logs/6_1_eco.log 2>&1 || (tail -20 $(RUN)/logs/6_1_eco.log; exit 1)
 
-$(RUN)/6_final.odb: $(RUN)/6_1_eco.odb $(RUN)/parasitics/5_route/ss.spef flow/eco.tcl flow/eco_common.tcl \
-		$(FLOW_COMMON)
-	$(OPENROAD) flow/eco.tcl > $(RUN)/logs/6_final.log 2>&1 || (tail -20 $(RUN)/logs/6_final.log; exit 1)
+# Where the ECO's route leaves markers, eco.tcl writes 6_final_failed.odb and stops, and eco_finish.tcl routes and
+# mends that database in a new session.
+$(RUN)/6_final.odb: $(RUN)/6_1_eco.odb $(RUN)/parasitics/5_route/ss.spef flow/eco.tcl flow/eco_finish.tcl \
+		flow/eco_common.tcl $(FLOW_COMMON)
+	rm -f $(RUN)/6_final_failed.odb $(RUN)/logs/6_final_finish.log
+	$(OPENROAD) flow/eco.tcl > $(RUN)/logs/6_final.log 2>&1 || (test -f $(RUN)/6_final_failed.odb \
+		&& $(OPENROAD) flow/eco_finish.tcl > $(RUN)/logs/6_final_finish.log 2>&1) \
+		|| (tail -20 $(RUN)/logs/6_final.log; tail -20 $(RUN)/logs/6_final_finish.log; exit 1)
 
 $(RUN)/6_final.gds: $(RUN)/6_final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd design=$(RUN)/6_final.def -rd lefs="$(PICTURE_LEFS)" \
