@@ -44,9 +44,8 @@ at ss and ff. ``make handoff-readback`` reads them back. The integration notes d
 Figures of the last recorded run
 --------------------------------
 
-The recorded run is the sixteenth (``runs/signoff.rst``): ``make signoff`` of commit 50c587e on the routed stages of
-the whole run of cc3c911, with technology set-up 1.1. The ``signoff`` command gave SIGNOFF PASS (29 checks passed); the project's own
-checks passed but ``check-rc``, whose long-net part stands in ``signoff/pending``, so the block is not signed off under
+The recorded run is the eighteenth (``runs/signoff.rst``): ``make signoff`` of commit f429c94, with technology set-up
+1.1. The ``signoff`` command gave SIGNOFF PASS (29 checks passed); the project's own checks passed but ``check-rc``, whose long-net part stands in ``signoff/pending``, so the block is not signed off under
 the specification's rule. The hand-off views were built from this run's database and read back. Figures that rest on
 the SRAMs use their typical view derated by 10% and are estimates.
 
@@ -55,10 +54,10 @@ the SRAMs use their typical view derated by 10% and are estimates.
 
    * - Target
      - Specification
-     - Sixteenth run (50c587e)
+     - Eighteenth run (f429c94)
    * - core clock, setup and hold
      - 75 MHz at ss, 1.60 V, 100 C; hold at every corner
-     - setup +0.106 ns at ss, hold +0.020 ns at ff, both modes, every corner
+     - setup +0.242 ns at ss, hold +0.102 ns at ff and +0.195 ns at tt, both modes, every corner
    * - cycles per enqueue and per release, sustained
      - at most 2.0 each
      - 2.000 and 2.000; 2.000 cycles per frame at frame size 1 for one queue, two queues of one class and two queues
@@ -68,7 +67,7 @@ the SRAMs use their typical view derated by 10% and are estimates.
      - 6
    * - clock insertion delay and skew at ss
      - at most 3.5 ns and 0.6 ns
-     - 3.377 ns and 0.539 ns (``check-clock``); clock pin slew 138.6 ps at tt
+     - 3.417 ns and 0.571 ns (``check-clock``); clock pin slew 137.1 ps at tt
    * - static IR drop, SRAMs at 4 mW
      - at most 2% per rail
      - 0.116% on ``VPWR``, 0.124% on ``VGND`` at 70.1 mW
@@ -77,13 +76,13 @@ the SRAMs use their typical view derated by 10% and are estimates.
      - 46.2%, 2037.34 x 1199.52 um (1.70:1)
    * - net capacitance at global route against extraction
      - within 5% per layer; within 15% for 90% of nets over 100 um
-     - every layer within 0.8%, met; 70.3% (ss) and 71.6% (ff) within 15%, missed
+     - every layer within 0.7%, met; 70.4% (ss) and 72.3% (ff) within 15%, missed
    * - DRC, LVS, antennas, slew, capacitance
      - clean
-     - clean; worst slew 0.737 ns, worst capacitance 21.36 fF against 27.56 fF
+     - clean; worst slew 0.740 ns, worst capacitance 24.54 fF against 27.56 fF
    * - stage margins
      - each stage less its margin no more optimistic than sign-off
-     - met, the global route stage closest by 0.094 ns (``check-margins``)
+     - met, the global route stage closest by 0.228 ns (``check-margins``)
 
 The project's own checks on that database: ``scan-shift``, ``xcheck``, ``check-clock`` and ``check-margins`` passed, and
 ``check-rc`` failed on its long-net part.
@@ -91,7 +90,7 @@ The project's own checks on that database: ``scan-shift``, ``xcheck``, ``check-c
 Pending
 -------
 
-``signoff/pending`` holds two rows: the project's own ``check_rc``, and ``rebuild``.
+``signoff/pending`` holds one row, the project's own ``check_rc``.
 
 .. list-table::
    :header-rows: 1
@@ -100,27 +99,26 @@ Pending
      - Figure
      - Cause
    * - ``check_rc``
-     - every layer within 0.8% of its extraction; 70.3% of the 4,643 nets over 100 um within 15% at ss and 71.6% at ff,
-       against 90% (the route of the sixteenth run)
+     - every layer within 0.7% of its extraction; 70.4% of the 4,644 nets over 100 um within 15% at ss and 72.3% at ff,
+       against 90% (the route of the eighteenth run)
      - The global route reads nets under 10 um of routed wire at 1.82 times their extraction and nets over 100 um at
-       0.92 to 0.95 times. The per-layer fit brings each layer's average to one, which its many short nets dominate, so
-       it lowers the long nets (median 0.929, those mostly on met1 0.85); one factor on every layer would bring at most
-       76.7% of them within 15%. No per-layer fit passes both parts of the target on this block
+       0.92 to 0.94 times. The per-layer fit brings each layer's average to one, which its many short nets dominate, so
+       it lowers the long nets (median 0.931, those mostly on met1 0.85); one factor on every layer would bring at most
+       76.2% of them within 15%. No per-layer fit passes both parts of the target on this block
        (``runs/rc_correlation.txt``). Of two more attempts on the fourteenth run, smaller global-route cells reached
        68.5% and 70.9% against a control of 63.5% and 66.0%, and a fit on the long nets alone 86.1% and 87.9% with
        met1 15% over (``runs/rc_attempts.rst``).
-   * - ``rebuild``
-     - the recorded database (sixteenth run, commit 50c587e) is not rebuilt by a clean checkout of any commit
-     - That commit's clock tree stage took its taps for balancing in the order of the pin handles' addresses, so a clean
-       rebuild of the same flow wrote another clock tree. The current flow walks the pins by name, and its own run has
-       not ended (``runs/signoff.rst``, seventeenth run).
 
 Known weaknesses
 ----------------
 
-- The thinnest margins of the sixteenth run: hold at +0.020 ns at ff, setup at +0.106 ns, the worst slew at 0.737 ns
-  against 0.75 ns (an SRAM address pin), the clock skew at 0.539 ns against 0.6 ns and the clock pin slew at 138.6 ps
-  against 150 ps at tt.
+- The thinnest margins of the eighteenth run: the worst slew at 0.740 ns against 0.75 ns (an SRAM address pin), the
+  clock skew at 0.571 ns against 0.6 ns, the clock pin slew at 137.1 ps against 150 ps at tt, and hold at +0.102 ns at
+  ff.
+- The ECO's route can stop on a router fault (DRT-0206, a net that the route left in pieces), after which the router's
+  copy of the design no longer matches the database. The flow routes the named nets again, finishes the route in a new
+  session and routes again there the clock nets that the ECO moved onto met1 (``flow/eco_finish.tcl``). The cause
+  inside the router was not traced.
 - SRAM timing rests on the macros' typical view, derated by 10%. The half-cycle descriptor chase reads on port 1, and
   two of its address bits lie on the macro's far edge, so each chase hop routes them up a side channel (R3-4). Port 0
   faces away from the band, and each of its inputs driven by logic passes two fixed buffers on the way (218 inputs).
@@ -130,7 +128,7 @@ Known weaknesses
   layout parasitics, wrote correctly at every corner tried (R3-3). Monte Carlo was not run.
 - The age monitor keeps two bits per queue beyond the requirements' two flags (a closed-frame count up to three and an
   aged-frame flag in place of ``ready``), 2,048 bits at 4 classes against 1,792 (DR-22).
-- One mutant of the current draw survives (29 of 30 caught in the sixteenth run), and a change outside the draw cannot
+- One mutant of the current draw survives (29 of 30 caught in the eighteenth run), and a change outside the draw cannot
   be caught. The survivor changes the reset of ``stat_ack``, which no port shows while ``ctrl_phase`` runs, as the
   interface requires. An earlier draw also left one that sets the release's ``rd_pick_valid`` during reset, whose
   readers are ignored while the core initializes. The chase term of ``list_read_done`` never decides
@@ -152,9 +150,6 @@ Not run
 -------
 
 - The release run itself: ``make signoff`` from a clean checkout of the release commit and ``signoff run --release``.
-- No sign-off run of the current commit has ended. Its flow orders the clock tree stage's tap balance by pin name and
-  gives the crossings more hold margin in the ECO, so its ``make`` builds another database than the recorded one, which
-  cannot be rebuilt exactly (``signoff/pending``, ``rebuild``; ``runs/signoff.rst``, seventeenth run).
 - Power and IR drop were analysed at tt on the testbench's sustained workload only, with activity from a simulation
   without cell delays.
 - The read-back of the hand-off views reads the abstract, the timing models and the netlists' ports. It does not read the

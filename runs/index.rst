@@ -808,4 +808,25 @@ clocks.
      -
      -
      - ``signoff.rst``, seventeenth run
+   * - ECO route in a new session, stages to the route from the ccc6781 checkout; finish without its clock step
+       (84b6472)
+     - 3
+     - sign-off (electrical FAIL: 0.9245 ns slew on a clock trunk that the ECO's route moved onto met1)
+     - +0.187 at sign-off
+     - 0.000
+     - met (slack passed)
+     - none
+     - DRC and LVS clean
+     -
+     - ``signoff.rst``, eighteenth run
+   * - the same with the clock trunks routed again (f429c94), the recorded one
+     - 3
+     - sign-off: SIGNOFF PASS, 29 passed; own checks pass but ``check-rc`` (long nets)
+     - +0.242 at sign-off
+     - 0.000
+     - +0.102 (ff), +0.195 (tt)
+     - none
+     - DRC, LVS and antennas clean
+     - 291,468
+     - ``signoff.rst``, eighteenth run
 

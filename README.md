@@ -9,23 +9,16 @@ is one flat sky130hd block at 75 MHz with six OpenRAM macros, built with our own
 
 ## Status
 
-The recorded sign-off run is the sixteenth (`runs/signoff.rst`): `make signoff SIGNOFF_FLAGS=--record` of commit
-50c587e on the routed stages of the whole run of cc3c911, at 8 threads. The `signoff` command gave SIGNOFF PASS (29 checks passed, the rest not
-applicable), and the project's own `xcheck`, `scan-shift`, `check-clock` and `check-margins` passed. `check-rc` missed
-its long-net part (70.3% of nets over 100 um within 15% at ss, against 90%) after three different attempts, and stands
-in `signoff/pending` with its figure and cause. The specification signs the block off only when those scripts pass
-too, so the block is **not signed off**: the hand-off views and the release go on from this run's database.
+The recorded sign-off run is the eighteenth (`runs/signoff.rst`): `make signoff SIGNOFF_FLAGS=--record` of commit
+f429c94 at 8 threads. A clean checkout built the same `6_final.odb` (SHA-256) with `make`. The `signoff` command gave
+SIGNOFF PASS (29 checks passed, the rest not applicable), and the project's own `xcheck`, `scan-shift`, `check-clock`
+and `check-margins` passed. `check-rc` missed its long-net part (70.4% of nets over 100 um within 15% at ss, against
+90%) after three different attempts, and stands in `signoff/pending` with its figure and cause. The specification signs
+the block off only when those scripts pass too, so the block is **not signed off**: the hand-off views and the release
+go on from this run's database.
 
 The hand-off views (`make handoff`) were built from that database and read back (`make handoff-readback`,
 `doc/integration.rst`).
-
-The recorded database cannot be rebuilt exactly. The clock tree stage of 50c587e took its taps for balancing in the
-order of the pin handles' addresses, so a clean rebuild of the same flow (18d382a) wrote another clock tree. Since
-commit ccc6781 the stage walks the pins by name, and two clean checkouts of it wrote the same databases through
-`6_final.odb`. The run of ccc6781 then missed hold on crossings between `clk_ctrl` and `clk` (-0.043 ns at ff), which
-commit c628c0e repairs with 0.1 ns more margin in the ECO's hold round at ff. The run of c628c0e had not ended when
-this was written (`runs/signoff.rst`, seventeenth run), so the current commit has no ended sign-off run, and its
-`make` builds another database than the recorded one.
 
 The age monitor keeps two bits per queue beyond the requirements' "two flags per queue": a closed-frame count up to
 three and an aged-frame flag, so that a picked queue stays in the scheduler's requests while it holds a frame that no
@@ -37,39 +30,41 @@ not need them.
 
 ## Targets and results
 
-Results are those of the sixteenth run (commit 50c587e, `runs/signoff.rst`) unless the row says otherwise. Figures that
-rest on the SRAMs use the macros' typical Liberty view, derated by 10%, and are estimates.
+Results are those of the eighteenth run (commit f429c94, `runs/signoff.rst`) unless the row says otherwise. Figures
+that rest on the SRAMs use the macros' typical Liberty view, derated by 10%, and are estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 75 MHz at ss, 1.60 V, 100 C; hold also at ff | setup +0.106 ns (ss, `func`), hold +0.020 ns (ff) | sixteenth run, 50c587e |
-| Port budgets | descriptor in 5.3 ns, fabric out 6.7 ns, credit in 7.3 ns, AXI 40% | met in `func` and `shift` at every corner | sixteenth run, 50c587e |
-| Sustained rate | one descriptor in and one out per cell time | 2.000 cycles per enqueue and 2.000 per released descriptor (`workload`, about four descriptors a frame); at frame size 1, 2.000 cycles per frame for one queue (`credit`), two queues of one class in turn on one bank (`same_bank`) and two queues of different classes in turn (`same_bank`, four pairs, at most 6 descriptors waiting) | testbench in the sixteenth run, 50c587e |
-| Release latency | at most 7 cycles from eligibility | 6 | testbench in the sixteenth run, 50c587e |
-| Clock insertion delay, skew | at most 3.5 ns and 0.6 ns at ss | 3.377 ns, 0.539 ns (clock pin slew 138.6 ps at tt) | `check-clock`, sixteenth run, 50c587e |
-| Starting utilization, outline | 45%, about 1.6:1 | 46.2%, die 2037.34 x 1199.52 um (2,443,830 um2, 1.70:1) | floorplan of the sixteenth run, cc3c911 |
-| Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.116% on VPWR, 0.124% on VGND at 70.1 mW | sixteenth run, 50c587e |
-| Net capacitance, global route against extraction | within 5% per layer, and 15% for 90% of nets over 100 um | every layer within 0.8% (met); 70.3% (ss) and 71.6% (ff) of long nets within 15%: missed | `check-rc`, route of cc3c911 (shared by the sixteenth run); attempts in `runs/rc_attempts.rst` |
-| Instances | about 35,000 | 27,175 synthesized cells; 34,208 placed cells | sixteenth run, 50c587e |
-| DRC, LVS, antennas, slew | clean | DRC and LVS clean, no antenna net, no slew or capacitance miss (worst 0.737 ns, 21.36 fF) | sixteenth run, 50c587e |
-| Scan | full scan, 8 chains | 8 chains of 470 to 471 flops shift through | `scan-shift`, sixteenth run, 50c587e |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C; hold also at ff | setup +0.242 ns (ss, `func`), hold +0.102 ns (ff), +0.195 ns (tt) | eighteenth run, f429c94 |
+| Port budgets | descriptor in 5.3 ns, fabric out 6.7 ns, credit in 7.3 ns, AXI 40% | met in `func` and `shift` at every corner | eighteenth run, f429c94 |
+| Sustained rate | one descriptor in and one out per cell time | 2.000 cycles per enqueue and 2.000 per released descriptor (`workload`, about four descriptors a frame); at frame size 1, 2.000 cycles per frame for one queue (`credit`), two queues of one class in turn on one bank (`same_bank`) and two queues of different classes in turn (`same_bank`, four pairs, at most 6 descriptors waiting) | testbench in the eighteenth run, f429c94 |
+| Release latency | at most 7 cycles from eligibility | 6 | testbench in the eighteenth run, f429c94 |
+| Clock insertion delay, skew | at most 3.5 ns and 0.6 ns at ss | 3.417 ns, 0.571 ns (clock pin slew 137.1 ps at tt) | `check-clock`, eighteenth run, f429c94 |
+| Starting utilization, outline | 45%, about 1.6:1 | 46.2%, die 2037.34 x 1199.52 um (2,443,830 um2, 1.70:1) | floorplan of the eighteenth run |
+| Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.116% on VPWR, 0.124% on VGND at 70.1 mW | eighteenth run, f429c94 |
+| Net capacitance, global route against extraction | within 5% per layer, and 15% for 90% of nets over 100 um | every layer within 0.7% (met); 70.4% (ss) and 72.3% (ff) of long nets within 15%: missed | `check-rc`, eighteenth run; attempts in `runs/rc_attempts.rst` |
+| Instances | about 35,000 | 27,175 synthesized cells; 34,242 placed cells | eighteenth run, f429c94 |
+| DRC, LVS, antennas, slew | clean | DRC and LVS clean, no antenna net, no slew or capacitance miss (worst 0.740 ns, 24.54 fF) | eighteenth run, f429c94 |
+| Scan | full scan, 8 chains | 8 chains of 470 to 471 flops shift through | `scan-shift`, eighteenth run, f429c94 |
 
 ## Open
 
-- The current commit (c628c0e and later) has no ended sign-off run, and the recorded database of 50c587e cannot be
-  rebuilt exactly (`signoff/pending`, `rebuild`).
+- The ECO's route can stop on a router fault (DRT-0206) and leave the router's copy of the design unlike the database;
+  the flow routes the named nets again and finishes the route in a new session (`flow/eco_finish.tcl`), which also
+  routes again the clock nets that the ECO moved onto met1. The cause inside the router was not traced.
 - `check-rc` misses its long-net part, and its row stands in `signoff/pending` with the figure and the cause: the
   per-layer fit balances each layer's short nets, which the global route reads at 1.82 times their extraction, against
   its long nets, which it reads at 0.92 to 0.95 times, and no per-layer fit and no smaller gcell passed
-  (`runs/rc_attempts.rst`). The share fell from 72.7% with set-up 1.0 to 70.3% once the per-layer part was met.
-- Hold at ff is met by 0.020 ns on the sixteenth run, the thinnest margin of the run.
+  (`runs/rc_attempts.rst`). The share fell from 72.7% with set-up 1.0 to 70.4% once the per-layer part was met.
+- The thinnest margins of the eighteenth run: the worst slew 0.740 ns against 0.75 ns (an SRAM address pin), the clock
+  skew 0.571 ns against 0.6 ns and the clock pin slew 137.1 ps against 150 ps.
 - The design relies on a port-0 write completing while port 1 reads the same word (R3-3). The pipeline model still
   describes the write buffer (R3-6), and neither model reaches two holds on one queue (`doc/models.rst`).
 - The testbench's reference model keeps only one earlier `CREDIT_LIMIT` per destination and predicts closed-limit
   drops from its own pending list, so traffic that writes a limit twice while a frame is in flight, or that arrives at
   the closed-frame limit while a release lowers the count, can be reported as a fault of the design
   (`doc/design_review.rst`, review of the frame-count holds).
-- One mutant of the current draw survives (29 of 30 caught in the sixteenth run): the reset of `stat_ack`, which no
+- One mutant of the current draw survives (29 of 30 caught in the eighteenth run): the reset of `stat_ack`, which no
   port reads while `ctrl_phase` runs. An earlier draw also left the reset value of the release's `rd_pick_valid`, whose
   readers are ignored while the core initializes. SRAM timing rests on the typical view, derated.
 - The release run of version 1.0 has not been made (`doc/release_notes.rst`).
