@@ -36,6 +36,10 @@ placement with their checks and self-tests, and ``signoff --early`` on the place
      - 11 min 34 s
      - passed
      - fresh clone, empty ``HOME``, machine otherwise idle
+   * - 6a3b568
+     - 10 min 20 s
+     - passed (the log ends without an error; the exit status was not captured)
+     - fresh clone, empty ``HOME``, while a clean checkout streamed its GDS
 
 In the run at 3517ba0 the function run's bench, coverage and mutants took 42 s, 44 s and 79 s by their own report;
 the other steps were not timed one by one.
