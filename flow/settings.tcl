@@ -10,7 +10,8 @@ set func_sdc constraints/func.sdc
 set kit $::env(PDK_ROOT)/sky130A
 set cell_prefix sky130_fd_sc_hd__
 set technology_lef $kit/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lefs [list $kit/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $kit/libs.ref/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef]
+# The set-up's copy of the cell LEF gives the diode cell no gate area.
+set cell_lefs [list $::env(TECH)/sky130_fd_sc_hd.lef $kit/libs.ref/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef]
 set corner_liberty [dict create \
     ss $kit/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     ff $kit/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]

@@ -1,6 +1,6 @@
 # Technology set-up from the installed sky130A kit, written into the folder given as the only argument
 
-set tech_version "1.1"
+set tech_version "1.2"
 set output [lindex $argv 0]
 file mkdir $output
 
@@ -168,5 +168,34 @@ foreach macro {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512
     regsub -all {(\n\s*)(DIRECTION INPUT ;)} $lef "\\1\\2\\1ANTENNAGATEAREA 0.06 ;" lef
     write_text $output/$macro.lef "$header$lef"
 }
+
+# cell LEF for the flow
+# The kit's diode cell gives its pin a gate area equal to its diffusion, though the diode has no gate. With that area
+# counted, each diode divided the ratio that check_antennas read, and nets that the repair had given 11 to 14 diodes
+# passed there while their gates stood over the rule in the GDS. The copy drops the gate area of every antenna cell's
+# pin, and stops where any other input pin has none.
+set lef [read_text $cell_library/lef/sky130_fd_sc_hd.lef]
+set copy ""
+set position 0
+foreach {range name} [regexp -all -indices -inline {\nMACRO (\S+)} $lef] {
+    set start [lindex $range 0]
+    set name [string range $lef {*}$name]
+    set stop [string first "\nEND $name" $lef $start]
+    set macro [string range $lef $start $stop]
+    if {[regexp {CLASS CORE ANTENNACELL} $macro]} {
+        regsub -all {\n\s*ANTENNAGATEAREA [0-9.]+ ;} $macro "" macro
+    } else {
+        foreach {pin pin_name} [regexp -all -inline {PIN (\S+)\s.*?END \1} $macro] {
+            if {[regexp {DIRECTION INPUT} $pin] && ![regexp {USE (POWER|GROUND)} $pin]
+                    && ![regexp {ANTENNAGATEAREA} $pin]} {
+                error "input pin $name/$pin_name has no antenna gate area"
+            }
+        }
+    }
+    append copy [string range $lef $position [expr {$start - 1}]] $macro
+    set position [expr {$stop + 1}]
+}
+append copy [string range $lef $position end]
+write_text $output/sky130_fd_sc_hd.lef "$header$copy"
 
 puts "$version written to $output"
