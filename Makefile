@@ -20,13 +20,14 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl $(TECH)/version.txt
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 VIEWS ?= $(BUILD)/views
-PICTURE_LEFS := $(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef \
+PICTURE_LEFS := $(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef $(abspath $(TECH))/sky130_fd_sc_hd.lef \
 	$(KIT_CELLS)/lef/sky130_ef_sc_hd.lef $(abspath $(TECH))/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 	$(abspath $(TECH))/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 .PHONY: all tech synth floorplan global_place place cts global_route route final handoff handoff-readback \
 	handoff-readback-selftest ci-flow check-stage check-floorplan \
-	check-floorplan-selftest check-chains-selftest signoff-early model clean ci function
+	check-floorplan-selftest check-chains-selftest check-antenna-views check-antenna-views-selftest signoff-early \
+	model clean ci function
 .DELETE_ON_ERROR:
 
 all: final
@@ -167,13 +168,30 @@ handoff-readback-selftest:
 # checks
 # Utilization is judged at the start of placement, before the placer's timing-driven repair adds buffers.
 ci-flow: $(RUN)/3_1_global_place.odb
-	$(MAKE) check-stage check-floorplan CHECK_DB=$(RUN)/3_1_global_place.odb START_DB=$(RUN)/2_floorplan.odb
+	$(MAKE) check-stage check-floorplan check-antenna-views CHECK_DB=$(RUN)/3_1_global_place.odb \
+		START_DB=$(RUN)/2_floorplan.odb
 
 check-stage:
 	$(OPENROAD) flow/check_stage.tcl
 
 check-floorplan:
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+check-antenna-views:
+	$(OPENROAD) scripts/check_antenna_views.tcl
+
+# The antenna view check must fail on the kit's own LEFs, whose diode pin has a gate area and whose SRAM inputs have
+# none.
+check-antenna-views-selftest:
+	mkdir -p $(RUN)/logs
+	BROKEN_DB=$(RUN)/kit_antenna_views.odb $(OPENROAD) tests/cases/kit_antenna_views.tcl \
+		> $(RUN)/logs/kit_antenna_views.log 2>&1
+	! CHECK_DB=$(RUN)/kit_antenna_views.odb $(OPENROAD) scripts/check_antenna_views.tcl \
+		> $(RUN)/logs/check_antenna_views_selftest.log 2>&1
+	grep "FAIL antenna *sky130_fd_sc_hd__diode_2/DIODE: an antenna cell's pin has a gate area" \
+		$(RUN)/logs/check_antenna_views_selftest.log
+	grep "FAIL antenna *sky130_sram_1kbyte_1rw1r_32x256_8/clk0: input pin without a gate area" \
+		$(RUN)/logs/check_antenna_views_selftest.log
 
 # The floorplan check must fail on a database with one macro mirrored.
 check-floorplan-selftest: $(CHECK_DB)
@@ -201,7 +219,7 @@ function:
 	signoff run signoff/assabet_voq.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) \
 		--out $(BUILD)/signoff_function
 
-ci: function ci-flow check-floorplan-selftest check-chains-selftest
+ci: function ci-flow check-floorplan-selftest check-chains-selftest check-antenna-views-selftest
 	signoff run signoff/assabet_voq.toml --early $(RUN)/3_1_global_place.odb -j $(NUM_THREADS) \
 		--out $(BUILD)/signoff_early
 

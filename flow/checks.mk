@@ -151,7 +151,8 @@ prove-allocation-selftest:
 	! (cd tests/formal && sby -f -d $(FORMAL)/selftest/unannounced free_list_allocation.sby unannounced)
 	grep "DONE (FAIL" $(FORMAL)/selftest/unannounced/logfile.txt
 
-check-selftests: xcheck-selftest scan-shift-selftest check-clock-selftest check-rc-selftest check-margins-selftest
+check-selftests: xcheck-selftest scan-shift-selftest check-clock-selftest check-rc-selftest check-margins-selftest \
+	check-antenna-views-selftest
 
 # Sign-off from a clean checkout: the layout, the command's whole run, then every own check.
 # The block is one flat level, so no timing across a hierarchy is left to check.
@@ -161,8 +162,9 @@ SIGNOFF_FLAGS ?=
 signoff: $(RUN)/6_final.gds
 	status=0; \
 	signoff run signoff/assabet_voq.toml $(SIGNOFF_FLAGS) || status=1; \
-	for check in xcheck scan-shift check-clock check-rc check-margins; do \
-		$(MAKE) $$check XCHECK_NETLISTS="$(RUN)/1_synth.v $(RUN)/6_final.v" CLOCK_DB=$(RUN)/6_final.odb || status=1; \
+	for check in xcheck scan-shift check-clock check-rc check-margins check-antenna-views; do \
+		$(MAKE) $$check XCHECK_NETLISTS="$(RUN)/1_synth.v $(RUN)/6_final.v" CLOCK_DB=$(RUN)/6_final.odb \
+			CHECK_DB=$(RUN)/6_final.odb || status=1; \
 	done; \
 	cp $(RUN)/reports/rc_correlation.txt runs/rc_correlation.txt || status=1; \
 	exit $$status
