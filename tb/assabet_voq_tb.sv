@@ -1790,6 +1790,19 @@ module assabet_voq_tb;
             check(response == RESPONSE_OKAY, "strobed write failed");
             expect_register(ADDRESS_TICK_DIV, shadow_tick_div, "TICK_DIV after a strobed write");
         end
+
+        // byte 0 alone over bit 8 set
+        for (int pass = 0; pass < 2; pass++) begin
+            logic [31:0] start_value = (pass == 0) ? 32'h0000_01FF : 32'h0000_FF00;
+            logic [31:0] end_value = (pass == 0) ? 32'h0000_015A : 32'h0000_FFA5;
+            write_register(ADDRESS_TICK_DIV, start_value);
+            axi_write(ADDRESS_TICK_DIV, (pass == 0) ? 32'hFFFF_FE5A : 32'h0000_00A5, 4'b0001, response,
+                      transfer_edge);
+            check(response == RESPONSE_OKAY, "write of byte 0 alone failed");
+            expect_register(ADDRESS_TICK_DIV, end_value,
+                            $sformatf("TICK_DIV after byte 0 alone over %08h", start_value));
+        end
+
         for (int lane = 0; lane < 4; lane++) begin
             axi_write(ADDRESS_CLASS + 4, 32'h3CE7_5AF1 ^ (lane << 8), 4'b0001 << lane, response, transfer_edge);
             check(response == RESPONSE_OKAY, "strobed write failed");
