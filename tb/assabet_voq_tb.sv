@@ -258,6 +258,7 @@ module assabet_voq_tb;
     int traffic_dest_low = 0;
     int traffic_dest_high = 31;
     int traffic_exclude_dest = -1;
+    int traffic_exclude_class = -1;
     int traffic_invalid_percent = 0;
     int traffic_hot_queue = -1;
     int traffic_hot_percent = 0;
@@ -278,7 +279,7 @@ module assabet_voq_tb;
                 class_index = random_below(model.num_classes);
                 dest = random_range(traffic_dest_low, traffic_dest_high);
             end
-            if (dest == traffic_exclude_dest)
+            if (dest == traffic_exclude_dest || class_index == traffic_exclude_class)
                 continue;
             if (model.predicted_closed(class_index * 32 + dest) >= traffic_guard)
                 continue;
@@ -379,8 +380,10 @@ module assabet_voq_tb;
         previous_frame_end = -1000;
         for (int q = 0; q < 256; q++)
             queue_start_edge[q] = -1000;
+
+        // Each class starts at destination 0, as if 31 had been picked last.
         for (int c = 0; c < 8; c++)
-            round_robin_last[c] = -1;
+            round_robin_last[c] = 31;
     endfunction
 
     // release latency
@@ -3299,6 +3302,78 @@ module assabet_voq_tb;
         write_register(ADDRESS_TICK_DIV, saved_tick_div);
     endtask
 
+    // Class 0 last picks destination d, and a core reset follows in traffic of the other classes. After
+    // it, class 0 frames wait at a destination above d and at one at or below d, both behind zero
+    // limits, and a control reset gives both their credit in one cycle. The round robin starts again
+    // at destination 0, so the lower destination must leave first.
+    task automatic round_robin_after_reset();
+        int last_dest = random_range(1, 30);
+        int low_dest = random_range(0, last_dest);
+        int high_dest = random_range(last_dest + 1, 31);
+        int start;
+        int class_zero [$];
+        int expected [$];
+        string name = $sformatf("class 0 after a core reset, last pick %0d, frames at %0d and %0d", last_dest,
+                                low_dest, high_dest);
+
+        set_all_classes(1000, 1);
+        fab_ready_mode = READY_RANDOM;
+        fab_ready_percent = 80;
+        traffic_exclude_class = 0;
+        traffic_on = 1;
+        wait_cycles(100);
+
+        // last pick of class 0 before the reset
+        order_seen.delete();
+        record_order = 1;
+        push_packet(0, last_dest);
+        start = core_edge;
+        while (!(last_dest inside {order_seen})) begin
+            @(core_tick);
+            if (core_edge > start + 400) begin
+                fail($sformatf("%s: the frame at %0d never left", name, last_dest));
+                break;
+            end
+        end
+        record_order = 0;
+        set_limit(low_dest, 0);
+        set_limit(high_dest, 0);
+        wait_cycles(random_range(20, 80));
+        core_reset(4);
+
+        // the higher destination closes first
+        push_packet(0, high_dest);
+        push_packet(0, low_dest);
+        start = core_edge;
+        while (model.queue_length(high_dest) == 0 || model.queue_length(low_dest) == 0) begin
+            @(core_tick);
+            if (core_edge > start + 400) begin
+                fail($sformatf("%s: frames not accepted", name));
+                break;
+            end
+        end
+        wait_cycles(40);
+        traffic_on = 0;
+        traffic_exclude_class = -1;
+        wait_source_empty();
+        fab_ready_mode = READY_ALWAYS;
+        wait_port_idle(40);
+        check(model.queue_length(high_dest) == 1 && model.queue_length(low_dest) == 1,
+              $sformatf("%s: a frame left behind a zero limit", name));
+
+        order_seen.delete();
+        record_order = 1;
+        control_reset(8);
+        wait_port_idle(40);
+        record_order = 0;
+        foreach (order_seen[i])
+            if (order_seen[i] < 32)
+                class_zero.push_back(order_seen[i]);
+        order_seen = class_zero;
+        expected = '{low_dest, high_dest};
+        expect_order(name, expected);
+    endtask
+
     task automatic test_arbitration();
         watchdog_cycles = 40000;
         set_all_classes(1000, 1);
@@ -3345,6 +3420,10 @@ module assabet_voq_tb;
         two_closed_each();
         aged_behind_closed();
         aged_behind_closed_sweep();
+        final_checks();
+
+        // round robin across a core reset
+        round_robin_after_reset();
         final_checks();
     endtask
 
