@@ -27,7 +27,7 @@ PICTURE_LEFS := $(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef $(abspath $(TECH)
 .PHONY: all tech synth floorplan global_place place cts global_route route final handoff handoff-readback \
 	handoff-readback-selftest ci-flow check-stage check-floorplan \
 	check-floorplan-selftest check-chains-selftest check-antenna-views check-antenna-views-selftest signoff-early \
-	model clean ci function
+	model clean ci function mutant-cases
 .DELETE_ON_ERROR:
 
 all: final
@@ -219,7 +219,11 @@ function:
 	signoff run signoff/assabet_voq.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) \
 		--out $(BUILD)/signoff_function
 
-ci: function ci-flow check-floorplan-selftest check-chains-selftest check-antenna-views-selftest
+# Each RTL fault kept as a patch in tests/cases must fail its testbench run, which passes on rtl/ as it is.
+mutant-cases:
+	BUILD=$(BUILD) scripts/mutant_cases.sh
+
+ci: function mutant-cases ci-flow check-floorplan-selftest check-chains-selftest check-antenna-views-selftest
 	signoff run signoff/assabet_voq.toml --early $(RUN)/3_1_global_place.odb -j $(NUM_THREADS) \
 		--out $(BUILD)/signoff_early
 
