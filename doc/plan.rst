@@ -538,7 +538,12 @@ Verification
 
 The interface document and a transaction-level reference model (``tb/voq_ref_model.sv``) come before the RTL. The
 self-checking testbench (``tb/assabet_voq_tb.sv``) was written from them, not from the RTL. Its runs are listed in the
-design review table beside the findings they cover. The sustained workload prints ``FIGURE cycles_per_enqueue`` and
+design review table beside the findings they cover. Two checks cover no finding. In ``test=arbitration``, class 0 last
+picks some destination d before a core reset in mid-traffic, and after the reset a frame at or below d must leave ahead
+of one above d when both get their credit in the same cycle, since the round robin starts at destination 0 again. In
+``test=registers``, a write of byte 0 alone must leave bit 8 and the other bytes of ``TICK_DIV`` as they were.
+``make mutant-cases`` keeps an RTL fault for each as a patch in ``tests/cases`` and shows that its run fails on the
+patched RTL and passes on the RTL as it is. The sustained workload prints ``FIGURE cycles_per_enqueue`` and
 ``FIGURE cycles_per_release`` over a steady-state window, and every run prints the largest release latency that it saw. Two
 Murphi models, described in the model document, checked the queue protocol and the queue-state pipeline before the pipeline's
 RTL was written.

@@ -81,6 +81,7 @@ verdict SIGNOFF PASS signs the block off.
 | `make final` | synthesis, floorplan, placement, clock tree, global and detailed route, extraction, the ECO and GDS into `build/flow` |
 | `make signoff` | `make final`, the whole `signoff` run, and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make check-selftests` | each own check on a bad input, where it must fail |
+| `make mutant-cases` | the two RTL faults in `tests/cases/mutant_*.patch`, each of which must fail its testbench run (in CI) |
 | `make prove-scheduler prove-contexts prove-allocation` | the scheduler's equivalence, the release contexts' and the allocation register's proofs (with `-selftest` targets) |
 | `make handoff handoff-readback` | the hand-off views of a signed-off database into `build/views`, and their read-back (`doc/integration.rst`) |
 | `make model` | the two Murphi models (needs Debian's `rumur`; outside CI) |
