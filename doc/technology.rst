@@ -3,10 +3,13 @@ Technology set-up
 
 The flow reads its technology through a small set-up that ``flow/tech/generate.tcl`` writes from the installed sky130A
 kit at build time. The set-up holds the cell list, the site and tracks, the per-layer resistance and capacitance fitted
-to this block's extraction, and run-time copies of the two SRAM views. It only removes or tightens what the kit gives,
-with one exception for the SRAMs' pin slew, given below. This document describes version 1.1, whose version line reads::
+to this block's extraction, and run-time copies of the two SRAM views and of the cell LEF. It only removes or tightens
+what the kit gives, with one exception for the SRAMs' pin slew, given below. This document describes version 1.2, whose
+version line reads::
 
-    voq-tech 1.1 sky130_fd_sc_hd 2a8fc29966 rules 9d0ec0b116
+    voq-tech 1.2 sky130_fd_sc_hd 2a8fc29966 rules 9d0ec0b116
+
+Version 1.2 differs from 1.1 only in the cell LEF copy, whose diode cell has no gate area.
 
 The stage margins, which the specification releases with the set-up, are set in ``flow/settings.tcl`` and derived at the
 end of this document.
@@ -36,6 +39,8 @@ an MD5 sum over the three OpenRCX rule files, so a kit with other cells or other
      - each metal's resistance and its ground and coupling capacitance by spacing, for ss, tt and ff
    * - ``sky130_sram_{1kbyte_1rw1r_32x256_8,2kbyte_1rw1r_32x512_8}_TT_1p8V_25C.lib`` and ``.lef``
      - the SRAM timing and abstract views, copied with the changes below
+   * - ``sky130_fd_sc_hd.lef``
+     - the cell abstracts, copied with the change below
 
 .. list-table:: Files of the set-up and their readers
    :header-rows: 1
@@ -61,6 +66,9 @@ an MD5 sum over the three OpenRCX rule files, so a kit with other cells or other
    * - SRAM ``.lib`` and ``.lef`` copies
      - the macros' timing and abstract views for the flow
      - every OpenROAD stage, and the sign-off configuration's ``[[macro]]`` entries (LEF only)
+   * - ``sky130_fd_sc_hd.lef``
+     - the kit's cell LEF without the diode cell's gate area
+     - every OpenROAD stage, the layout pictures and the GDS stream, the hand-off abstract's pin antenna areas
 
 Rules that remove or tighten
 ----------------------------
@@ -94,6 +102,12 @@ Rules that remove or tighten
    * - SRAM input antenna area
      - every input pin of both SRAM LEF copies gets ``ANTENNAGATEAREA 0.06``
      - The kit's LEF gives the SRAM inputs no gate area, so antenna repair would not see the wires into them.
+   * - diode gate area
+     - the ``ANTENNAGATEAREA`` of the pin of every antenna cell (``diode_2``) is removed
+     - The kit gives the diode's pin a gate area equal to its diffusion, though the diode has no gate. check_antennas
+       would add that area to the gates of the net, so each diode would lower the ratio as if it were a gate, and a
+       net with many diodes would pass while its real gates break the rule. The generator stops if any other input pin
+       of the cell LEF has no gate area. ``make check-antenna-views`` holds every placed master to both rules.
    * - SRAM input slew limit (the exception)
      - the ``max_transition : 0.04`` lines of both SRAM Liberty copies are removed
      - No cell of the kit drives 0.04 ns, so repair would stop on these pins. The SDC holds every pin to 0.75 ns instead,
@@ -153,8 +167,8 @@ coupling values for a wire between its neighbour layers: a wire is taken to have
 half of its length and none along the rest, so the base value is the mean of (ground + 2 x coupling at the layer's
 minimum spacing) and (ground + 2 x coupling at the rules' widest spacing). That base ran well below this block's
 extraction on met3 and met4, whose long nets lie in the densest tracks, so each layer's capacitance is multiplied by a
-factor fitted to the block's routed extraction by the correlation report. Version 1.1 takes the factors of 1.0 times
-those that the report fitted on the frame-count layout (the route shared by the whole runs of 5528339 and 070b10d:
+factor fitted to the block's routed extraction by the correlation report. Versions 1.1 and 1.2 take the factors of 1.0
+times those that the report fitted on the frame-count layout (the route shared by the whole runs of 5528339 and 070b10d:
 met1 0.946, met2 0.991, met3 0.936 and met4 0.954 at ss, and 0.951, 0.990, 0.960 and 1.001 at ff). Typical takes the
 mean of the ss and ff factors. ``set_wire_rc`` for signal nets is the mean of met2 and met3, and for clock nets the mean of met3 and met4.
 

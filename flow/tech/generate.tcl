@@ -170,10 +170,9 @@ foreach macro {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512
 }
 
 # cell LEF for the flow
-# The kit's diode cell gives its pin a gate area equal to its diffusion, though the diode has no gate. With that area
-# counted, each diode divided the ratio that check_antennas read, and nets that the repair had given 11 to 14 diodes
-# passed there while their gates stood over the rule in the GDS. The copy drops the gate area of every antenna cell's
-# pin, and stops where any other input pin has none.
+# The kit's diode cell gives its pin a gate area equal to its diffusion, though the diode has no gate, and
+# check_antennas would count it with the net's gates. The copy drops the gate area of every antenna cell's pin, and
+# stops where any other input pin has none.
 set lef [read_text $cell_library/lef/sky130_fd_sc_hd.lef]
 set copy ""
 set position 0
