@@ -9,8 +9,8 @@ ends. This document is for the engineer who places the block in the chip. The po
 specified in the interface document.
 
 The die size, pin positions and supply straps below are those of the current floorplan. The timing, IR drop and view
-figures come from the eighteenth sign-off run (``runs/signoff.rst``, eighteenth run), ``make signoff`` of commit
-f429c94, unless another run is named. The ``signoff`` command gave SIGNOFF PASS on it; the project's ``check-rc``
+figures come from the nineteenth sign-off run (``runs/signoff.rst``, nineteenth run), ``make signoff`` of commit
+acf1a43 with technology set-up 1.2, unless another run is named. The ``signoff`` command gave SIGNOFF PASS on it; the project's ``check-rc``
 missed its long-net part, so the block is not signed off under the specification's rule (README). The views were built
 from that run's database by ``make handoff`` at the same commit. Figures that rest on the SRAMs use their typical view
 and are estimates.
@@ -62,23 +62,23 @@ committed SDC to within 0.1 ps, the rounding of the views' four decimals. That c
 the fourteenth sign-off run when they were written; it was not repeated on the views handed off, and no make target
 repeats it.
 
-.. list-table:: Clock arrivals folded into the SDC views of the eighteenth run (early and late, ns)
+.. list-table:: Clock arrivals folded into the SDC views of the nineteenth run (early and late, ns)
    :header-rows: 1
 
    * - View
      - ``clk``
      - ``clk_ctrl``, after the gate
    * - ``func``, ss
-     - 3.1010, 3.4275
-     - 2.5132, 2.7777
+     - 3.0935, 3.4191
+     - 2.5198, 2.7851
    * - ``func``, ff
-     - 1.1439, 1.2644
-     - 0.8981, 0.9927
+     - 1.1367, 1.2563
+     - 0.9009, 0.9957
    * - ``shift``, ss
-     - 3.0767, 3.4006
+     - 3.0710, 3.3943
      -
    * - ``shift``, ff
-     - 1.1303, 1.2493
+     - 1.1240, 1.2424
      -
 
 Pins
@@ -117,9 +117,10 @@ the southwest corner, where the plan puts the chip's clock generator, and the bl
 beside it.
 
 Each signal pin in the abstract carries the gate and diffusion areas of the cells on its net inside the block, taken from
-the kit's cell LEF. In the eighteenth run's abstract most inputs have 0.126 um2 of gate (one ``buf_2``), ``clk`` has
-the most, 1.259 um2, and ``fab_ready`` the most diode diffusion, 0.435 um2. Every output has the 0.446 um2 of
-diffusion of its output buffer, and the unread inputs have none.
+the technology set-up's copy of the cell LEF, in which a diode has diffusion and no gate. In the nineteenth run's
+abstract most inputs have 0.126 um2 of gate (one ``buf_2``) and ``clk`` has the most, 1.259 um2. No input net has a
+diode inside the block. Every output has the 0.446 um2 of diffusion of its output buffer, and the unread inputs have
+none.
 The abstract that OpenROAD writes has none, so the chip's antenna check would otherwise not see the gates behind the
 pins. The chip's router repairs the antennas of its own wires to the pins.
 
@@ -163,9 +164,9 @@ phase register, so no reset can move the control phase, and both clocks must run
 Were ``ctrl_phase`` high in the other cycle, the control registers would rise half a control period away from the AXI
 master, and static timing of the block alone cannot see that.
 
-The block's insertion delay, from the ``clk`` pin to its registers and SRAM clock pins, is 3.417 ns at the latest and its
-skew 0.571 ns at ss (``check-clock``), and 1.290 ns and 0.287 ns at ff. The timing models give it as their clock tree
-paths: 2.774 to 3.344 ns at ss and 0.978 to 1.264 ns at ff. The chip's tree must balance its registers at the block's
+The block's insertion delay, from the ``clk`` pin to its registers and SRAM clock pins, is 3.389 ns at the latest and its
+skew 0.524 ns at ss (``check-clock``), and 1.278 ns and 0.269 ns at ff. The timing models give it as their clock tree
+paths: 2.793 to 3.317 ns at ss and 0.983 to 1.251 ns at ff. The chip's tree must balance its registers at the block's
 ports to the block's registers, since every budget below counts from them.
 
 Port budgets
@@ -245,7 +246,7 @@ paths above. It does not read the GDS, the SPEF, the SDC views or the cells of t
 ``make handoff-readback-selftest`` lengthens the clock-to-output of ``fab_valid`` by 6 ns in a copy of the ss model, and
 the read-back must fail on it.
 
-.. list-table:: Read-back on the views of the eighteenth sign-off run: worst slack per interface (ns)
+.. list-table:: Read-back on the views of the nineteenth sign-off run: worst slack per interface (ns)
    :header-rows: 1
 
    * - Interface
@@ -254,35 +255,35 @@ the read-back must fail on it.
      - ff setup
      - ff hold
    * - Descriptor input (``enq_desc``, ``enq_valid``, ``enq_ready``)
-     - 5.738
-     - 1.422
-     - 7.152
-     - 0.508
+     - 5.704
+     - 1.386
+     - 7.151
+     - 0.500
    * - Fabric port
-     - 2.028 (``fab_ready``)
-     - 1.195
-     - 5.000
-     - 0.447
+     - 3.250 (``fab_ready``)
+     - 0.907
+     - 5.383
+     - 0.285
    * - Credit return
-     - 3.693 (``crd_dest[2]``)
-     - 1.909
-     - 5.082
-     - 0.636
+     - 3.526 (``crd_dest[3]``)
+     - 1.917
+     - 5.026
+     - 0.643
    * - Control (AXI4-Lite)
-     - 11.591 (``s_axi_awvalid``)
-     - 1.170 (``s_axi_bvalid``)
-     - 14.278 (``s_axi_awvalid``)
-     - 0.368 (``s_axi_bvalid``)
+     - 11.608 (``s_axi_awvalid``)
+     - 1.171 (``s_axi_bvalid``)
+     - 14.286 (``s_axi_awvalid``)
+     - 0.370 (``s_axi_bvalid``)
    * - Control phase
-     - 5.844
-     - 1.913
-     - 7.115
-     - 0.648
+     - 5.799
+     - 1.909
+     - 7.095
+     - 0.650
    * - Scan
-     - 3.412 (``scan_out[7]``)
-     - 1.152
-     - 6.167
-     - 0.398
+     - 3.321 (``scan_out[7]``)
+     - 1.122
+     - 6.139
+     - 0.392
 
 Every port passes at both corners. The write data bits above bit 20, ``s_axi_wstrb[3]``, bit 0 of both AXI responses and
 ``scan_en`` and ``test_mode`` have no arc, since nothing reads the first, the second is always low and the SDC holds the
@@ -401,7 +402,7 @@ The sign-off run's static IR drop analysis fed each net at both ends of its stra
 configuration), at the power of the testbench's sustained workload at tt (70.1 mW, or about 39 mA at 1.8 V). It counted
 each SRAM at 4 mW on top of its typical view's own power, as the specification asks, which put 46.5 mW in the six macros.
 
-.. list-table:: Static IR drop, eighteenth sign-off run
+.. list-table:: Static IR drop, nineteenth sign-off run
    :header-rows: 1
 
    * - Net
@@ -474,7 +475,9 @@ depend on them. Their timing inside rests on the macros' only view, typical at 1
 
 The descriptor chase from one bank's read data to the next bank's address has half a cycle. At ss in functional mode, a
 session with the flow's constraints on the eighteenth run's database and sign-off's ss extraction read +0.762 ns on it
-from bank 2 to its own address and +0.469 ns from bank 2 to bank 0, with the typical view derated by 10%. The plan
+from bank 2 to its own address and +0.469 ns from bank 2 to bank 0, with the typical view derated by 10%. That session
+was not repeated on the nineteenth run's database, whose worst setup path (+0.233 ns at sign-off) starts at bank 2's
+read data and ends at a release output register. The plan
 designs these paths for read data at 1.8 times the typical figure. Were the read data at ss that late, about 0.4 ns
 later than sign-off took it at the banks' load, the chase from bank 2 to bank 0 would keep less than 0.1 ns. This is
 the block's main timing risk that no view shows.

@@ -24,7 +24,7 @@ Contents
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
    * - flow: synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO and the hand-off views
      - ``flow/``, ``Makefile``
-   * - technology set-up, version 1.1: cell list, site and tracks, fitted layer RC, run-time SRAM views
+   * - technology set-up, version 1.2: cell list, site and tracks, fitted layer RC, run-time SRAM views and cell LEF
      - ``flow/tech/generate.tcl``, described in the technology document
    * - stage margins
      - ``flow/settings.tcl``, derived in the technology document
@@ -44,8 +44,8 @@ at ss and ff. ``make handoff-readback`` reads them back. The integration notes d
 Figures of the last recorded run
 --------------------------------
 
-The recorded run is the eighteenth (``runs/signoff.rst``): ``make signoff`` of commit f429c94, with technology set-up
-1.1. The ``signoff`` command gave SIGNOFF PASS (29 checks passed); the project's own checks passed but ``check-rc``, whose long-net part stands in ``signoff/pending``, so the block is not signed off under
+The recorded run is the nineteenth (``runs/signoff.rst``): ``make signoff`` of commit acf1a43, with technology set-up
+1.2. The ``signoff`` command gave SIGNOFF PASS (29 checks passed); the project's own checks passed but ``check-rc``, whose long-net part stands in ``signoff/pending``, so the block is not signed off under
 the specification's rule. The hand-off views were built from this run's database and read back. Figures that rest on
 the SRAMs use their typical view derated by 10% and are estimates.
 
@@ -54,10 +54,10 @@ the SRAMs use their typical view derated by 10% and are estimates.
 
    * - Target
      - Specification
-     - Eighteenth run (f429c94)
+     - Nineteenth run (acf1a43)
    * - core clock, setup and hold
      - 75 MHz at ss, 1.60 V, 100 C; hold at every corner
-     - setup +0.242 ns at ss, hold +0.102 ns at ff and +0.195 ns at tt, both modes, every corner
+     - setup +0.233 ns at ss, hold +0.061 ns at ff and +0.131 ns at tt, both modes, every corner
    * - cycles per enqueue and per release, sustained
      - at most 2.0 each
      - 2.000 and 2.000; 2.000 cycles per frame at frame size 1 for one queue, two queues of one class and two queues
@@ -67,7 +67,7 @@ the SRAMs use their typical view derated by 10% and are estimates.
      - 6
    * - clock insertion delay and skew at ss
      - at most 3.5 ns and 0.6 ns
-     - 3.417 ns and 0.571 ns (``check-clock``); clock pin slew 137.1 ps at tt
+     - 3.389 ns and 0.524 ns (``check-clock``); clock pin slew 135.0 ps at tt
    * - static IR drop, SRAMs at 4 mW
      - at most 2% per rail
      - 0.116% on ``VPWR``, 0.124% on ``VGND`` at 70.1 mW
@@ -76,16 +76,16 @@ the SRAMs use their typical view derated by 10% and are estimates.
      - 46.2%, 2037.34 x 1199.52 um (1.70:1)
    * - net capacitance at global route against extraction
      - within 5% per layer; within 15% for 90% of nets over 100 um
-     - every layer within 0.7%, met; 70.4% (ss) and 72.3% (ff) within 15%, missed
+     - every layer within 0.7%, met; 70.4% (ss) and 71.5% (ff) within 15%, missed
    * - DRC, LVS, antennas, slew, capacitance
      - clean
-     - clean; worst slew 0.740 ns, worst capacitance 24.54 fF against 27.56 fF
+     - clean; worst slew 0.625 ns, worst capacitance 21.27 fF against 27.56 fF
    * - stage margins
      - each stage less its margin no more optimistic than sign-off
-     - met, the global route stage closest by 0.228 ns (``check-margins``)
+     - met, the global route stage closest by 0.230 ns (``check-margins``)
 
-The project's own checks on that database: ``scan-shift``, ``xcheck``, ``check-clock`` and ``check-margins`` passed, and
-``check-rc`` failed on its long-net part.
+The project's own checks on that database: ``scan-shift``, ``xcheck``, ``check-clock``, ``check-margins`` and
+``check-antenna-views`` passed, and ``check-rc`` failed on its long-net part.
 
 Pending
 -------
@@ -99,8 +99,8 @@ Pending
      - Figure
      - Cause
    * - ``check_rc``
-     - every layer within 0.7% of its extraction; 70.4% of the 4,644 nets over 100 um within 15% at ss and 72.3% at ff,
-       against 90% (the route of the eighteenth run)
+     - every layer within 0.7% of its extraction; 70.4% of the 4,646 nets over 100 um within 15% at ss and 71.5% at ff,
+       against 90% (the route of the nineteenth run)
      - The global route reads nets under 10 um of routed wire at 1.82 times their extraction and nets over 100 um at
        0.92 to 0.94 times. The per-layer fit brings each layer's average to one, which its many short nets dominate, so
        it lowers the long nets (median 0.931, those mostly on met1 0.85); one factor on every layer would bring at most
@@ -112,9 +112,11 @@ Pending
 Known weaknesses
 ----------------
 
-- The thinnest margins of the eighteenth run: the worst slew at 0.740 ns against 0.75 ns (an SRAM address pin), the
-  clock skew at 0.571 ns against 0.6 ns, the clock pin slew at 137.1 ps against 150 ps at tt, and hold at +0.102 ns at
-  ff.
+- The thinnest margins of the nineteenth run: hold at +0.061 ns at ff (a shift path), the clock pin slew at 135.0 ps
+  against 150 ps at tt and the clock skew at 0.524 ns against 0.6 ns.
+- The antenna check sees each SRAM only through its LEF copy, 0.06 um2 of gate on each input and no metal inside, so
+  the part of a net inside a macro is not judged. On the nineteenth run every net stays under the side area rule with
+  every limit lowered by 10%.
 - The ECO's route can stop on a router fault (DRT-0206, a net that the route left in pieces), after which the router's
   copy of the design no longer matches the database. The flow routes the named nets again, finishes the route in a new
   session and routes again there the clock nets that the ECO moved onto met1 (``flow/eco_finish.tcl``). The cause
@@ -128,7 +130,7 @@ Known weaknesses
   layout parasitics, wrote correctly at every corner tried (R3-3). Monte Carlo was not run.
 - The age monitor keeps two bits per queue beyond the requirements' two flags (a closed-frame count up to three and an
   aged-frame flag in place of ``ready``), 2,048 bits at 4 classes against 1,792 (DR-22).
-- One mutant of the current draw survives (29 of 30 caught in the eighteenth run), and a change outside the draw cannot
+- One mutant of the current draw survives (29 of 30 caught in the nineteenth run), and a change outside the draw cannot
   be caught. The survivor changes the reset of ``stat_ack``, which no port shows while ``ctrl_phase`` runs, as the
   interface requires. An earlier draw also left one that sets the release's ``rd_pick_valid`` during reset, whose
   readers are ignored while the core initializes. The chase term of ``list_read_done`` never decides

@@ -235,10 +235,10 @@ Correlation with extraction
 
 ``make check-rc`` runs ``scripts/rc_correlation.tcl``, which compares each net's wire capacitance at global route
 (``5_1_grt.odb``, with the set-up's values) with OpenRCX's extraction of the detailed route (``5_route.odb``, with the
-kit's rules) at ss and ff. The report of the eighteenth run's global and detailed route (set-up 1.1,
-``runs/signoff.rst``, eighteenth run) is ``runs/rc_correlation.txt``.
+kit's rules) at ss and ff. The report of the nineteenth run's global and detailed route (set-up 1.2,
+``runs/signoff.rst``, nineteenth run) is ``runs/rc_correlation.txt``.
 
-.. list-table:: Correlation on the eighteenth run's global and detailed route (runs/rc_correlation.txt)
+.. list-table:: Correlation on the nineteenth run's global and detailed route (runs/rc_correlation.txt)
    :header-rows: 1
 
    * - Target (specification)
@@ -246,24 +246,24 @@ kit's rules) at ss and ff. The report of the eighteenth run's global and detaile
      - ff
      - Result
    * - estimate over extraction, average per layer, within 5%
-     - met1 0.993, met2 1.006, met3 0.993, met4 1.000
-     - met1 0.994, met2 1.004, met3 0.994, met4 1.000
+     - met1 0.993, met2 1.006, met3 0.994, met4 1.001
+     - met1 0.994, met2 1.005, met3 0.996, met4 1.001
      - met
    * - nets over 100 um within 15%, for 90% of them
-     - 70.4% of 4,644
-     - 72.3% of 4,644
+     - 70.4% of 4,646
+     - 71.5% of 4,646
      - missed
 
-The per-layer part passes with every layer within 0.7%. The long-net part stands in ``signoff/pending``, lower than
-on the frame-count layout with set-up 1.0 (72.7% and 74.2%) and on the fourteenth run's layout (71.8% and 74.8%). The
+The per-layer part passes with every layer within 0.7%. The long-net part stands in ``signoff/pending``, lower than on
+the frame-count layout with set-up 1.0 (72.7% and 74.2%) and on the fourteenth run's layout (71.8% and 74.8%). The
 report's breakdown by routed length shows why a per-layer fit cannot pass it. The global route reads the nets under 10
-um of routed wire at 1.82 times their extraction (1.87 at ff) and the nets over 100 um at 0.92 to 0.94 times. A
-layer's ratio is dominated by its many short nets, so the fit that brings each layer's average to one lowers every
-layer's capacitance and, with it, the long nets: their median fell from 0.987 with set-up 1.0 to 0.931 at ss, and those
-held mostly on met1 sit at a median of 0.85 (50% of them within 15%), against 0.98 and 92% on met3. One factor on
-every layer would bring at most 76.2% of them within 15% at ss (at 1.07) and 75.6% at ff. The spread of single long nets comes from where
-the detailed router puts a net against its guides, which no per-layer value follows (``runs/fitted_rc.rst``), and the
-estimate joins each pin to its gcell's centre, which inflates the short nets (``runs/rc_attempts.rst``).
+um of routed wire at 1.82 times their extraction (1.86 at ff) and the nets over 100 um at 0.92 to 0.94 times. A layer's
+ratio is dominated by its many short nets, so the fit that brings each layer's average to one lowers every layer's
+capacitance and, with it, the long nets: their median fell from 0.987 with set-up 1.0 to 0.931 at ss, and those held
+mostly on met1 sit at a median of 0.85 (50% of them within 15%), against 0.97 and 92% on met3. One factor on every layer
+would bring at most 76.4% of them within 15% at ss (at 1.08) and 76.0% at ff. The spread of single long nets comes from
+where the detailed router puts a net against its guides, which no per-layer value follows (``runs/fitted_rc.rst``), and
+the estimate joins each pin to its gcell's centre, which inflates the short nets (``runs/rc_attempts.rst``).
 
 Stage margins
 -------------
@@ -298,19 +298,19 @@ the signed-off worst slack.
      - 0.15
      - Global route estimates the wires within 5% of extraction, about 0.15 ns on the longest paths.
 
-On the eighteenth sign-off run (commit f429c94, ``runs/signoff.rst``), ``make signoff`` ran the check on that run's own
-stage summaries and its signed-off slack of +0.242 ns::
+On the nineteenth sign-off run (commit acf1a43, ``runs/signoff.rst``), ``make signoff`` ran the check on that run's own
+stage summaries and its signed-off slack of +0.233 ns::
 
-    synthesis: worst slack -0.138 ns, margin 2.00 ns, less margin -2.138 ns, -2.380 ns against sign-off
-    floorplan: worst slack -88.069 ns, margin 2.00 ns, less margin -90.069 ns, -90.311 ns against sign-off
-    global_place: worst slack -0.245 ns, margin 0.80 ns, less margin -1.045 ns, -1.287 ns against sign-off
-    place: worst slack 0.743 ns, margin 0.80 ns, less margin -0.057 ns, -0.299 ns against sign-off
-    clock_tree: worst slack 0.578 ns, margin 0.60 ns, less margin -0.022 ns, -0.264 ns against sign-off
-    global_route: worst slack 0.164 ns, margin 0.15 ns, less margin 0.014 ns, -0.228 ns against sign-off
-    check_margins PASS: 6 stages less their margins lie at or below the signed-off 0.242 ns, the closest global_route by 0.228 ns
+    synthesis: worst slack -0.138 ns, margin 2.00 ns, less margin -2.138 ns, -2.371 ns against sign-off
+    floorplan: worst slack -88.069 ns, margin 2.00 ns, less margin -90.069 ns, -90.302 ns against sign-off
+    global_place: worst slack -0.245 ns, margin 0.80 ns, less margin -1.045 ns, -1.278 ns against sign-off
+    place: worst slack 0.743 ns, margin 0.80 ns, less margin -0.057 ns, -0.290 ns against sign-off
+    clock_tree: worst slack 0.578 ns, margin 0.60 ns, less margin -0.022 ns, -0.255 ns against sign-off
+    global_route: worst slack 0.153 ns, margin 0.15 ns, less margin 0.003 ns, -0.230 ns against sign-off
+    check_margins PASS: 6 stages less their margins lie at or below the signed-off 0.233 ns, the closest global_route by 0.230 ns
 
 The floorplan's -88.069 ns is the path from ``scan_en``, whose thousands of loads have no buffer until placement, so
-that stage's figure says nothing about the margin. The global route stage comes closest, 0.228 ns below the signed-off
+that stage's figure says nothing about the margin. The global route stage comes closest, 0.230 ns below the signed-off
 slack. The ECO stages repair to margins of their own and are not part of the set-up.
 
 Versions

@@ -819,7 +819,7 @@ clocks.
      - DRC and LVS clean
      -
      - ``signoff.rst``, eighteenth run
-   * - the same with the clock trunks routed again (f429c94), the recorded one
+   * - the same with the clock trunks routed again (f429c94), recorded until the nineteenth run
      - 3
      - sign-off: SIGNOFF PASS, 29 passed; own checks pass but ``check-rc`` (long nets)
      - +0.242 at sign-off
@@ -829,4 +829,33 @@ clocks.
      - DRC, LVS and antennas clean
      - 291,468
      - ``signoff.rst``, eighteenth run
-
+   * - clean checkout of 28bf550 (set-up 1.1), read again with the set-up 1.2 cell LEF
+     - 3
+     - final database (equal to the eighteenth run's); check_antennas: 20 nets over the ratio
+     -
+     -
+     -
+     - none
+     - DRC and LVS clean as recorded; antennas not clean
+     - 291,468
+     - ``signoff.rst``, nineteenth run
+   * - set-up 1.2, diodes without gate area (0fb46c6)
+     - 3
+     - sign-off (electrical FAIL: two SRAM address pins at 0.7987 and 0.7688 ns at ss)
+     - +0.225 at sign-off
+     - 0.000
+     - +0.059 (ff)
+     - none
+     - DRC, LVS and antennas clean
+     - 292,384
+     - ``signoff.rst``, nineteenth run
+   * - the same with SRAM inputs buffered as long nets (acf1a43), the recorded one
+     - 3
+     - sign-off: SIGNOFF PASS, 29 passed; own checks pass but ``check-rc`` (long nets)
+     - +0.233 at sign-off
+     - 0.000
+     - +0.061 (ff), +0.131 (tt)
+     - none
+     - DRC, LVS and antennas clean
+     - 292,437
+     - ``signoff.rst``, nineteenth run

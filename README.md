@@ -9,10 +9,10 @@ is one flat sky130hd block at 75 MHz with six OpenRAM macros, built with our own
 
 ## Status
 
-The recorded sign-off run is the eighteenth (`runs/signoff.rst`): `make signoff SIGNOFF_FLAGS=--record` of commit
-f429c94 at 8 threads. A clean checkout built the same `6_final.odb` (SHA-256) with `make`. The `signoff` command gave
-SIGNOFF PASS (29 checks passed, the rest not applicable), and the project's own `xcheck`, `scan-shift`, `check-clock`
-and `check-margins` passed. `check-rc` missed its long-net part (70.4% of nets over 100 um within 15% at ss, against
+The recorded sign-off run is the nineteenth (`runs/signoff.rst`): `make signoff SIGNOFF_FLAGS=--record` of commit
+acf1a43 at 8 threads, with technology set-up 1.2, whose cell LEF gives the diode cell no gate area. The `signoff`
+command gave SIGNOFF PASS (29 checks passed, the rest not applicable), and the project's own `xcheck`, `scan-shift`,
+`check-clock`, `check-margins` and `check-antenna-views` passed. `check-rc` missed its long-net part (70.4% of nets over 100 um within 15% at ss, against
 90%) after three different attempts, and stands in `signoff/pending` with its figure and cause. The specification signs
 the block off only when those scripts pass too, so the block is **not signed off**: the hand-off views and the release
 go on from this run's database.
@@ -30,22 +30,22 @@ not need them.
 
 ## Targets and results
 
-Results are those of the eighteenth run (commit f429c94, `runs/signoff.rst`) unless the row says otherwise. Figures
+Results are those of the nineteenth run (commit acf1a43, `runs/signoff.rst`) unless the row says otherwise. Figures
 that rest on the SRAMs use the macros' typical Liberty view, derated by 10%, and are estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 75 MHz at ss, 1.60 V, 100 C; hold also at ff | setup +0.242 ns (ss, `func`), hold +0.102 ns (ff), +0.195 ns (tt) | eighteenth run, f429c94 |
-| Port budgets | descriptor in 5.3 ns, fabric out 6.7 ns, credit in 7.3 ns, AXI 40% | met in `func` and `shift` at every corner | eighteenth run, f429c94 |
-| Sustained rate | one descriptor in and one out per cell time | 2.000 cycles per enqueue and 2.000 per released descriptor (`workload`, about four descriptors a frame); at frame size 1, 2.000 cycles per frame for one queue (`credit`), two queues of one class in turn on one bank (`same_bank`) and two queues of different classes in turn (`same_bank`, four pairs, at most 6 descriptors waiting) | testbench in the eighteenth run, f429c94 |
-| Release latency | at most 7 cycles from eligibility | 6 | testbench in the eighteenth run, f429c94 |
-| Clock insertion delay, skew | at most 3.5 ns and 0.6 ns at ss | 3.417 ns, 0.571 ns (clock pin slew 137.1 ps at tt) | `check-clock`, eighteenth run, f429c94 |
-| Starting utilization, outline | 45%, about 1.6:1 | 46.2%, die 2037.34 x 1199.52 um (2,443,830 um2, 1.70:1) | floorplan of the eighteenth run |
-| Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.116% on VPWR, 0.124% on VGND at 70.1 mW | eighteenth run, f429c94 |
-| Net capacitance, global route against extraction | within 5% per layer, and 15% for 90% of nets over 100 um | every layer within 0.7% (met); 70.4% (ss) and 72.3% (ff) of long nets within 15%: missed | `check-rc`, eighteenth run; attempts in `runs/rc_attempts.rst` |
-| Instances | about 35,000 | 27,175 synthesized cells; 34,242 placed cells | eighteenth run, f429c94 |
-| DRC, LVS, antennas, slew | clean | DRC and LVS clean, no antenna net, no slew or capacitance miss (worst 0.740 ns, 24.54 fF) | eighteenth run, f429c94 |
-| Scan | full scan, 8 chains | 8 chains of 470 to 471 flops shift through | `scan-shift`, eighteenth run, f429c94 |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C; hold also at ff | setup +0.233 ns (ss, `func`), hold +0.061 ns (ff), +0.131 ns (tt) | nineteenth run, acf1a43 |
+| Port budgets | descriptor in 5.3 ns, fabric out 6.7 ns, credit in 7.3 ns, AXI 40% | met in `func` and `shift` at every corner | nineteenth run, acf1a43 |
+| Sustained rate | one descriptor in and one out per cell time | 2.000 cycles per enqueue and 2.000 per released descriptor (`workload`, about four descriptors a frame); at frame size 1, 2.000 cycles per frame for one queue (`credit`), two queues of one class in turn on one bank (`same_bank`) and two queues of different classes in turn (`same_bank`, four pairs, at most 6 descriptors waiting) | testbench in the nineteenth run, acf1a43 |
+| Release latency | at most 7 cycles from eligibility | 6 | testbench in the nineteenth run, acf1a43 |
+| Clock insertion delay, skew | at most 3.5 ns and 0.6 ns at ss | 3.389 ns, 0.524 ns (clock pin slew 135.0 ps at tt) | `check-clock`, nineteenth run, acf1a43 |
+| Starting utilization, outline | 45%, about 1.6:1 | 46.2%, die 2037.34 x 1199.52 um (2,443,830 um2, 1.70:1) | floorplan of the nineteenth run |
+| Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.116% on VPWR, 0.124% on VGND at 70.1 mW | nineteenth run, acf1a43 |
+| Net capacitance, global route against extraction | within 5% per layer, and 15% for 90% of nets over 100 um | every layer within 0.7% (met); 70.4% (ss) and 71.5% (ff) of long nets within 15%: missed | `check-rc`, nineteenth run; attempts in `runs/rc_attempts.rst` |
+| Instances | about 35,000 | 27,175 synthesized cells; 34,610 placed cells | nineteenth run, acf1a43 |
+| DRC, LVS, antennas, slew | clean | DRC and LVS clean, no antenna net with diodes counted as diffusion only (every net also under the side area rule lowered by 10%), no slew or capacitance miss (worst 0.625 ns, 21.27 fF) | nineteenth run, acf1a43 |
+| Scan | full scan, 8 chains | 8 chains of 470 to 471 flops shift through | `scan-shift`, nineteenth run, acf1a43 |
 
 ## Open
 
@@ -56,15 +56,17 @@ that rest on the SRAMs use the macros' typical Liberty view, derated by 10%, and
   per-layer fit balances each layer's short nets, which the global route reads at 1.82 times their extraction, against
   its long nets, which it reads at 0.92 to 0.95 times, and no per-layer fit and no smaller gcell passed
   (`runs/rc_attempts.rst`). The share fell from 72.7% with set-up 1.0 to 70.4% once the per-layer part was met.
-- The thinnest margins of the eighteenth run: the worst slew 0.740 ns against 0.75 ns (an SRAM address pin), the clock
-  skew 0.571 ns against 0.6 ns and the clock pin slew 137.1 ps against 150 ps.
+- The thinnest margins of the nineteenth run: hold +0.061 ns at ff (a shift path), the clock skew 0.524 ns against
+  0.6 ns and the clock pin slew 135.0 ps against 150 ps.
+- The antenna check sees each SRAM only through its LEF copy (0.06 um2 of gate on each input, no metal inside), so the
+  part of a net inside a macro is not judged.
 - The design relies on a port-0 write completing while port 1 reads the same word (R3-3). The pipeline model still
   describes the write buffer (R3-6), and neither model reaches two holds on one queue (`doc/models.rst`).
 - The testbench's reference model keeps only one earlier `CREDIT_LIMIT` per destination and predicts closed-limit
   drops from its own pending list, so traffic that writes a limit twice while a frame is in flight, or that arrives at
   the closed-frame limit while a release lowers the count, can be reported as a fault of the design
   (`doc/design_review.rst`, review of the frame-count holds).
-- One mutant of the current draw survives (29 of 30 caught in the eighteenth run): the reset of `stat_ack`, which no
+- One mutant of the current draw survives (29 of 30 caught in the nineteenth run): the reset of `stat_ack`, which no
   port reads while `ctrl_phase` runs. An earlier draw also left the reset value of the release's `rd_pick_valid`, whose
   readers are ignored while the core initializes. SRAM timing rests on the typical view, derated.
 - The release run of version 1.0 has not been made (`doc/release_notes.rst`).
@@ -98,6 +100,7 @@ The project's own checks cover what `signoff` does not measure:
 | `check-clock` | `scripts/check_clock.sh` | insertion delay at most 3.5 ns and skew at most 0.6 ns at ss over every register and SRAM clock pin |
 | `check-rc` | `scripts/rc_correlation.tcl` | net capacitance at global route against extraction, as the specification gives it |
 | `check-margins` | `scripts/check_margins.py` | each stage's worst slack less its margin no more optimistic than the signed-off worst slack |
+| `check-antenna-views` | `scripts/check_antenna_views.tcl` | every input pin of each placed master has an antenna gate area and no diode's pin has one, so that `check_antennas` judges every gate and counts no diode as a gate (in CI and in `make signoff`) |
 | floorplan and scan | `scripts/check_floorplan.tcl` | utilization, outline, keep-outs, pin sides, macro orientation, chains, routing layers (in CI) |
 | hand-off read-back | `scripts/readback.tcl` | the block's LEF and Liberty load together and meet every port budget; it does not read the GDS, SPEF, SDC views or netlist cells |
 
@@ -107,6 +110,6 @@ The block has one level, so flat timing across a hierarchy does not apply.
 
 - `doc/plan.rst`: the block plan; `doc/interface.rst`: ports, registers and reset outcomes
 - `doc/design_review.rst`: the review findings with their fixes and covering tests and runs
-- `doc/integration.rst`: placing the block in the chip; `doc/technology.rst`: the technology set-up, version 1.1
+- `doc/integration.rst`: placing the block in the chip; `doc/technology.rst`: the technology set-up, version 1.2
 - `doc/release_notes.rst`: release 1.0 (draft); `doc/models.rst`: the Murphi models
 - `runs/`: the run table (`runs/index.rst`) and records, the routed picture, the worst paths and `runs/signoff.csv`
