@@ -88,9 +88,10 @@ set_case_analysis 0 [get_ports test_mode]
 # long nets
 # The repair leaves a long net whose far pin reads more than the margin above on the extraction, where resizing its
 # driver cannot help (place9787 to stat_data[6]: 788 um of wire behind a buf_8, 0.727 ns, which the route of the
-# changed nets then took to 0.757 ns at sign-off). Each such pin takes a buffer halfway along the straight line from
-# its driver. SRAM inputs are included, since the repair leaves them too: bank 2's addr1[0], about 1.2 mm of wire
-# behind a buf_12, read 0.80 ns on the extraction and at sign-off.
+# changed nets then took to 0.757 ns at sign-off). Each such pin takes a buffer halfway between its driver and its
+# cell's origin. SRAM inputs are included, since the repair leaves them too (bank 2's addr1[0], about 1.2 mm of wire
+# behind a buf_12, read 0.80 ns), and for them that point is halfway to the macro's corner, from which the
+# legalizer moves the buffer out to the nearest row.
 set_max_transition [expr {0.75 * (100 - $eco_design_margin) / 100}] [current_design]
 utl::teeStringBegin
 report_check_types -max_slew -violators
