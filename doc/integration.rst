@@ -10,9 +10,9 @@ specified in the interface document.
 
 The die size, pin positions and supply straps below are those of the current floorplan. The timing, IR drop and view
 figures come from the nineteenth sign-off run (``runs/signoff.rst``, nineteenth run), ``make signoff`` of commit
-acf1a43 with technology set-up 1.2, unless another run is named. The ``signoff`` command gave SIGNOFF PASS on it; the project's ``check-rc``
+7df41ef with technology set-up 1.2, unless another run is named. The ``signoff`` command gave SIGNOFF PASS on it; the project's ``check-rc``
 missed its long-net part, so the block is not signed off under the specification's rule (README). The views were built
-from that run's database by ``make handoff`` at the same commit. Figures that rest on the SRAMs use their typical view
+from that run's database by ``make handoff`` at acf1a43, whose flow differs from 7df41ef in a comment only. Figures that rest on the SRAMs use their typical view
 and are estimates.
 
 Views

@@ -44,7 +44,7 @@ at ss and ff. ``make handoff-readback`` reads them back. The integration notes d
 Figures of the last recorded run
 --------------------------------
 
-The recorded run is the nineteenth (``runs/signoff.rst``): ``make signoff`` of commit acf1a43, with technology set-up
+The recorded run is the nineteenth (``runs/signoff.rst``): ``make signoff`` of commit 7df41ef, with technology set-up
 1.2. The ``signoff`` command gave SIGNOFF PASS (29 checks passed); the project's own checks passed but ``check-rc``, whose long-net part stands in ``signoff/pending``, so the block is not signed off under
 the specification's rule. The hand-off views were built from this run's database and read back. Figures that rest on
 the SRAMs use their typical view derated by 10% and are estimates.
@@ -54,7 +54,7 @@ the SRAMs use their typical view derated by 10% and are estimates.
 
    * - Target
      - Specification
-     - Nineteenth run (acf1a43)
+     - Nineteenth run (7df41ef)
    * - core clock, setup and hold
      - 75 MHz at ss, 1.60 V, 100 C; hold at every corner
      - setup +0.233 ns at ss, hold +0.061 ns at ff and +0.131 ns at tt, both modes, every corner

@@ -298,7 +298,7 @@ the signed-off worst slack.
      - 0.15
      - Global route estimates the wires within 5% of extraction, about 0.15 ns on the longest paths.
 
-On the nineteenth sign-off run (commit acf1a43, ``runs/signoff.rst``), ``make signoff`` ran the check on that run's own
+On the nineteenth sign-off run (commit 7df41ef, ``runs/signoff.rst``), ``make signoff`` ran the check on that run's own
 stage summaries and its signed-off slack of +0.233 ns::
 
     synthesis: worst slack -0.138 ns, margin 2.00 ns, less margin -2.138 ns, -2.371 ns against sign-off

@@ -849,7 +849,7 @@ clocks.
      - DRC, LVS and antennas clean
      - 292,384
      - ``signoff.rst``, nineteenth run
-   * - the same with SRAM inputs buffered as long nets (acf1a43), the recorded one
+   * - the same with SRAM inputs buffered as long nets (7df41ef), the recorded one
      - 3
      - sign-off: SIGNOFF PASS, 29 passed; own checks pass but ``check-rc`` (long nets)
      - +0.233 at sign-off

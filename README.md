@@ -10,7 +10,7 @@ is one flat sky130hd block at 75 MHz with six OpenRAM macros, built with our own
 ## Status
 
 The recorded sign-off run is the nineteenth (`runs/signoff.rst`): `make signoff SIGNOFF_FLAGS=--record` of commit
-acf1a43 at 8 threads, with technology set-up 1.2, whose cell LEF gives the diode cell no gate area. The `signoff`
+7df41ef at 8 threads, with technology set-up 1.2, whose cell LEF gives the diode cell no gate area. The `signoff`
 command gave SIGNOFF PASS (29 checks passed, the rest not applicable), and the project's own `xcheck`, `scan-shift`,
 `check-clock`, `check-margins` and `check-antenna-views` passed. `check-rc` missed its long-net part (70.4% of nets over 100 um within 15% at ss, against
 90%) after three different attempts, and stands in `signoff/pending` with its figure and cause. The specification signs
@@ -30,22 +30,22 @@ not need them.
 
 ## Targets and results
 
-Results are those of the nineteenth run (commit acf1a43, `runs/signoff.rst`) unless the row says otherwise. Figures
+Results are those of the nineteenth run (commit 7df41ef, `runs/signoff.rst`) unless the row says otherwise. Figures
 that rest on the SRAMs use the macros' typical Liberty view, derated by 10%, and are estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock | 75 MHz at ss, 1.60 V, 100 C; hold also at ff | setup +0.233 ns (ss, `func`), hold +0.061 ns (ff), +0.131 ns (tt) | nineteenth run, acf1a43 |
-| Port budgets | descriptor in 5.3 ns, fabric out 6.7 ns, credit in 7.3 ns, AXI 40% | met in `func` and `shift` at every corner | nineteenth run, acf1a43 |
-| Sustained rate | one descriptor in and one out per cell time | 2.000 cycles per enqueue and 2.000 per released descriptor (`workload`, about four descriptors a frame); at frame size 1, 2.000 cycles per frame for one queue (`credit`), two queues of one class in turn on one bank (`same_bank`) and two queues of different classes in turn (`same_bank`, four pairs, at most 6 descriptors waiting) | testbench in the nineteenth run, acf1a43 |
-| Release latency | at most 7 cycles from eligibility | 6 | testbench in the nineteenth run, acf1a43 |
-| Clock insertion delay, skew | at most 3.5 ns and 0.6 ns at ss | 3.389 ns, 0.524 ns (clock pin slew 135.0 ps at tt) | `check-clock`, nineteenth run, acf1a43 |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C; hold also at ff | setup +0.233 ns (ss, `func`), hold +0.061 ns (ff), +0.131 ns (tt) | nineteenth run, 7df41ef |
+| Port budgets | descriptor in 5.3 ns, fabric out 6.7 ns, credit in 7.3 ns, AXI 40% | met in `func` and `shift` at every corner | nineteenth run, 7df41ef |
+| Sustained rate | one descriptor in and one out per cell time | 2.000 cycles per enqueue and 2.000 per released descriptor (`workload`, about four descriptors a frame); at frame size 1, 2.000 cycles per frame for one queue (`credit`), two queues of one class in turn on one bank (`same_bank`) and two queues of different classes in turn (`same_bank`, four pairs, at most 6 descriptors waiting) | testbench in the nineteenth run, 7df41ef |
+| Release latency | at most 7 cycles from eligibility | 6 | testbench in the nineteenth run, 7df41ef |
+| Clock insertion delay, skew | at most 3.5 ns and 0.6 ns at ss | 3.389 ns, 0.524 ns (clock pin slew 135.0 ps at tt) | `check-clock`, nineteenth run, 7df41ef |
 | Starting utilization, outline | 45%, about 1.6:1 | 46.2%, die 2037.34 x 1199.52 um (2,443,830 um2, 1.70:1) | floorplan of the nineteenth run |
-| Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.116% on VPWR, 0.124% on VGND at 70.1 mW | nineteenth run, acf1a43 |
+| Static IR drop | at most 2% per rail, SRAMs at 4 mW | 0.116% on VPWR, 0.124% on VGND at 70.1 mW | nineteenth run, 7df41ef |
 | Net capacitance, global route against extraction | within 5% per layer, and 15% for 90% of nets over 100 um | every layer within 0.7% (met); 70.4% (ss) and 71.5% (ff) of long nets within 15%: missed | `check-rc`, nineteenth run; attempts in `runs/rc_attempts.rst` |
-| Instances | about 35,000 | 27,175 synthesized cells; 34,610 placed cells | nineteenth run, acf1a43 |
-| DRC, LVS, antennas, slew | clean | DRC and LVS clean, no antenna net with diodes counted as diffusion only (every net also under the side area rule lowered by 10%), no slew or capacitance miss (worst 0.625 ns, 21.27 fF) | nineteenth run, acf1a43 |
-| Scan | full scan, 8 chains | 8 chains of 470 to 471 flops shift through | `scan-shift`, nineteenth run, acf1a43 |
+| Instances | about 35,000 | 27,175 synthesized cells; 34,610 placed cells | nineteenth run, 7df41ef |
+| DRC, LVS, antennas, slew | clean | DRC and LVS clean, no antenna net with diodes counted as diffusion only (every net also under the side area rule lowered by 10%), no slew or capacitance miss (worst 0.625 ns, 21.27 fF) | nineteenth run, 7df41ef |
+| Scan | full scan, 8 chains | 8 chains of 470 to 471 flops shift through | `scan-shift`, nineteenth run, 7df41ef |
 
 ## Open
 
