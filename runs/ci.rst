@@ -40,6 +40,14 @@ placement with their checks and self-tests, and ``signoff --early`` on the place
      - 10 min 20 s
      - passed (the log ends without an error; the exit status was not captured)
      - fresh clone, empty ``HOME``, while a clean checkout streamed its GDS
+   * - 0fb46c6
+     - 12 min 53 s
+     - passed (rc 0), with ``mutant-cases`` and the antenna view self-test
+     - fresh clone, empty ``HOME``, beside an 8-thread ``make signoff``
+   * - ea07dd2
+     - 14 min 41 s
+     - passed (rc 0)
+     - fresh clone, empty ``HOME``, beside an 8-thread clean-checkout ECO and detailed route
 
 In the run at 3517ba0 the function run's bench, coverage and mutants took 42 s, 44 s and 79 s by their own report;
 the other steps were not timed one by one.
