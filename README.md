@@ -11,9 +11,9 @@ is one flat sky130hd block at 75 MHz with six OpenRAM macros, built with our own
 
 The recorded sign-off run is the nineteenth (`runs/signoff.rst`): `make signoff SIGNOFF_FLAGS=--record` of commit
 7df41ef at 8 threads, with technology set-up 1.2, whose cell LEF gives the diode cell no gate area. A clean checkout of
-acf1a43 built the same `6_final.odb` (SHA-256) with `make`. The `signoff`
-command gave SIGNOFF PASS (29 checks passed, the rest not applicable), and the project's own `xcheck`, `scan-shift`,
-`check-clock`, `check-margins` and `check-antenna-views` passed. `check-rc` missed its long-net part (70.4% of nets over 100 um within 15% at ss, against
+acf1a43 built the same `6_final.odb` (SHA-256) with `make`. The `signoff` command gave SIGNOFF PASS (29 checks passed,
+the rest not applicable), and the project's own `xcheck`, `scan-shift`, `check-clock`, `check-margins` and
+`check-antenna-views` passed. `check-rc` missed its long-net part (70.4% of nets over 100 um within 15% at ss, against
 90%) after three different attempts, and stands in `signoff/pending` with its figure and cause. The specification signs
 the block off only when those scripts pass too, so the block is **not signed off**: the hand-off views and the release
 go on from this run's database.
